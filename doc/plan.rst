@@ -1,0 +1,253 @@
+Chamaeleon-EXC plan
+===================
+
+Chamaeleon-EXC measures the energy that a 32T32R radio radiates into each of 128 fixed directions, keeps a
+six-minute history of it, and returns a power cap for every PRB of the next slot. It is built in ASAP7 and runs at
+1.0 GHz at the slow corner (SS, 0.63 V, 100 C). The top ``exc_top`` holds the spine: ingest, broadcast, argmax,
+cap control and registers. Eight copies of the hardened partition ``exc_slice`` (``u_slice_0`` to
+``u_slice_7``) each own 16 directions. The ports and registers are given in the interface page; this page is the
+specification of what lies behind them, with the floorplan and clocking.
+
+Data flow
+---------
+
+A slot is 0.5 ms and carries up to 273 PRBs of up to 8 layers, so up to 2,184 vectors. The ingest assembles each
+vector (header and 32 complex port weights) into one of two 768-bit buffers. When a buffer is full the ingest looks
+up the PRB's cap factor from the previous slot in the lookup bank and forms the capped power. The broadcast
+sequencer then sends the vector to all eight slices in lockstep as 128 MAC cycles: for each of the 16 local
+directions, the 8 groups of 4 ports.
+
+Each slice forms the array factor of every local direction against its steering table, squares it, and scales
+it by the requested power into the direction's PRB energy and by the capped power into its slot energy. The PRB
+energies add over the layers of a PRB. After every vector the slice keeps the largest cumulative PRB energy and
+its direction, and it reports them when the next PRB starts or at the close. The spine compares the eight reports,
+and cap control writes the PRB's dominant direction into the cap bank of the current slot.
+
+At the slot strobe the ingest stops taking headers, the sequencer finishes the vectors of the ending slot and the
+slices drain. The spine then issues the close. Each slice adds its slot energies into the current history bin,
+updates its 64-bin window sums and sets each direction's cap factor from the budget compare. Cap control then walks
+PRBs 0 to 272. A PRB that had vectors takes this slot's dominant direction, and a PRB without vectors keeps the
+direction that the lookup bank holds. Each takes that direction's new cap factor, which cap control fetches from
+its slice by a query over the broadcast. The walk writes the 273 cap words into the current bank, and the banks
+then swap, so caps from slot N apply in slot N+1. The caps port sends the 273 words from the new lookup bank in
+PRB order, in cycles that no lookup uses.
+
+Arithmetic
+----------
+
+Every value is an integer. ``>>`` is a floor shift and ``sat32`` limits a sum to 2^32 - 1.
+
+============================  ==========================================================================
+Quantity                      Definition
+============================  ==========================================================================
+weight ``w[p]``               12-bit I and Q, two's complement, port ``p`` = 0 to 31
+steering ``s[d][p]``          8-bit I and Q, two's complement, direction ``d``
+array factor                  ``re = sum(wI sI + wQ sQ)``, ``im = sum(wQ sI - wI sQ)`` over 32 ports, exact
+gain ``G``                    ``((re >> 10)^2 + (im >> 10)^2) >> 14``, 16 bits unsigned
+requested power ``P``         16 bits from the header
+cap factor ``C``              16 bits, 15 fraction bits, at most 0x8000
+capped power ``Pc``           ``(P * C) >> 15``, with ``C`` of the vector's PRB from the lookup bank
+layer PRB energy              ``G * P``, 32 bits
+layer slot energy             ``G * Pc``, 32 bits
+PRB energy ``E[d]``           ``sat32`` of the layer PRB energies of the PRB's vectors in the slot
+slot energy ``S[d]``          ``sat32`` of the layer slot energies of every vector in the slot
+============================  ==========================================================================
+
+The dominant direction of a PRB is the direction with the largest ``E[d]`` over all 128, the lower direction on a
+tie. PRB energies use the requested power, so a direction whose cap factor is 0 stays dominant while the beam
+points at it, and keeps its cap. A PRB that appears again later in the same slot starts new PRB energies, and the
+later dominant direction replaces the earlier one.
+
+History and budget compare
+--------------------------
+
+Each slice keeps 64 bins for each of its 16 directions in the history memory, with a bin index ``b`` (0 to 63),
+a count ``n`` of slots closed in the current bin, and a 38-bit window sum ``W[d]`` that always equals the sum of
+the direction's 64 stored bins. At 11,250 slots a bin, the 64 bins span 6 minutes. A close does, for every local
+direction:
+
+#. ``new = sat32(bin[b][d] + S[d])``, ``W[d] = W[d] + new - bin[b][d]``, ``bin[b][d] = new``, ``S[d] = 0``.
+#. ``n = n + 1``. If ``n >= SLOTS_PER_BIN`` (0 acts as 1), then ``n = 0``, ``b = (b + 1) mod 64``,
+   ``W[d] = W[d] - bin[b][d]`` and ``bin[b][d] = 0``.
+#. With ``M = W[d] >> 6`` (the mean bin energy) and ``B = BUDGET``, set ``C[d]``:
+
+   ================================  ============
+   Condition, first that holds       ``C[d]``
+   ================================  ============
+   ``M >= B``                        0x0000
+   ``M >= B - (B >> 3)``             0x2000
+   ``M >= B - (B >> 2)``             0x4000
+   ``M >= B - (B >> 2) - (B >> 3)``  0x6000
+   otherwise                         0x8000
+   ================================  ============
+
+The cap factor is a step function of the window's use of its budget, so it needs no divider. Reset and the
+clear set every bin, ``W``, ``b`` and ``n`` to 0, and every ``C`` to 0x8000.
+
+Cap words
+---------
+
+Both cap banks hold one 32-bit half-word per PRB (PRB ``p`` in word ``p/2``, half ``p mod 2``). A half-word holds
+a direction, a cap factor and a flag that marks a dominant direction written during the current slot. The walk of
+a close forms, for ``p`` = 0 to 272, the cap word {``p``, ``dir``, ``C[dir]``}, where ``dir`` is the slot's
+dominant direction if PRB ``p`` had vectors, else the direction in the lookup bank. The clear writes direction 0
+and 0x8000 into every word of both banks. Every half of the current bank is rewritten by every walk, so a flag left
+from an earlier slot cannot survive.
+
+Units
+-----
+
+==============  ==========  ========================================================================
+Unit            Level       Function
+==============  ==========  ========================================================================
+ingest          spine       weights handshake, beat assembly, two vector buffers, header check,
+                            slot tag of each vector, cap lookup, capped power
+broadcast       spine       vector sequencer (16 directions x 8 groups), table-access gaps, close
+                            and query commands, equal-depth pipeline to all slices
+argmax          spine       north/south compare in each column, then a compare tree toward the west
+cap control     spine       PRB tracking, dominant-direction writes, close sequencing, walk, bank
+                            swap, caps port
+register        spine       AXI4-Lite slave, request/acknowledge transfer to ``clk``, spine registers,
+interface                   register bus master
+MAC lanes       slice       4 complex multipliers (12-bit by 8-bit), adder tree, one-cycle accumulator
+                            over the 8 groups of a direction
+energy          slice       gain, scaling by both powers, 16 PRB and 16 slot energies, running maximum
+history         slice       history memory, bin and slot counters, window sums, budget compare,
+                            cap factors, clear
+slice           slice       register bus decode, steering table access and write holding register,
+registers                   reserved gain-table addresses
+==============  ==========  ========================================================================
+
+MAC lanes
+~~~~~~~~~
+
+``LANES`` is 4. A vector takes 16 x ceil(32 / ``LANES``) = 128 cycles, so a slot's 2,184 vectors take 279.6 us.
+The steering word holds exactly 4 coefficients and one word is read a cycle, so a slice cannot feed 5 or 6 lanes.
+Three lanes would take 384 us, which fits the 0.5 ms slot but misses the 280 us that the requirements state and
+needs a realignment buffer, so 3 lanes stay the fallback. The first synthesis (runs/) records the cell count
+against the planned 26,000 a slice.
+
+The lanes form four complex products a cycle. The slice registers every broadcast input, reads the steering
+entry {``bc_dir``, ``bc_group``} from that register, and delays the weights by the memory's one-cycle read. The
+products, the adder tree and the accumulator each have their own stage, and no stage holds more than one
+multiplier or one adder level, so that every stage fits about 600 ps at the slow corner with scan flip-flops.
+
+Energy
+~~~~~~
+
+One direction's array factor completes every 8 cycles, so the gain, the two power products and the energy
+updates are pipelined without sharing. The powers of a vector arrive in its first two MAC cycles and are moved to
+the energy stage when its direction 0 reaches it, because the last directions of the previous vector are still in
+the pipeline then. ``bc_prb_first`` travels with direction 0 to restart the PRB energies and trigger the report of
+the previous PRB. A slice reports only if a vector has reached it since its last report, and the spine expects a
+report for every PRB that has ended, so the two always pair.
+
+Broadcast
+~~~~~~~~~
+
+The broadcast is an equal-depth tree. The sequencer's output register in the spine (the spine ingest register of
+the broadcast) feeds one trunk register near the middle of the band, one register for each column, and each
+slice's input register, so every slice takes a broadcast word 3 cycles after the spine sends it (at most 6
+allowed, equal for all eight). The register bus runs through the same three stages from the east tail, and the
+argmax returns through one column stage and a compare tree of two stages toward the west head.
+
+The sequencer starts a vector every 128 cycles while buffers are full. It leaves a one-cycle gap at the next
+vector boundary when the register bus master has sent a steering table command, and a slice performs such a
+command in the first cycle in which its broadcast input register holds no MAC cycle.
+
+Close sequence
+~~~~~~~~~~~~~~
+
+#. The registered strobe stops headers. Vectors of the ending slot finish their broadcast.
+#. The spine waits 16 cycles for the slices' pipelines to drain and sends ``bc_close``.
+#. The slices report the last PRB and run their close, which ends within 48 cycles.
+#. The spine waits 64 cycles after ``bc_close``, so 16 cycles are left for the element-pattern gain of the
+   planned ECO, and the last PRB's dominant direction is written.
+#. The walk reads both banks for two PRBs every two cycles, queries both directions' new cap factors, and writes
+   the two cap words into the current bank. It takes about 300 cycles.
+#. When the caps of the previous close have all been accepted, the banks swap, the caps port starts the new 273
+   words, vectors of the new slot may start, and ``wgt_ready`` rises.
+
+Register accesses to slices are held from the strobe to the swap.
+
+Memories
+--------
+
+=============  ===============  =====  =====  ==================================================================
+Instance       Macro            Level  Count  Use
+=============  ===============  =====  =====  ==================================================================
+steering       fakeram7_128x64  slice  8      {direction, group}: 4 ports of 8-bit I/Q; read every MAC cycle
+history        fakeram_256x128  slice  8      {bin, direction quad}: 4 directions of 32-bit bin energy
+cap bank A, B  fakeram_256x64   spine  2      two 32-bit half-words a word, PRB ``p`` in word ``p/2``
+=============  ===============  =====  =====  ==================================================================
+
+Every macro sits behind a wrapper that also disables it in ``test_mode``. The macros are single-port without a
+write mask, so the steering table is written as two halves collected in the slice, and a dominant direction is
+written into the cap bank by a read followed by a write of the whole word. The fakeram7_128x64 ships an empty
+model, so the project simulates its own (tb/models). The kit gives these macros a typical view only, so their
+timing carries a 10% derate and every figure that rests on it is an estimate.
+
+Clock gates sit behind a wrapper around the kit's ICG cell, whose test enable is ``test_mode``. The spine gates
+the clock of each vector buffer, and the slice gates the window sums and cap factors, which change only at a close.
+
+Clocks, resets and modes
+------------------------
+
+=============  ============  =========  ==============================================
+Clock          Port          Period     Domain
+=============  ============  =========  ==============================================
+``clk``        west edge     1.000 ns   everything but the AXI4-Lite slave
+``axi_aclk``   east edge     2.000 ns   AXI4-Lite slave and its half of the transfer
+=============  ============  =========  ==============================================
+
+``axi_aclk`` is ``clk`` divided by two in the chip's clock generator, so the two are timed together and nothing
+is asynchronous. The transfer is a four-phase request and acknowledge on registers. The AXI side raises a request
+with its address and data held, the core side answers with an acknowledge and the response, and each side drops
+its signal when it sees the other's. The core side also shows that it is busy, and the AXI side raises no new
+request while it is, so a request can never meet the response of an older one after either reset. Each side sees
+the other's reset through a register: the AXI side ends a pending transaction with ``SLVERR`` when the core
+enters reset, and the core side drops a response whose request has gone.
+
+The chip must deliver the two clock pins within 50 ps of each other (integration notes). The constraints add that
+skew to the setup and hold uncertainty of every path between the two clocks, at both corners.
+
+``rst_n`` must stay low for 4 ``clk`` cycles, which gives the AXI side two of its edges to see it, and
+``axi_aresetn`` for 2 ``axi_aclk`` cycles. The slices take ``rst_n`` through the broadcast's three stages. The
+clear after a core reset runs 272 cycles: 256 for the memories, 4 for the reset to leave the slices and 12 to
+spare.
+
+The modes are ``func`` and ``shift`` (scan shift at 100 MHz on both clocks). In ``shift`` the clock gates are open
+and the memories disabled by ``test_mode``.
+
+Floorplan
+---------
+
+The slice is 90.72 um high (336 rows): the history macro is 84.0 um, and 3.36 um of halo above and below it keep
+rows with taps there. The history macro stands as a full-height column at the west edge, with a region of lower
+placement density beside it for the ECO. The steering macro sits at the south (spine-facing) edge next to the MAC
+lanes, which read it every cycle. All signal pins are on the south edge. The width follows from 52% utilization
+(standard cells and macros over the core) at the first synthesis's area. The slice grid has M1 rails and M5 and
+M6 straps, placed symmetrically about the slice's horizontal centre line so that the R0 copies to the north and
+the MX copies to the south meet the top's M7 straps alike.
+
+Column ``c`` (0 to 3, west to east) of the top holds slice ``2c`` to the north (R0) and ``2c+1`` to the south
+(MX), so every slice faces the band between the rows with the same pin order. Channels between slices are at most
+10 um. The west head holds the ingest, both cap banks, the last argmax stage and the caps port next to the
+west-edge pins. The east tail holds the AXI4-Lite slave and the register bus master next to the east-edge pins.
+Slices route to M6 and the top to M7. M8 and M9 carry power, with the top's pins on M9.
+
+The requirements ask for an outline of about 4.5:1. With upright memories at 52% the slice is set by the 84 um
+history macro, and the outline comes out near 3:1. Turning the macro by 90 degrees is not allowed in a FinFET
+process, and filling the strip would halve the slices' utilization, so the ratio is measured at the first
+floorplan and listed as a miss with this cause.
+
+The static drop limit of 3% is shared as 0.75% in the slice and 2.25% in the top. The top's drop is computed from
+feed points on M9 at a bump pitch of 50 um.
+
+ECO provisions
+--------------
+
+The planned ECO multiplies each direction's slot energy by an 8-bit gain from a 16-entry table in each slice
+before the bin update. The slice keeps the register addresses of that table (``GAIN``, reads return 0), 16 spare
+cycles in the close, and the low-density region beside the history macro. One ECO slice then serves all eight
+positions with outline, pins and macro placement unchanged.

@@ -1,0 +1,31 @@
+# Chamaeleon-EXC direction slice: the specification's limits
+
+kind = "block"
+kit = "asap7"
+
+# planned 26,000 cells; ceiling twice that
+cells = 52000
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# 3% static drop shared between levels: 0.75% here, 2.25% at the top
+[limits]
+ir_drop_pct = 0.75
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power.macro_mw]
+fakeram7_128x64 = 3.0
+fakeram_256x128 = 6.0
