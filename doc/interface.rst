@@ -68,6 +68,7 @@ quadrature weight in the high 12 bits, both in two's complement.
 Send the vectors of a slot in ascending PRB order with the layers of a PRB back to back. A PRB ends when a
 header names another PRB or when the slot strobe arrives, so no last-layer flag is needed. A header that names
 a PRB above 272 is accepted with its six data beats, and the vector is discarded and counted in ``HDR_ERRORS``.
+A discarded vector neither ends nor starts a PRB.
 The block never stalls a vector inside its seven beats once the header is accepted. At full load it accepts a
 vector every 128 cycles.
 
@@ -184,8 +185,9 @@ Local direction ``d`` of slice ``k`` is direction ``16k + d``. A steering entry 
 ports ``4g`` and ``4g+1``, the high half ports ``4g+2`` and ``4g+3``. In each half, bits [15:0] belong to the
 lower port, with the in-phase coefficient in [7:0] and the quadrature one in [15:8], both in two's complement.
 
-A write to the low half is held in the slice. A write to the high half writes the whole entry, so write the low
-half first. A read returns the half from the table.
+A write to the low half is held in the slice's holding register. A write to the high half writes the entry that
+it names with its own data and the held low half, so write the low half first. A read returns the half from the
+table. The holding register has no reset.
 
 Where requests meet
 -------------------

@@ -1,0 +1,921 @@
+#!/usr/bin/env python3
+# Bench case generator
+
+import argparse
+import copy
+import filecmp
+import math
+import os
+import random
+import sys
+import time
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import exc_model as m
+import program as p
+
+REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+STEER_AMPLITUDE = 100
+BEAM_AMPLITUDE = 1500
+NOISE = 100
+
+# One direction in each slice that most PRBs point at
+HOT = [9, 26, 45, 58, 77, 90, 101, 122]
+
+
+# Steering tables and weights
+
+def beam_phase(direction):
+    return math.pi * (2 * direction + 1 - m.DIRECTIONS) / m.DIRECTIONS
+
+
+def steering_coefficient(direction, port):
+    phase = beam_phase(direction) * port
+    return round(STEER_AMPLITUDE * math.cos(phase)), round(STEER_AMPLITUDE * math.sin(phase))
+
+
+def steering_halves(direction, group, negate=False):
+    sign = -1 if negate else 1
+    pairs = []
+    for port in range(4 * group, 4 * group + 4):
+        in_phase, quadrature = steering_coefficient(direction, port)
+        pairs.append((max(-128, min(127, sign * in_phase)), max(-128, min(127, sign * quadrature))))
+    return m.encode_half(pairs[0], pairs[1]), m.encode_half(pairs[2], pairs[3])
+
+
+def clip12(value):
+    return max(-2048, min(2047, int(round(value))))
+
+
+def beam_weights(rng, beams, silent_groups=()):
+    weights = []
+    for port in range(m.PORTS):
+        if port // 4 in silent_groups:
+            weights.append((0, 0))
+            continue
+        in_phase = sum(amplitude * math.cos(beam_phase(d) * port) for d, amplitude in beams)
+        quadrature = sum(amplitude * math.sin(beam_phase(d) * port) for d, amplitude in beams)
+        weights.append((clip12(in_phase + rng.randint(-NOISE, NOISE)),
+                        clip12(quadrature + rng.randint(-NOISE, NOISE))))
+    return weights
+
+
+def layer(rng, prb, index, direction, power=None, silent_groups=()):
+    if power is None:
+        power = rng.randint(1000, 3000)
+    amplitude = rng.randint(1100, BEAM_AMPLITUDE)
+    weights = beam_weights(rng, [(direction, amplitude)], silent_groups)
+    return p.Vector(prb, index, power, weights)
+
+
+def random_reserved(rng):
+    # Set bits outside the PRB, layer and power fields
+    reserved = 0
+    for low, high in ((9, 16), (19, 32), (48, 128)):
+        reserved |= rng.getrandbits(high - low) << low
+    return reserved
+
+
+def prb_layers(rng, prb, count, user, silent_groups=()):
+    vectors = []
+    for index in range(count):
+        direction = user
+        if index and rng.random() < 0.5:
+            direction = rng.choice(HOT)
+        vectors.append(layer(rng, prb, index, direction, silent_groups=silent_groups))
+    return vectors
+
+
+def make_slot(rng, plan, silent_groups=()):
+    # plan: list of (PRB, layers, user direction or None)
+    vectors = []
+    for prb, count, user in plan:
+        if user is None:
+            user = rng.choice(HOT) if rng.random() < 0.7 else rng.randrange(m.DIRECTIONS)
+        vectors.extend(prb_layers(rng, prb, count, user, silent_groups))
+    return vectors
+
+
+# Common program steps
+
+def write_tables(prog, axi_resets=()):
+    prog.comment("steering tables, low half then high half of every entry")
+    for slice_index in range(m.SLICES):
+        for entry in range(m.ENTRIES):
+            direction = slice_index * m.LOCAL_DIRECTIONS + (entry >> 3)
+            low, high = steering_halves(direction, entry & 7)
+            prog.write_slice(slice_index, 2 * entry, low)
+            prog.write_slice(slice_index, 2 * entry + 1, high)
+        if slice_index < len(axi_resets):
+            prog.axi_reset(axi_resets[slice_index])
+
+
+def set_all(prog, word, value):
+    for slice_index in range(m.SLICES):
+        prog.write_slice(slice_index, word, value)
+
+
+def send(prog, vectors, idle=0):
+    for vector in vectors:
+        prog.vector(vector, idle)
+        idle = 0
+
+
+def read_direction(prog, direction):
+    prog.read_slice(direction >> 4, m.WORD_CAP + (direction & 15))
+    prog.read_slice(direction >> 4, m.WORD_WINDOW + (direction & 15))
+
+
+def read_bin(prog, slice_index):
+    prog.read_slice(slice_index, m.WORD_BIN)
+
+
+def read_counters(prog):
+    prog.read(m.SPINE_STATUS, mask=0x1)
+    prog.read(m.SPINE_SLOT_COUNT)
+    prog.read(m.SPINE_HDR_ERRORS)
+    prog.read(m.SPINE_STROBE_LOST)
+
+
+def spaced_strobe(prog):
+    return prog.strobe(prog.spacing_idle())
+
+
+# Budget search on a copy of the model
+
+def simulate(model, slots, budgets):
+    trial = copy.deepcopy(model)
+    for slice_index, budget in budgets.items():
+        trial.slices[slice_index].budget = budget
+    history = []
+    for slot in slots:
+        for vector in slot:
+            trial.vector(vector.header, vector.beats)
+        words = trial.strobe()
+        history.append({
+            "caps": [trial.cap_of(d) for d in range(m.DIRECTIONS)],
+            "window": [trial.window_of(d) for d in range(m.DIRECTIONS)],
+            "words": words,
+        })
+    return history
+
+
+THRESHOLDS = {
+    0x0000: lambda budget: budget,
+    0x2000: lambda budget: budget - (budget >> 3),
+    0x4000: lambda budget: budget - (budget >> 2),
+    0x6000: lambda budget: budget - (budget >> 2) - (budget >> 3),
+}
+
+SCALE = {0x0000: 1.0, 0x2000: 0.875, 0x4000: 0.75, 0x6000: 0.625}
+
+
+def boundary_budget(mean, factor):
+    # Find a budget whose threshold for this factor equals the mean exactly
+    threshold = THRESHOLDS[factor]
+    guess = int(mean / SCALE[factor])
+    for budget in range(max(0, guess - 16), guess + 17):
+        if threshold(budget) == mean:
+            return budget
+    raise p.ProgramError("no budget puts %d on the %04x threshold" % (mean, factor))
+
+
+def hottest(model, slots):
+    history = simulate(model, slots, {})
+    windows = history[0]["window"]
+    return max(range(m.DIRECTIONS), key=lambda d: windows[d])
+
+
+def budget_for(model, slots, target, close_index, factor):
+    # The target keeps 1.0 before this close and reaches the factor exactly on its threshold
+    slice_index = target >> 4
+    budget = None
+    for _ in range(8):
+        budgets = {} if budget is None else {slice_index: budget}
+        history = simulate(model, slots, budgets)
+        mean = history[close_index]["window"][target] >> 6
+        found = boundary_budget(mean, factor)
+        if found == budget:
+            break
+        budget = found
+    history = simulate(model, slots, {slice_index: budget})
+    trace = [entry["caps"][target] for entry in history]
+    if trace[close_index] != factor or any(c != m.CAP_ONE for c in trace[:close_index]):
+        raise p.ProgramError("budget %d gives factors %s for direction %d" % (budget, trace, target))
+    return budget, " ".join("0x%04x" % factor for factor in trace)
+
+
+def user_plan(rng, prbs, layer_counts, users):
+    return [(prb, rng.choice(layer_counts), rng.choice(users)) for prb in prbs]
+
+
+# Cases
+
+def case_workload():
+    rng = random.Random(101)
+    prog = p.Program("workload", "full-rate vectors over three slots, PRBs of 1 to 8 layers")
+    write_tables(prog)
+    set_all(prog, m.WORD_SLOTS_PER_BIN, 1)
+
+    slots = []
+    for _ in range(3):
+        counts = list(range(1, 9))
+        while sum(counts) < 60:
+            counts.append(min(rng.randint(1, 8), 60 - sum(counts)))
+        rng.shuffle(counts)
+        prbs = sorted(rng.sample(range(m.PRBS), len(counts)))
+        slots.append(make_slot(rng, [(prb, count, None) for prb, count in zip(prbs, counts)]))
+
+    target = hottest(prog.model, slots)
+    budget, trace = budget_for(prog.model, slots, target, 0, 0x4000)
+    prog.comment("direction %d reaches 0x4000 at the first close (factors %s)" % (target, trace))
+    prog.write_slice(target >> 4, m.WORD_BUDGET, budget)
+
+    for number, slot in enumerate(slots):
+        prog.comment("slot %d: %d vectors at full rate" % (number + 1, len(slot)))
+        send(prog, slot)
+        prog.strobe()
+
+    prog.drain()
+    read_direction(prog, target)
+    read_bin(prog, target >> 4)
+    read_counters(prog)
+    prog.end()
+    return prog
+
+
+def case_first_slot():
+    rng = random.Random(102)
+    prog = p.Program("first_slot", "the first slot after reset, then after a core reset")
+    write_tables(prog)
+
+    def reset_values():
+        for slice_index in (0, 5):
+            for word in (m.WORD_BUDGET, m.WORD_SLOTS_PER_BIN, m.WORD_BIN, m.WORD_CAP + 3, m.WORD_WINDOW + 3):
+                prog.read_slice(slice_index, word)
+        prog.drain()
+        read_counters(prog)
+
+    prog.comment("reset values")
+    reset_values()
+
+    first = make_slot(rng, user_plan(rng, [0, 1, 17, 100, 200, 271, 272], [1, 2, 3], HOT))
+    second = make_slot(rng, user_plan(rng, [0, 2, 50, 100, 150, 272], [1, 2], HOT))
+    target = hottest(prog.model, [first, second])
+    budget, trace = budget_for(prog.model, [first, second], target, 0, 0x2000)
+    watched = sorted({target} | {d for d in HOT[:4]})
+
+    for run in range(2):
+        prog.comment("run %d: direction %d reaches 0x2000 at the first close (factors %s)" % (run + 1, target, trace))
+        prog.write_slice(target >> 4, m.WORD_BUDGET, budget)
+
+        prog.comment("first slot, every PRB at a cap of 1.0")
+        send(prog, first)
+        prog.strobe()
+        for direction in watched:
+            read_direction(prog, direction)
+        read_bin(prog, target >> 4)
+
+        prog.comment("second slot, scaled by the first slot's caps")
+        send(prog, second)
+        prog.strobe()
+        for direction in watched:
+            read_direction(prog, direction)
+        prog.drain()
+        read_counters(prog)
+
+        if run == 0:
+            prog.comment("core reset at its minimum length")
+            prog.core_reset(4)
+            prog.ready_wait()
+            reset_values()
+
+    prog.end()
+    return prog
+
+
+def case_partial():
+    rng = random.Random(103)
+    prog = p.Program("partial", "partial loads: a gap at PRB 100, PRBs 50 to 150 only, an empty slot")
+    write_tables(prog)
+    set_all(prog, m.WORD_SLOTS_PER_BIN, 1)
+
+    gap_prbs = [0] + list(range(95, 100)) + list(range(101, 106)) + [272]
+    slot_gap = make_slot(rng, user_plan(rng, gap_prbs, [1], HOT[2:5]))
+    for vector in slot_gap[3:9]:
+        vector.header |= random_reserved(rng)
+    bad = layer(rng, 300, 0, HOT[0])
+    middle = [(prb, rng.randint(1, 2), None) for prb in range(50, 151, 10)]
+    slot_middle = make_slot(rng, middle)
+
+    target = hottest(prog.model, [slot_gap, slot_middle])
+    budget, trace = budget_for(prog.model, [slot_gap, slot_middle], target, 0, 0x4000)
+    prog.comment("direction %d reaches 0x4000 at the first close (factors %s)" % (target, trace))
+    prog.write_slice(target >> 4, m.WORD_BUDGET, budget)
+
+    prog.comment("PRBs around 100 with 100 missing, a discarded header between 99 and 101")
+    send(prog, slot_gap[:6])
+    prog.vector(bad)
+    send(prog, slot_gap[6:])
+    prog.strobe()
+    read_direction(prog, target)
+
+    prog.comment("PRBs 50 to 150 only, the others keep the lookup bank's directions")
+    send(prog, slot_middle)
+    prog.strobe()
+    read_direction(prog, target)
+
+    prog.comment("empty slot")
+    prog.wait(1600)
+    prog.strobe()
+    read_direction(prog, target)
+    read_bin(prog, target >> 4)
+
+    prog.comment("PRBs at capped directions, a PRB seen again, a PRB with zero power")
+    late = []
+    late += prb_layers(rng, 60, 2, target)
+    late += prb_layers(rng, 99, 1, target)
+    late += prb_layers(rng, 120, 2, HOT[6])
+    late += prb_layers(rng, 130, 1, HOT[1])
+    late += prb_layers(rng, 120, 1, HOT[3])
+    late.append(layer(rng, 140, 0, HOT[5], power=0))
+    late += prb_layers(rng, 200, 3, target)
+    prog.wait(prog.spacing_idle())
+    send(prog, late)
+    prog.strobe()
+    for direction in sorted({target, HOT[1], HOT[3], HOT[6]}):
+        read_direction(prog, direction)
+
+    prog.drain()
+    read_counters(prog)
+    prog.end()
+    return prog
+
+
+def case_budget():
+    rng = random.Random(104)
+    prog = p.Program("budget", "a budget crossed in slot N caps slot N, a DDDSU pattern, bin rollover")
+    write_tables(prog)
+    set_all(prog, m.WORD_SLOTS_PER_BIN, 2)
+
+    target = HOT[3]
+    others = [d for d in HOT if d != target]
+    crossing = []
+    for _ in range(4):
+        prbs = sorted(rng.sample(range(m.PRBS), 6))
+        plan = [(prb, rng.randint(1, 2), target if index % 2 == 0 else rng.choice(others))
+                for index, prb in enumerate(prbs)]
+        crossing.append(make_slot(rng, plan))
+    budget, trace = budget_for(prog.model, crossing, target, 2, 0x4000)
+    prog.comment("direction %d reaches 0x4000 at the third close (factors %s)" % (target, trace))
+    prog.write_slice(target >> 4, m.WORD_BUDGET, budget)
+
+    for number, slot in enumerate(crossing):
+        prog.comment("slot %d, two slots a bin" % (number + 1))
+        send(prog, slot)
+        prog.strobe()
+        read_direction(prog, target)
+        read_bin(prog, target >> 4)
+
+    prog.comment("one slot a bin from here")
+    set_all(prog, m.WORD_SLOTS_PER_BIN, 1)
+    prbs = sorted(rng.sample(range(m.PRBS), 8))
+    for number, kind in enumerate("DDDSU"):
+        if kind == "D":
+            plan = [(prb, rng.randint(1, 2), target if index % 2 == 0 else rng.choice(others))
+                    for index, prb in enumerate(prbs)]
+            slot = make_slot(rng, plan)
+            prog.comment("DDDSU slot %d: loaded" % (number + 1))
+            send(prog, slot)
+        elif kind == "S":
+            prog.comment("DDDSU slot %d: idle" % (number + 1))
+            prog.wait(prog.spacing_idle())
+        else:
+            prog.comment("DDDSU slot %d: loaded, PRBs away from the capped direction" % (number + 1))
+            plan = [(prb, 1, rng.choice(others)) for prb in prbs[::2]]
+            send(prog, make_slot(rng, plan))
+        spaced_strobe(prog)
+        read_direction(prog, target)
+        read_bin(prog, target >> 4)
+
+    prog.drain()
+    read_counters(prog)
+    prog.end()
+    return prog
+
+
+def case_cap_zero():
+    rng = random.Random(105)
+    prog = p.Program("cap_zero", "a direction at a cap of 0 keeps its direction and cap")
+    write_tables(prog)
+    set_all(prog, m.WORD_SLOTS_PER_BIN, 1)
+
+    target = HOT[5]
+    others = [d for d in HOT if d != target]
+
+    def loaded():
+        prbs = sorted(rng.sample(range(m.PRBS), 6))
+        plan = [(prb, rng.randint(1, 2), target if index % 2 == 0 else rng.choice(others))
+                for index, prb in enumerate(prbs)]
+        return make_slot(rng, plan)
+
+    slots = [loaded(), loaded()]
+    budget, trace = budget_for(prog.model, slots, target, 1, 0x0000)
+    prog.comment("direction %d reaches 0 at the second close (factors %s)" % (target, trace))
+    prog.write_slice(target >> 4, m.WORD_BUDGET, budget)
+
+    for number in range(6):
+        if number == 3:
+            prog.comment("slot %d: idle" % (number + 1))
+            prog.wait(prog.spacing_idle())
+        else:
+            slot = slots[number] if number < 2 else loaded()
+            prog.comment("slot %d" % (number + 1))
+            send(prog, slot)
+        spaced_strobe(prog)
+        read_direction(prog, target)
+
+    prog.comment("raise the budget, so the factor comes back at the next close")
+    prog.write_slice(target >> 4, m.WORD_BUDGET, 4 * budget)
+    send(prog, loaded())
+    prog.strobe()
+    read_direction(prog, target)
+
+    prog.drain()
+    read_counters(prog)
+    prog.end()
+    return prog
+
+
+def case_table_access():
+    rng = random.Random(106)
+    prog = p.Program("table_access", "steering table writes and read-backs while vectors run")
+    write_tables(prog)
+
+    # Only group 7 entries change while vectors run, and those vectors leave ports 28 to 31 at 0
+    silent = (7,)
+    changed = [19, 74, 96]
+    extra = 97
+
+    def quiet(count):
+        plan = [(prb, 1, rng.choice(changed + [extra] + HOT)) for prb in sorted(rng.sample(range(m.PRBS), count))]
+        return make_slot(rng, plan, silent_groups=silent)
+
+    def loud(count):
+        prbs = sorted(rng.sample(range(m.PRBS), count))
+        plan = [(prb, 1, (changed + [extra])[index % 4]) for index, prb in enumerate(prbs)]
+        return make_slot(rng, plan)
+
+    def steer(direction, half):
+        return direction >> 4, m.steer_word(direction & 15, 7, half)
+
+    def write_entry(direction, negate):
+        low, high = steering_halves(direction, 7, negate)
+        prog.write_slice(*steer(direction, 0), low)
+        prog.write_slice(*steer(direction, 1), high)
+
+    def read_entry(direction):
+        prog.read_slice(*steer(direction, 0))
+        prog.read_slice(*steer(direction, 1))
+
+    for number, negate in enumerate((True, False)):
+        prog.comment("slot %d: group 7 of directions %s %s under traffic"
+                     % (number + 1, changed + [extra], "negated" if negate else "restored"))
+        send(prog, quiet(2))
+        write_entry(changed[0], negate)
+        send(prog, quiet(1))
+        read_entry(changed[0])
+        send(prog, quiet(2))
+
+        prog.comment("a low half alone is only held")
+        low, high = steering_halves(changed[1], 7, negate)
+        prog.write_slice(*steer(changed[1], 0), low)
+        read_entry(changed[1])
+        prog.write_slice(*steer(changed[1], 1), high)
+        read_entry(changed[1])
+        send(prog, quiet(1))
+
+        prog.comment("a high half takes the held low half, whichever entry it names")
+        low, _ = steering_halves(changed[2], 7, negate)
+        _, high = steering_halves(extra, 7, negate)
+        prog.write_slice(*steer(changed[2], 0), low)
+        prog.write_slice(*steer(extra, 1), high)
+        read_entry(extra)
+        send(prog, quiet(1))
+
+        prog.comment("back-to-back writes and reads")
+        write_entry(changed[2], negate)
+        low, _ = steering_halves(extra, 7, negate)
+        prog.write_slice(*steer(extra, 0), low)
+        prog.write_slice(*steer(extra, 1), high)
+        for direction in changed + [extra]:
+            read_entry(direction)
+        read_entry(HOT[2])
+
+        prog.comment("vectors that use the new entries")
+        send(prog, loud(8))
+        prog.strobe()
+        for direction in changed + [extra]:
+            read_direction(prog, direction)
+
+    prog.drain()
+    read_counters(prog)
+    prog.end()
+    return prog
+
+
+def case_strobe_split():
+    rng = random.Random(107)
+    prog = p.Program("strobe_split", "strobes inside a PRB, with no vector in flight, back to back")
+    write_tables(prog)
+    set_all(prog, m.WORD_SLOTS_PER_BIN, 1)
+
+    prog.comment("a strobe after each layer of a four-layer PRB, the next layer sent right after it")
+    split = {}
+    beams = {}
+    for prb, cut in ((30, 1), (130, 2), (230, 3)):
+        before, after = rng.sample(HOT, 2)
+        beams[prb] = (before, after)
+        split[prb] = [layer(rng, prb, index, before if index < cut else after, power=1500) for index in range(4)]
+    fill = [make_slot(rng, user_plan(rng, prbs, [1, 2, 3], HOT))
+            for prbs in ([5, 12, 20], [40, 80, 120], [140, 180, 220], [240, 250, 260])]
+    slots = [
+        fill[0] + split[30][:1],
+        split[30][1:] + fill[1] + split[130][:2],
+        split[130][2:] + fill[2] + split[230][:3],
+        split[230][3:] + fill[3],
+    ]
+    watched = sorted({d for pair in beams.values() for d in pair})
+    for number, slot in enumerate(slots):
+        prog.comment("slot %d" % (number + 1))
+        send(prog, slot)
+        prog.strobe()
+        for direction in watched:
+            read_direction(prog, direction)
+
+    prog.comment("a strobe with no vector in flight")
+    send(prog, make_slot(rng, user_plan(rng, [3, 70, 140], [2], HOT)))
+    prog.wait(400)
+    prog.strobe(prog.spacing_idle())
+
+    prog.comment("two strobes in adjacent cycles: the second is held and its slot is empty")
+    prog.wait(3000)
+    send(prog, make_slot(rng, user_plan(rng, [9, 90, 190], [2], HOT)))
+    prog.strobe(prog.spacing_idle())
+    prog.strobe()
+    prog.wait(3000)
+
+    prog.comment("a second strobe during the close")
+    send(prog, make_slot(rng, user_plan(rng, [8, 80, 160], [1], HOT)))
+    prog.strobe(prog.spacing_idle())
+    prog.strobe(150)
+    prog.wait(3000)
+    prog.drain()
+    read_counters(prog)
+
+    prog.comment("PRB 5 alone, one layer a slot, each sent right after the strobe")
+    user = HOT[6]
+    single = [[layer(rng, 5, 0, user, power=2500)] for _ in range(4)]
+    budget, trace = budget_for(prog.model, single, user, 1, 0x6000)
+    prog.comment("direction %d reaches 0x6000 at the second of these closes (factors %s)" % (user, trace))
+    prog.write_slice(user >> 4, m.WORD_BUDGET, budget)
+    send(prog, single[0])
+    for number in range(len(single)):
+        prog.wait(prog.spacing_idle())
+        prog.strobe()
+        if number + 1 < len(single):
+            send(prog, single[number + 1])
+        read_direction(prog, user)
+
+    prog.drain()
+    read_counters(prog)
+    prog.end()
+    return prog
+
+
+def case_cap_backpressure():
+    rng = random.Random(108)
+    prog = p.Program("cap_backpressure", "cap_ready low while weights go on, a slow reader, a held bank swap")
+    write_tables(prog)
+    set_all(prog, m.WORD_SLOTS_PER_BIN, 1)
+
+    def loaded():
+        return make_slot(rng, user_plan(rng, sorted(rng.sample(range(m.PRBS), 5)), [1, 2], HOT))
+
+    slots = [loaded() for _ in range(6)]
+    target = hottest(prog.model, slots[:2])
+    budget, trace = budget_for(prog.model, slots, target, 0, 0x2000)
+    prog.comment("direction %d reaches 0x2000 at the first close (factors %s)" % (target, trace))
+    prog.write_slice(target >> 4, m.WORD_BUDGET, budget)
+
+    prog.comment("weights of the next slot go in before any cap is read")
+    prog.cap_ready(0)
+    send(prog, slots[0])
+    prog.strobe()
+    send(prog, slots[1])
+    prog.cap_ready(1)
+    spaced_strobe(prog)
+
+    prog.comment("slow reader, one cap every few cycles")
+    prog.wait(700)
+    for _ in range(90):
+        prog.cap_ready(1)
+        prog.cap_ready(0)
+        prog.wait(3)
+    prog.cap_ready(1)
+    prog.drain()
+    read_direction(prog, target)
+
+    prog.comment("caps of one close unread while the next close waits to swap the banks")
+    prog.cap_ready(0)
+    send(prog, slots[2])
+    spaced_strobe(prog)
+    read_direction(prog, target)
+    send(prog, slots[3])
+    spaced_strobe(prog)
+    prog.wait(1500)
+    prog.cap_ready(1)
+    prog.drain()
+    read_direction(prog, target)
+
+    prog.comment("normal slots after it")
+    for slot in slots[4:]:
+        send(prog, slot)
+        spaced_strobe(prog)
+    prog.drain()
+    read_direction(prog, target)
+    read_counters(prog)
+    prog.end()
+    return prog
+
+
+def case_reset_core():
+    rng = random.Random(109)
+    prog = p.Program("reset_core", "core resets in mid-vector, during a close, with caps unsent")
+    write_tables(prog)
+
+    def setup(budget):
+        set_all(prog, m.WORD_SLOTS_PER_BIN, 1)
+        prog.write_slice(target >> 4, m.WORD_BUDGET, budget)
+
+    def loaded(count=4):
+        return make_slot(rng, user_plan(rng, sorted(rng.sample(range(m.PRBS), count)), [1, 2], HOT))
+
+    def after_reset():
+        # The first access after a reset must wait for the clear by itself
+        prog.read_slice(target >> 4, m.WORD_BUDGET)
+        read_direction(prog, target)
+        read_bin(prog, target >> 4)
+        prog.read(m.SPINE_HDR_ERRORS)
+        prog.read_slice(3, m.steer_word(4, 2, 1))
+
+    first = loaded(6)
+    target = hottest(prog.model, [first])
+    budget, trace = budget_for(prog.model, [first], target, 0, 0x4000)
+    prog.comment("direction %d reaches 0x4000 at the first close (factors %s)" % (target, trace))
+    setup(budget)
+    send(prog, first)
+    prog.strobe()
+    read_direction(prog, target)
+
+    for beats in (3, 1, 6):
+        prog.comment("core reset after %d beats of a vector" % beats)
+        send(prog, loaded(2))
+        prog.vector_reset(layer(rng, 77, 0, HOT[1]), beats, 4 if beats != 6 else 9)
+        after_reset()
+        setup(budget)
+        send(prog, loaded())
+        spaced_strobe(prog)
+        read_direction(prog, target)
+
+    for delay in (0, 150, 450):
+        prog.comment("core reset %d cycles after a strobe" % delay)
+        send(prog, [layer(rng, 400, 0, HOT[0])])
+        send(prog, loaded())
+        spaced_strobe(prog)
+        if delay:
+            prog.wait(delay)
+        prog.core_reset(4)
+        send(prog, loaded(3))
+        after_reset()
+        setup(budget)
+        spaced_strobe(prog)
+
+    prog.comment("core reset with the caps of a close unsent")
+    prog.drain()
+    prog.cap_ready(0)
+    send(prog, loaded())
+    spaced_strobe(prog)
+    prog.wait(1200)
+    prog.core_reset(5)
+    prog.cap_ready(1)
+    after_reset()
+
+    prog.comment("normal traffic after the resets")
+    setup(budget)
+    for _ in range(2):
+        send(prog, loaded(5))
+        spaced_strobe(prog)
+        read_direction(prog, target)
+    prog.drain()
+    read_counters(prog)
+    prog.end()
+    return prog
+
+
+def case_reset_axi():
+    rng = random.Random(110)
+    prog = p.Program("reset_axi", "AXI resets alone during traffic, then both resets together")
+    write_tables(prog, axi_resets=(2, 3, 2, 5, 2, 4, 2, 7))
+    set_all(prog, m.WORD_SLOTS_PER_BIN, 1)
+
+    def loaded(count=5):
+        return make_slot(rng, user_plan(rng, sorted(rng.sample(range(m.PRBS), count)), [1, 2], HOT))
+
+    slots = [loaded(), loaded(), loaded()]
+    target = hottest(prog.model, slots)
+    budget, trace = budget_for(prog.model, slots, target, 0, 0x4000)
+    prog.comment("direction %d reaches 0x4000 at the first close (factors %s)" % (target, trace))
+    prog.write_slice(target >> 4, m.WORD_BUDGET, budget)
+
+    for number, slot in enumerate(slots):
+        prog.comment("slot %d with AXI resets between vectors and during the close" % (number + 1))
+        for index, vector in enumerate(slot):
+            prog.vector(vector)
+            if index % 2 == 0:
+                prog.axi_reset(2 + index)
+        spaced_strobe(prog)
+        prog.axi_reset(2)
+        read_direction(prog, target)
+        prog.wait(200)
+        prog.axi_reset(3)
+        read_bin(prog, target >> 4)
+
+    prog.comment("a write completed before an AXI reset has taken effect")
+    prog.write_slice(target >> 4, m.WORD_BUDGET, budget + 12345)
+    prog.axi_reset(2)
+    prog.read_slice(target >> 4, m.WORD_BUDGET)
+    prog.drain()
+    read_counters(prog)
+
+    prog.comment("both resets at their minimum lengths, AXI reset 0 to 3 cycles after the core reset")
+    for offset in range(4):
+        prog.reset_both(4, 2, offset)
+        prog.read_slice(target >> 4, m.WORD_SLOTS_PER_BIN)
+        prog.write_slice(target >> 4, m.WORD_BUDGET, 1000 + offset)
+        prog.read_slice(target >> 4, m.WORD_BUDGET)
+        prog.drain()
+        read_counters(prog)
+    prog.reset_both(4, 9, 1)
+    prog.reset_both(12, 2, 3)
+
+    prog.comment("traffic after both resets")
+    set_all(prog, m.WORD_SLOTS_PER_BIN, 1)
+    prog.write_slice(target >> 4, m.WORD_BUDGET, budget)
+    for _ in range(2):
+        send(prog, loaded())
+        spaced_strobe(prog)
+        read_direction(prog, target)
+    prog.drain()
+    read_counters(prog)
+    prog.end()
+    return prog
+
+
+def case_errors():
+    rng = random.Random(111)
+    prog = p.Program("errors", "header errors, address and strobe errors, reserved and unmapped addresses")
+
+    prog.comment("identifier, ignored address bits, unmapped spine addresses")
+    prog.read(m.SPINE_ID)
+    prog.read(m.SPINE_ID + 3)
+    prog.read(m.SPINE_SLOT_COUNT + 2)
+    for address in (0x0014, 0x0100, 0x2000, 0x3FFC):
+        prog.read(address)
+    prog.write(0x0020, 0xDEADBEEF)
+    prog.read(0x0020)
+    prog.drain()
+    read_counters(prog)
+
+    prog.comment("no target at 0x8000 and above")
+    for address in (0x8000, 0x8004, 0xC000, 0xFFFC):
+        prog.read(address)
+    for address in (0x8000, 0xFFFC):
+        prog.write(address, 0x12345678)
+
+    prog.comment("slice reset values, reserved gain table, unmapped slice words")
+    for slice_index in (0, 3, 7):
+        for word in (m.WORD_BUDGET, m.WORD_SLOTS_PER_BIN, m.WORD_BIN, m.WORD_CAP, m.WORD_CAP + 15,
+                     m.WORD_WINDOW + 15, m.WORD_GAIN, m.WORD_GAIN + 15, 0x103, 0x10F, 0x130, 0x150, 0x1FF):
+            prog.read_slice(slice_index, word)
+
+    prog.comment("write strobes not all set")
+    for strobes in (0x1, 0x7, 0xE, 0x8):
+        prog.write_slice(2, m.WORD_BUDGET, 0x00C0FFEE, strobes)
+    prog.read_slice(2, m.WORD_BUDGET)
+    prog.write_slice(2, m.WORD_SLOTS_PER_BIN, 3, 0x3)
+    prog.read_slice(2, m.WORD_SLOTS_PER_BIN)
+    prog.write_slice(2, m.WORD_BUDGET, 0x00C0FFEE)
+    prog.write_slice(2, m.WORD_SLOTS_PER_BIN, 3)
+    prog.read_slice(2, m.WORD_BUDGET)
+    prog.read_slice(2, m.WORD_SLOTS_PER_BIN)
+
+    prog.comment("headers above PRB 272")
+    for prb in (273, 300, 511):
+        weights = [(rng.randint(-2048, 2047), rng.randint(-2048, 2047)) for _ in range(m.PORTS)]
+        prog.vector(p.Vector(prb, rng.randrange(8), rng.randrange(1 << 16), weights, random_reserved(rng)))
+    prog.wait(64)
+    prog.read(m.SPINE_HDR_ERRORS)
+    prog.write(m.SPINE_HDR_ERRORS, 0x1234, 0x3)
+    prog.read(m.SPINE_HDR_ERRORS)
+    prog.write(m.SPINE_HDR_ERRORS, 0x1234)
+    prog.read(m.SPINE_HDR_ERRORS)
+    prog.write(m.SPINE_STROBE_LOST, 0)
+    prog.read(m.SPINE_STROBE_LOST)
+
+    prog.comment("empty slots: SLOTS_PER_BIN of 0 acts as 1, a budget of 0 caps direction 0")
+    prog.write_slice(3, m.WORD_SLOTS_PER_BIN, 0)
+    prog.read_slice(3, m.WORD_SLOTS_PER_BIN)
+    prog.wait(prog.spacing_idle())
+    prog.strobe()
+    for slice_index in (2, 3):
+        read_bin(prog, slice_index)
+    prog.write_slice(0, m.WORD_BUDGET, 0)
+    prog.wait(prog.spacing_idle())
+    prog.strobe()
+    read_direction(prog, 0)
+    prog.write_slice(0, m.WORD_BUDGET, 1)
+    prog.wait(prog.spacing_idle())
+    prog.strobe()
+    read_direction(prog, 0)
+    for slice_index in (2, 3):
+        read_bin(prog, slice_index)
+    prog.drain()
+    read_counters(prog)
+    prog.end()
+    return prog
+
+
+CASES = [
+    case_workload,
+    case_first_slot,
+    case_partial,
+    case_budget,
+    case_cap_zero,
+    case_table_access,
+    case_strobe_split,
+    case_cap_backpressure,
+    case_reset_core,
+    case_reset_axi,
+    case_errors,
+]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the bench cases from the reference model.")
+    parser.add_argument("--out", default=os.path.join(REPOSITORY, "tests", "cases"),
+                        help="folder for the .prog and .caps files")
+    parser.add_argument("--only", action="append", help="case name (repeatable)")
+    parser.add_argument("--check", metavar="FOLDER",
+                        help="compare the cases written to --out with those in FOLDER")
+    args = parser.parse_args()
+
+    os.makedirs(args.out, exist_ok=True)
+    total = 0
+    failures = 0
+    for make in CASES:
+        name = make.__name__[len("case_"):]
+        if args.only and name not in args.only:
+            continue
+        started = time.time()
+        print("case %s: building" % name, flush=True)
+        prog = make()
+        prog_path, caps_path = prog.save(args.out)
+        errors = p.replay(prog_path, caps_path)
+        total += prog.time
+        print("case %s: %d ops, %d vectors, %d strobes, about %d cycles, %.1f s"
+              % (name, prog.op_count, prog.vector_count, prog.strobe_count, prog.time, time.time() - started),
+              flush=True)
+        for error in errors:
+            print("case %s: replay: %s" % (name, error))
+        failures += len(errors)
+
+        if args.check:
+            for path in (prog_path, caps_path):
+                other = os.path.join(args.check, os.path.basename(path))
+                if not os.path.exists(other) or not filecmp.cmp(path, other, shallow=False):
+                    print("case %s: %s differs from %s" % (name, os.path.basename(path), args.check))
+                    failures += 1
+
+    print("all cases: about %d cycles" % total)
+    if failures:
+        print("FAIL: %d problems" % failures)
+        return 1
+    print("PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

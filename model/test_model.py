@@ -1,0 +1,276 @@
+# Reference model self-test
+
+import os
+import sys
+import tempfile
+import unittest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import exc_model as m
+import program as p
+
+
+def flat_tables(model, hot_direction, coefficient=(100, 0)):
+    # Write zeros everywhere except one direction, so one gain is easy to work out by hand
+    for slice_index in range(m.SLICES):
+        for entry in range(m.ENTRIES):
+            direction = slice_index * 16 + (entry >> 3)
+            pair = coefficient if direction == hot_direction else (0, 0)
+            half = m.encode_half(pair, pair)
+            model.write(m.slice_address(slice_index, 2 * entry), half)
+            model.write(m.slice_address(slice_index, 2 * entry + 1), half)
+
+
+def send(model, prb, power, weight):
+    header = m.encode_header(prb, 0, power)
+    return model.vector(header, m.encode_weights([weight] * m.PORTS))
+
+
+class Arithmetic(unittest.TestCase):
+
+    def test_gain_values(self):
+        self.assertEqual(m.gain(3200000, 0), 596)
+        self.assertEqual(m.gain(0, -3200000), 596)
+
+    def test_gain_uses_floor_shift(self):
+        # -130049 >> 10 is -128, whose square reaches 2^14, and 130049 >> 10 is 127
+        self.assertEqual(m.gain(-130049, 0), 1)
+        self.assertEqual(m.gain(130049, 0), 0)
+
+    def test_gain_range_is_asserted(self):
+        with self.assertRaises(AssertionError):
+            m.gain(1 << 26, 1 << 26)
+
+    def test_cap_factor_steps(self):
+        budget = 1000
+        cases = [
+            (64000, 0x0000), (63999, 0x2000),
+            (56000, 0x2000), (55999, 0x4000),
+            (48000, 0x4000), (47999, 0x6000),
+            (40000, 0x6000), (39999, 0x8000),
+        ]
+        for window, factor in cases:
+            self.assertEqual(m.cap_factor(window, budget), factor, "window %d" % window)
+        self.assertEqual(m.cap_factor(0, 0), 0x0000)
+        self.assertEqual(m.cap_factor(0, 1), 0x8000)
+
+    def test_weight_and_header_formats(self):
+        weights = [(port * 37 - 1000, 2047 - port * 131) for port in range(m.PORTS)]
+        weights[5] = (-2048, 2047)
+        self.assertEqual(m.decode_weights(m.encode_weights(weights)), weights)
+        beats = m.encode_weights([(0, 0)] * 31 + [(-1, 1)])
+        self.assertEqual(beats[5] >> 104, 0x001FFF)
+        header = m.encode_header(272, 7, 0xBEEF, reserved=0xFE00)
+        self.assertEqual(m.decode_header(header), (272, 7, 0xBEEF))
+        self.assertEqual(m.encode_half((-1, 2), (3, -128)), 0x800302FF)
+
+
+class ArrayFactor(unittest.TestCase):
+
+    def test_mixed_coefficient_gain(self):
+        # re = 32 * (300 * 30 + 400 * -40) = -224000, im = 32 * (400 * 30 - 300 * -40) = 768000
+        # floor shifts give -219 and 750, and (47961 + 562500) >> 14 = 37
+        model = m.ExcModel()
+        flat_tables(model, 37, coefficient=(30, -40))
+        gains = model.gains([(300, 400)] * m.PORTS)
+        self.assertEqual(gains[37], 37)
+        self.assertEqual(sum(gains), 37)
+
+    def test_unwritten_table_is_refused(self):
+        model = m.ExcModel()
+        with self.assertRaises(m.UnknownContent):
+            send(model, 7, 1000, (1000, 0))
+
+
+class Slot(unittest.TestCase):
+
+    def setUp(self):
+        self.model = m.ExcModel()
+        flat_tables(self.model, 37)
+
+    def window_word(self, direction):
+        return self.model.read(m.slice_address(direction >> 4, m.WORD_WINDOW + (direction & 15)))[0]
+
+    def test_first_slot_caps_and_energy(self):
+        gains = send(self.model, 7, 1000, (1000, 0))
+        self.assertEqual(gains[37], 596)
+        words = self.model.strobe()
+        self.assertEqual(len(words), m.PRBS)
+        self.assertEqual(words[7], 0x03A58000)
+        self.assertEqual(words[6], (6 << 23) | 0x8000)
+        self.assertEqual(words[272], (272 << 23) | 0x8000)
+        # 596 * 1000 = 596000, and 596000 >> 6 = 9312
+        self.assertEqual(self.window_word(37), 9312)
+        self.assertEqual(self.model.read(m.SPINE_SLOT_COUNT), (1, m.OKAY))
+
+    def test_budget_crossing_and_zero_cap(self):
+        send(self.model, 7, 1000, (1000, 0))
+        self.model.write(m.slice_address(2, m.WORD_BUDGET), 9000)
+        words = self.model.strobe()
+        self.assertEqual(words[7], 0x03A50000)
+
+        # A PRB without vectors keeps its direction and takes the new factor
+        words = self.model.strobe()
+        self.assertEqual(words[7], 0x03A50000)
+
+        # The requested power still makes 37 dominant, and the slot energy is 0
+        send(self.model, 7, 1000, (1000, 0))
+        words = self.model.strobe()
+        self.assertEqual(words[7], 0x03A50000)
+        self.assertEqual(self.window_word(37), 9312)
+
+    def test_capped_power_uses_previous_close(self):
+        send(self.model, 7, 1000, (1000, 0))
+        self.model.write(m.slice_address(2, m.WORD_BUDGET), 14000)
+        self.model.strobe()
+        # 9312 lies between 14000 - 3500 - 1750 and 14000 - 3500, so the factor is 0x6000 and Pc = 750
+        self.assertEqual(self.model.cap_of(37), 0x6000)
+        send(self.model, 7, 1000, (1000, 0))
+        self.model.strobe()
+        self.assertEqual(self.model.window_of(37), 596000 + 596 * 750)
+
+    def test_prb_seen_again_replaces_dominant(self):
+        flat_tables(self.model, 40)
+        self.model.write(m.slice_address(2, m.steer_word(5, 0, 0)), m.encode_half((127, 0), (127, 0)))
+        self.model.write(m.slice_address(2, m.steer_word(5, 0, 1)), m.encode_half((127, 0), (127, 0)))
+        # Direction 40 covers every port, 37 only ports 0 to 3 with a larger coefficient
+        send(self.model, 7, 1000, (1000, 0))
+        send(self.model, 8, 1000, (1000, 0))
+        self.model.vector(m.encode_header(7, 0, 1000), m.encode_weights([(1000, 0)] * 4 + [(0, 0)] * 28))
+        words = self.model.strobe()
+        self.assertEqual(m.split_cap_word(words[8])[1], 40)
+        self.assertEqual(m.split_cap_word(words[7])[1], 37)
+
+    def test_zero_power_ties_to_direction_zero(self):
+        send(self.model, 9, 0, (1000, 0))
+        words = self.model.strobe()
+        self.assertEqual(m.split_cap_word(words[9]), (9, 0, 0x8000))
+        self.assertEqual(len(self.model.ties), 1)
+
+    def test_bad_prb_is_counted_only(self):
+        send(self.model, 273, 1000, (1000, 0))
+        send(self.model, 511, 1000, (1000, 0))
+        self.assertEqual(self.model.read(m.SPINE_HDR_ERRORS), (2, m.OKAY))
+        self.assertEqual(self.model.strobe()[272], (272 << 23) | 0x8000)
+        self.assertEqual(self.model.window_of(37), 0)
+        self.model.write(m.SPINE_HDR_ERRORS, 0x1234)
+        self.assertEqual(self.model.read(m.SPINE_HDR_ERRORS), (0, m.OKAY))
+
+
+class History(unittest.TestCase):
+
+    def test_bins_roll_and_expire(self):
+        model = m.ExcModel()
+        unit = model.slices[0]
+        unit.slots_per_bin = 2
+        energy = [6400] + [0] * 15
+        unit.close(energy)
+        self.assertEqual(unit.read(m.WORD_BIN), 0x00010000)
+        self.assertEqual(unit.read(m.WORD_WINDOW), 100)
+        unit.close(energy)
+        self.assertEqual(unit.read(m.WORD_BIN), 0x00000001)
+        self.assertEqual(unit.read(m.WORD_WINDOW), 200)
+
+        # Bin 0 leaves the window when the index comes round to it again
+        unit.slots_per_bin = 0
+        for _ in range(62):
+            unit.close([0] * 16)
+        self.assertEqual(unit.read(m.WORD_BIN), 63)
+        self.assertEqual(unit.window[0], 12800)
+        unit.close([0] * 16)
+        self.assertEqual(unit.read(m.WORD_BIN), 0)
+        self.assertEqual(unit.window[0], 0)
+
+    def test_bin_saturates(self):
+        unit = m.Slice()
+        unit.bins[0][3] = 0xFFFFFFF0
+        unit.window[3] = 0xFFFFFFF0
+        unit.close([0] * 3 + [0x100] + [0] * 12)
+        self.assertEqual(unit.bins[0][3], m.MASK32)
+        self.assertEqual(unit.window[3], m.MASK32)
+
+
+class Registers(unittest.TestCase):
+
+    def setUp(self):
+        self.model = m.ExcModel()
+
+    def test_spine_and_errors(self):
+        self.assertEqual(self.model.read(0x0000), (m.ID_VALUE, m.OKAY))
+        self.assertEqual(self.model.read(0x0003), (m.ID_VALUE, m.OKAY))
+        self.assertEqual(self.model.read(0x0014), (0, m.OKAY))
+        self.assertEqual(self.model.read(0x8000), (0, m.SLVERR))
+        self.assertEqual(self.model.read(0xFFFC), (0, m.SLVERR))
+        self.assertEqual(self.model.write(0x8000, 1), m.SLVERR)
+
+    def test_slice_registers(self):
+        budget = m.slice_address(3, m.WORD_BUDGET)
+        self.assertEqual(self.model.read(budget), (0xFFFFFFFF, m.OKAY))
+        self.assertEqual(self.model.write(budget, 1234, strobes=0x7), m.SLVERR)
+        self.assertEqual(self.model.read(budget), (0xFFFFFFFF, m.OKAY))
+        self.assertEqual(self.model.write(budget + 2, 1234), m.OKAY)
+        self.assertEqual(self.model.read(budget), (1234, m.OKAY))
+        self.assertEqual(self.model.read(m.slice_address(3, m.WORD_SLOTS_PER_BIN)), (11250, m.OKAY))
+        self.assertEqual(self.model.read(m.slice_address(3, m.WORD_CAP + 15)), (0x8000, m.OKAY))
+        self.assertEqual(self.model.read(m.slice_address(3, m.WORD_GAIN + 2)), (0, m.OKAY))
+        self.assertEqual(self.model.read(m.slice_address(7, 511)), (0, m.OKAY))
+
+    def test_steering_holding_register(self):
+        low = m.slice_address(2, m.steer_word(5, 3, 0))
+        high = m.slice_address(2, m.steer_word(5, 3, 1))
+        self.model.write(low, 0x11223344)
+        with self.assertRaises(m.UnknownContent):
+            self.model.read(low)
+        self.model.write(high, 0x55667788)
+        self.assertEqual(self.model.read(low), (0x11223344, m.OKAY))
+        self.assertEqual(self.model.read(high), (0x55667788, m.OKAY))
+
+        # A low half alone is only held
+        self.model.write(low, 0xAAAAAAAA)
+        self.assertEqual(self.model.read(low), (0x11223344, m.OKAY))
+        self.model.write(high, 0xBBBBBBBB)
+        self.assertEqual(self.model.read(low), (0xAAAAAAAA, m.OKAY))
+        self.assertEqual(m.decode_half(self.model.read(high)[0]), [(-69, -69)] * 2)
+
+    def test_reset_keeps_tables(self):
+        flat_tables(self.model, 1)
+        self.model.write(m.slice_address(0, m.WORD_BUDGET), 5)
+        self.model.reset()
+        self.assertEqual(self.model.read(m.slice_address(0, m.WORD_BUDGET)), (0xFFFFFFFF, m.OKAY))
+        self.assertEqual(self.model.read(m.slice_address(0, m.steer_word(1, 0, 0)))[0], 0x00640064)
+
+
+class ProgramFiles(unittest.TestCase):
+
+    def test_replay_matches_and_catches_a_bad_word(self):
+        program = p.Program("selftest", "replay check")
+        program.read(m.SPINE_ID)
+        program.wait(400)
+        program.strobe()
+        program.drain()
+        program.read(m.SPINE_SLOT_COUNT)
+        program.end()
+        with tempfile.TemporaryDirectory() as directory:
+            prog_path, caps_path = program.save(directory)
+            self.assertEqual(p.replay(prog_path, caps_path), [])
+
+            # Change the expected slot count from 1 to 2
+            with open(prog_path) as handle:
+                lines = handle.read().splitlines()
+            lines[-2] = lines[-2][:-1] + "2"
+            with open(prog_path, "w") as handle:
+                handle.write("\n".join(lines) + "\n")
+            self.assertEqual(len(p.replay(prog_path, caps_path)), 1)
+
+    def test_spacing_rule(self):
+        program = p.Program("selftest", "spacing")
+        program.wait(400)
+        program.strobe()
+        program.strobe()
+        with self.assertRaises(p.ProgramError):
+            program.strobe(idle=100)
+
+
+if __name__ == "__main__":
+    unittest.main()
