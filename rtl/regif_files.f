@@ -1,0 +1,2 @@
+rtl/exc_axi_slave.sv
+rtl/exc_reg_master.sv
