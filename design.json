@@ -1,0 +1,94 @@
+{
+  "top": "exc_top",
+  "files": [
+    "rtl/exc_clock_gate.sv",
+    "rtl/exc_steer_ram.sv",
+    "rtl/exc_history_ram.sv",
+    "rtl/exc_mac_lanes.sv",
+    "rtl/exc_energy.sv",
+    "rtl/exc_history.sv",
+    "rtl/exc_slice_regs.sv",
+    "rtl/exc_slice.sv",
+    "rtl/exc_pipe_stage.sv",
+    "rtl/exc_cap_ram.sv",
+    "rtl/exc_argmax_stage.sv",
+    "rtl/exc_ingest.sv",
+    "rtl/exc_sequencer.sv",
+    "rtl/exc_cap_control.sv",
+    "rtl/exc_axi_slave.sv",
+    "rtl/exc_reg_master.sv",
+    "rtl/exc_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "axi_aclk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "axi_aresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "exc_tb",
+    "files": [
+      "tb/exc_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/*"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+case=workload",
+      "+case=first_slot",
+      "+case=partial",
+      "+case=budget",
+      "+case=cap_zero",
+      "+case=table_access",
+      "+case=strobe_split",
+      "+case=cap_backpressure",
+      "+case=reset_core",
+      "+case=reset_axi",
+      "+case=errors"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/exc_model.py",
+  "macros": [
+    "fakeram7_128x64",
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "exc_slice"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/exc_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_vector_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,81 @@
+{
+  "top": "exc_slice",
+  "files": [
+    "rtl/exc_clock_gate.sv",
+    "rtl/exc_steer_ram.sv",
+    "rtl/exc_history_ram.sv",
+    "rtl/exc_mac_lanes.sv",
+    "rtl/exc_energy.sv",
+    "rtl/exc_history.sv",
+    "rtl/exc_slice_regs.sv",
+    "rtl/exc_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "exc_tb",
+    "files": [
+      "rtl/exc_pipe_stage.sv",
+      "rtl/exc_cap_ram.sv",
+      "rtl/exc_argmax_stage.sv",
+      "rtl/exc_ingest.sv",
+      "rtl/exc_sequencer.sv",
+      "rtl/exc_cap_control.sv",
+      "rtl/exc_axi_slave.sv",
+      "rtl/exc_reg_master.sv",
+      "rtl/exc_top.sv",
+      "tb/exc_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/*"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+case=workload",
+      "+case=first_slot",
+      "+case=partial",
+      "+case=budget",
+      "+case=cap_zero",
+      "+case=table_access",
+      "+case=strobe_split",
+      "+case=cap_backpressure",
+      "+case=reset_core",
+      "+case=reset_axi",
+      "+case=errors"
+    ],
+    "instance": "dut.u_slice_0"
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/exc_model.py",
+  "macros": [
+    "fakeram7_128x64",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/exc_slice.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_vector_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

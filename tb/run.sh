@@ -1,0 +1,130 @@
+#!/bin/bash
+# Testbench runs in Verilator and in the simulator
+#
+# Usage: tb/run.sh [--verilator-only | --simulator-only] [CASE ...]
+# Without cases every case of tests/cases runs. Output goes to build/tb.
+
+set -u
+cd "$(dirname "$0")/.."
+
+cases_all="workload first_slot partial budget cap_zero table_access strobe_split cap_backpressure reset_core reset_axi errors"
+run_verilator=1
+run_simulator=1
+cases=""
+for argument in "$@"; do
+  case $argument in
+    --verilator-only) run_simulator=0 ;;
+    --simulator-only) run_verilator=0 ;;
+    -*) echo "unknown option $argument" >&2; exit 2 ;;
+    *) cases="$cases $argument" ;;
+  esac
+done
+cases=${cases:-$cases_all}
+
+threads=${BENCH_THREADS:-2}
+run_limit=${BENCH_RUN_LIMIT:-600}
+out=build/tb
+mkdir -p "$out/logs"
+
+# Design sources
+file_list=rtl/files.f
+if [ ! -f "$file_list" ]; then
+  file_list=$out/files.f
+  ls rtl/*.sv tb/models/*.v 2>/dev/null | grep -v '^rtl/.*_tb\.sv$' > "$file_list"
+  echo "rtl/files.f not found, using $(wc -l < "$file_list") files from rtl/ and tb/models/"
+fi
+if ! grep -q 'exc_top\.sv' "$file_list"; then
+  echo "no exc_top.sv in $file_list"
+  exit 1
+fi
+
+# Kit models at run time: the cap and history memories, with the write fixed to replace the word rather than
+# OR into it, and the clock gate cell
+kit_verilog=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog
+mkdir -p "$out/kit"
+sources=$out/sources.f
+cp "$file_list" "$sources"
+for memory in fakeram_256x64 fakeram_256x128; do
+  if ! grep -qs "module $memory\b" $(cat "$file_list"); then
+    sed 's/(wd_in) | (mem\[addr_in\])/wd_in/' "$kit_verilog/$memory.v" > "$out/kit/$memory.v"
+    if ! grep -q 'mem\[addr_in\] <= wd_in;' "$out/kit/$memory.v"; then
+      echo "the write of $kit_verilog/$memory.v could not be fixed"
+      exit 1
+    fi
+    echo "$out/kit/$memory.v" >> "$sources"
+  fi
+done
+if ! grep -qs 'module ICGx1_ASAP7_75t_R\b' $(cat "$file_list"); then
+  echo "$kit_verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" >> "$sources"
+fi
+
+# Judge a log: the last line printed by the bench is BENCH PASS, and nothing failed
+judge() {
+  local log=$1 status=$2 last
+  last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -n 1)
+  if [ "$status" -ne 0 ]; then
+    echo "FAIL (exit $status)"
+  elif grep -q 'BENCH FAIL' "$log"; then
+    echo "FAIL ($(grep -c '^ERROR' "$log") error lines)"
+  elif grep -qiE '%Error|assertion failed|^Error' "$log"; then
+    echo "FAIL (simulator error)"
+  elif [ "$last" != "BENCH PASS" ]; then
+    echo "FAIL (no BENCH PASS)"
+  else
+    echo "PASS"
+  fi
+}
+
+summary=$out/summary.txt
+: > "$summary"
+failures=0
+
+record() {
+  local tool=$1 name=$2 seconds=$3 verdict=$4 figure
+  figure=$(grep -o 'FIGURE vector_cycles [0-9.]*' "$out/logs/$name.$tool.log" | awk '{print $3}')
+  printf '%-10s %-18s %7.1f s  %s%s\n' "$tool" "$name" "$seconds" "$verdict" "${figure:+  vector_cycles $figure}" | tee -a "$summary"
+  case $verdict in PASS) ;; *) failures=$((failures + 1)) ;; esac
+}
+
+# Verilator
+if [ $run_verilator -eq 1 ]; then
+  echo "building the bench in Verilator"
+  build=$out/verilator
+  mkdir -p "$build"
+  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module exc_tb \
+      -j "$threads" --Mdir "$build" -o exc_tb -f "$sources" tb/exc_tb.sv > "$out/logs/verilator_build.log" 2>&1; then
+    tail -n 30 "$out/logs/verilator_build.log"
+    echo "Verilator build failed"
+    exit 1
+  fi
+  for name in $cases; do
+    log=$out/logs/$name.verilator.log
+    echo "running $name in Verilator"
+    start=$(date +%s.%N)
+    timeout "$run_limit" "$build/exc_tb" +case="$name" +period_ns=1 > "$log" 2>&1
+    status=$?
+    seconds=$(echo "$(date +%s.%N) - $start" | bc)
+    record verilator "$name" "$seconds" "$(judge "$log" $status)"
+  done
+fi
+
+# Simulator
+if [ $run_simulator -eq 1 ]; then
+  for name in $cases; do
+    log=$out/logs/$name.simulator.log
+    echo "running $name in the simulator"
+    start=$(date +%s.%N)
+    BENCH_THREADS=$threads timeout "$run_limit" tools/bench_sim.sh "$sources" 1 +case="$name" +period_ns=1 > "$log" 2>&1
+    status=$?
+    seconds=$(echo "$(date +%s.%N) - $start" | bc)
+    record simulator "$name" "$seconds" "$(judge "$log" $status)"
+  done
+fi
+
+echo
+cat "$summary"
+if [ $failures -ne 0 ]; then
+  echo "$failures runs failed"
+  exit 1
+fi
+echo "all runs passed"
