@@ -1,0 +1,149 @@
+# Tool commands and rules
+
+THREADS ?= 4
+
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+PNR ?= laypnr
+POPPY ?= poppy
+
+# Testbench runner, on the simulator
+BENCH_SIM ?= tools/bench_sim.sh
+
+.PHONY: synth synth-slice synth-top equiv equiv-slice equiv-top FORCE
+FORCE:
+
+# Cell libraries
+
+ASAP7_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
+LIB_DIR := build/lib
+
+# SLVT stays in the list for the paths that need it. Synthesis counts each SLVT cell as half as large again
+# as its RVT twin, and synth.tcl fails above the plan's 35% share.
+SYNTH_VT ?= RVT LVT SLVT
+SYNTH_SLVT_PRICE ?= 0.5
+SYNTH_SLVT_MAX ?= 35
+
+CELL_LIBS := $(foreach vt,$(SYNTH_VT), \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib \
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+SLICE_MACRO_LIBS := $(LIB_DIR)/fakeram7_128x64.lib $(LIB_DIR)/fakeram_256x128.lib
+TOP_MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib
+
+# Unpack the kit's Liberty at run time
+$(LIB_DIR)/%.lib: $(ASAP7_LIB_DIR)/%.lib.gz
+	@mkdir -p $(@D)
+	zcat $< > $@.part && mv $@.part $@
+
+$(LIB_DIR)/%.lib: $(ASAP7_LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Cells left out
+# Flip-flops are held to DFFHQNx1 to x3, which have a scan twin (SDFHx1 to x4). Scan flip-flops come with the
+# chains, and the x1p and xp cells are barred as in the platform's own flow.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASR* DHL* DLL*
+
+# Content stamps
+# A stamp is rewritten only when the hash of its inputs changes, so a stage is redone for new content and
+# never for a new date alone.
+define content_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.next
+	@echo '$(2)' >> $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "stamp: $@ is new"; fi
+endef
+
+file_list = $(shell sed -e 's@//.*@@' -e 's@\#.*@@' -e '/^[[:space:]]*$$/d' -e '/^[[:space:]]*[-+]/d' $(1) 2>/dev/null)
+
+# A period here replaces the SDC's clocks and port delays, to find the paths that can't be made shorter.
+SYNTH_PERIOD ?=
+
+SYNTH_SETTINGS = $(shell $(GATESYN) --version) | $(SYNTH_VT) | $(SYNTH_SLVT_PRICE) $(SYNTH_SLVT_MAX) | $(SYNTH_DONT_USE) | $(SYNTH_PERIOD)
+EQUIV_SETTINGS = $(shell $(EQCHECK) --version) | $(EQUIV_WALL)
+
+# Slice synthesis
+
+SLICE_LIST ?= rtl/slice_files.f
+SLICE_SYNTH := build/exc_slice/synth
+SLICE_SOURCES = $(SLICE_LIST) $(call file_list,$(SLICE_LIST))
+
+synth-slice: $(SLICE_SYNTH)/synth.v
+
+$(SLICE_SYNTH)/inputs.sha256: FORCE
+	$(call content_stamp,tools/synth.tcl /opt/signoff/sdc.tcl constraints/exc_slice.func.sdc $(SLICE_SOURCES),$(SYNTH_SETTINGS))
+
+$(SLICE_SYNTH)/synth.v: $(SLICE_SYNTH)/inputs.sha256 | $(CELL_LIBS) $(SLICE_MACRO_LIBS)
+	@echo "synth: exc_slice, log in $(SLICE_SYNTH)/synth.log"
+	@rm -f $@
+	@$(GATESYN) tools/synth.tcl top exc_slice lists $(SLICE_LIST) \
+	    sdc constraints/exc_slice.func.sdc out $(SLICE_SYNTH) resets rst_n \
+	    libs "$(CELL_LIBS)" macros "$(SLICE_MACRO_LIBS)" dont_use "$(SYNTH_DONT_USE)" \
+	    slvt_price $(SYNTH_SLVT_PRICE) slvt_max $(SYNTH_SLVT_MAX) planned 26000 period "$(SYNTH_PERIOD)" threads $(THREADS) \
+	    > $(SLICE_SYNTH)/synth.log 2>&1 || { tail -20 $(SLICE_SYNTH)/synth.log; exit 1; }
+	@cat $(SLICE_SYNTH)/summary.txt
+
+# Top synthesis
+# The slices are hardened apart, so the top sees exc_slice as a black box with the ports of its RTL.
+
+TOP_LISTS ?= rtl/spine_files.f rtl/regif_files.f
+SLICE_RTL ?= rtl/exc_slice.sv
+TOP_SYNTH := build/exc_top/synth
+TOP_SOURCES = $(TOP_LISTS) $(foreach list,$(TOP_LISTS),$(call file_list,$(list)))
+SLICE_STUB := build/exc_top/stub/exc_slice.v
+
+synth-top: $(TOP_SYNTH)/synth.v
+
+$(SLICE_STUB).sha256: FORCE
+	$(call content_stamp,$(SLICE_RTL) tools/slice_stub.py,$(shell $(GATESYN) --version))
+
+$(SLICE_STUB): $(SLICE_STUB).sha256
+	@echo "synth: ports of exc_slice into $@"
+	@$(GATESYN) ports --top exc_slice -o $(@D)/exc_slice.json $(SLICE_RTL) 2> $(@D)/ports.log \
+	    || { cat $(@D)/ports.log; exit 1; }
+	@python3 tools/slice_stub.py $(@D)/exc_slice.json exc_slice > $@.part && mv $@.part $@
+
+$(TOP_SYNTH)/inputs.sha256: $(SLICE_STUB) FORCE
+	$(call content_stamp,tools/synth.tcl /opt/signoff/sdc.tcl constraints/exc_top.func.sdc $(TOP_SOURCES) $(SLICE_STUB),$(SYNTH_SETTINGS))
+
+$(TOP_SYNTH)/synth.v: $(TOP_SYNTH)/inputs.sha256 | $(CELL_LIBS) $(TOP_MACRO_LIBS)
+	@echo "synth: exc_top, log in $(TOP_SYNTH)/synth.log"
+	@rm -f $@
+	@$(GATESYN) tools/synth.tcl top exc_top lists "$(TOP_LISTS)" files $(SLICE_STUB) blackbox exc_slice \
+	    sdc constraints/exc_top.func.sdc out $(TOP_SYNTH) resets "rst_n axi_aresetn" \
+	    libs "$(CELL_LIBS)" macros "$(TOP_MACRO_LIBS)" dont_use "$(SYNTH_DONT_USE)" \
+	    slvt_price $(SYNTH_SLVT_PRICE) slvt_max $(SYNTH_SLVT_MAX) planned 14000 period "$(SYNTH_PERIOD)" threads $(THREADS) \
+	    > $(TOP_SYNTH)/synth.log 2>&1 || { tail -20 $(TOP_SYNTH)/synth.log; exit 1; }
+	@cat $(TOP_SYNTH)/summary.txt
+
+synth: synth-slice synth-top
+
+# Equivalence of each netlist with its RTL
+
+EQUIV_WALL ?= 3600
+EQUIV_ENV = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) THREADS=$(THREADS) EQUIV_WALL=$(EQUIV_WALL)
+
+equiv-slice: build/exc_slice/equiv/pass
+equiv-top: build/exc_top/equiv/pass
+equiv: equiv-slice equiv-top
+
+build/exc_slice/equiv/inputs.sha256: $(SLICE_SYNTH)/synth.v FORCE
+	$(call content_stamp,tools/equiv.sh $(SLICE_SYNTH)/synth.v $(SLICE_SOURCES),$(EQUIV_SETTINGS))
+
+build/exc_slice/equiv/pass: build/exc_slice/equiv/inputs.sha256
+	@rm -f $@
+	@$(EQUIV_ENV) tools/equiv.sh build/exc_slice exc_slice clk "$(CELL_LIBS) $(SLICE_MACRO_LIBS)" \
+	    -f $(SLICE_LIST)
+	@touch $@
+
+build/exc_top/equiv/inputs.sha256: $(TOP_SYNTH)/synth.v FORCE
+	$(call content_stamp,tools/equiv.sh $(TOP_SYNTH)/synth.v $(TOP_SOURCES) $(SLICE_STUB),$(EQUIV_SETTINGS))
+
+build/exc_top/equiv/pass: build/exc_top/equiv/inputs.sha256
+	@rm -f $@
+	@$(EQUIV_ENV) tools/equiv.sh build/exc_top exc_top "clk axi_aclk" "$(CELL_LIBS) $(TOP_MACRO_LIBS)" \
+	    --blackbox exc_slice $(foreach list,$(TOP_LISTS),-f $(list)) $(SLICE_STUB)
+	@touch $@
