@@ -20,7 +20,10 @@ Port                    Direction  Description
 ======================  =========  ===========================================================================
 
 Hold ``rst_n`` low for at least 4 ``clk`` cycles and ``axi_aresetn`` low for at least 2 ``axi_aclk`` cycles.
-Both may be asserted in any cycle, alone or together.
+Both may be asserted in any cycle, alone or together. Because the ready and valid outputs are registered, a
+transfer can still take place on the first edge that samples a reset low. ``wgt_ready`` and ``cap_valid`` are
+low from the next edge, the AXI4-Lite ready signals from the fifth ``clk`` edge of a core reset (the time the
+AXI side needs to see it) and from the second edge of an AXI reset.
 
 After ``rst_n`` rises the core clears both cap banks and every slice's history memory. The clear takes 272
 ``clk`` cycles. Until it ends ``wgt_ready`` and ``cap_valid`` stay low, and the AXI4-Lite slave accepts no
@@ -31,8 +34,10 @@ A core reset alone:
 * drops any vector that is partly transferred, every buffered vector and every unsent cap,
 * returns ``BUDGET``, ``SLOTS_PER_BIN``, the counters, the bins, window sums and cap factors to their reset values,
 * keeps the steering tables, which are memories without reset,
-* ends an AXI4-Lite transaction that the core has not answered with ``SLVERR`` (read data 0), and
-  holds the AXI4-Lite slave closed until the clear ends.
+* ends an AXI4-Lite transaction that the core has taken and not answered with ``SLVERR`` (read data 0),
+* keeps an address or write data that the slave has accepted but not yet passed to the core, and serves it after
+  the clear, and
+* holds the AXI4-Lite slave closed until the clear ends.
 
 An AXI reset alone ends every AXI4-Lite transaction without a response, as AXI requires. The core finishes a
 register access that it has already taken (a write then takes effect) and discards its response. A transaction
@@ -115,8 +120,9 @@ keep the weights flowing.
 AXI4-Lite slave
 ---------------
 
-The slave has 16-bit byte addresses and 32-bit data, clocked by ``axi_aclk``. It takes one transaction at a
-time, and the write and read address channels have no protection signals.
+The slave has 16-bit byte addresses and 32-bit data, clocked by ``axi_aclk``. It serves one transaction at a
+time, but it can accept the next write address, write data and read address while it does. The address channels
+have no protection signals.
 
 ====================================  =========  ==============================================
 Ports                                 Direction  Description

@@ -36,10 +36,7 @@ module exc_axi_slave (
     input  logic        core_ready
 );
 
-  localparam logic [1:0] OKAY   = 2'b00;
-  localparam logic [1:0] SLVERR = 2'b10;
-
-  // Channel holding registers
+  // Hold each channel until it is served
   logic        aw_full;
   logic [15:2] aw_addr;
   logic        w_full;
@@ -49,8 +46,10 @@ module exc_axi_slave (
   logic [15:2] ar_addr;
 
   logic [15:2] req_word;
+  logic        b_error;
+  logic        r_error;
 
-  // Transaction scheduling
+  // Schedule one transaction at a time
   logic aw_take;
   logic w_take;
   logic ar_take;
@@ -79,7 +78,7 @@ module exc_axi_slave (
   assign w_full_next  = w_take || (w_full && !start_write);
   assign ar_full_next = ar_take || (ar_full && !start_read);
 
-  // Ready and valid flags
+  // Update the ready and full flags
   always_ff @(posedge axi_aclk) begin
     if (!axi_aresetn) begin
       aw_full       <= 1'b0;
@@ -112,7 +111,7 @@ module exc_axi_slave (
     end
   end
 
-  // Request to the core and responses
+  // Raise the request and the responses
   always_ff @(posedge axi_aclk) begin
     if (!axi_aresetn) begin
       req          <= 1'b0;
@@ -144,7 +143,9 @@ module exc_axi_slave (
     end
   end
 
-  // Request fields, held while the core is busy with them
+  // Load the request fields
+  // They change only when a request starts, so they stay valid for an access that the core finishes
+  // after an AXI reset.
   always_ff @(posedge axi_aclk) begin
     if (start_write && w_all_bytes) begin
       req_write <= 1'b1;
@@ -158,19 +159,23 @@ module exc_axi_slave (
 
   assign req_addr = {req_word, 2'b00};
 
-  // Response fields
+  // Answer OKAY (2'b00) or SLVERR (2'b10)
+  assign s_axi_bresp = {b_error, 1'b0};
+  assign s_axi_rresp = {r_error, 1'b0};
+
+  // Load the response fields
   always_ff @(posedge axi_aclk) begin
     if (start_write && !w_all_bytes) begin
-      s_axi_bresp <= SLVERR;
+      b_error <= 1'b1;
     end
     if (req && (ack || !core_ready)) begin
       if (ack && !ack_error) begin
-        s_axi_bresp <= OKAY;
-        s_axi_rresp <= OKAY;
+        b_error     <= 1'b0;
+        r_error     <= 1'b0;
         s_axi_rdata <= ack_rdata;
       end else begin
-        s_axi_bresp <= SLVERR;
-        s_axi_rresp <= SLVERR;
+        b_error     <= 1'b1;
+        r_error     <= 1'b1;
         s_axi_rdata <= 32'd0;
       end
     end

@@ -50,7 +50,6 @@ module exc_reg_master (
   logic [1:0]  beats;
   logic [31:0] spine_rdata;
 
-  // Address decode
   logic        no_target;
   logic        to_slice;
   logic [2:0]  slice;
@@ -64,6 +63,7 @@ module exc_reg_master (
   logic        last_beat;
   logic        all_beats;
 
+  // Decode the address
   assign no_target = req_addr[15];
   assign to_slice  = !req_addr[15] && req_addr[14];
   assign slice     = req_addr[13:11];
@@ -82,7 +82,7 @@ module exc_reg_master (
   assign last_beat = rb_rvalid && (req_write || beats == 2'd1);
   assign all_beats = beats == (req_write ? 2'd1 : 2'd2);
 
-  // Spine register read
+  // Select the spine register
   always_comb begin
     spine_rdata = 32'd0;
     if (spine_low) begin
@@ -97,11 +97,12 @@ module exc_reg_master (
     end
   end
 
+  // Open the AXI side once the clear has ended
   always_ff @(posedge clk) begin
     core_ready <= !rst && clear_done;
   end
 
-  // Access sequence
+  // Run the access
   always_ff @(posedge clk) begin
     if (rst) begin
       state             <= IDLE;
@@ -177,7 +178,7 @@ module exc_reg_master (
           end
         end
 
-        // Without a request the access ends here and no acknowledge is raised.
+        // After an AXI reset the request is gone, so end the access without an acknowledge.
         RESPONSE: begin
           if (last_beat || all_beats) begin
             if (req) begin
@@ -201,7 +202,7 @@ module exc_reg_master (
     end
   end
 
-  // Acknowledge data and response beats
+  // Collect the answer
   always_ff @(posedge clk) begin
     if (take && !to_slice) begin
       ack_error <= no_target;
