@@ -128,9 +128,11 @@ needs a realignment buffer, so 3 lanes stay the fallback. The first synthesis (r
 against the planned 26,000 a slice.
 
 The lanes form four complex products a cycle. The slice registers every broadcast input, reads the steering
-entry {``bc_dir``, ``bc_group``} from that register, and delays the weights by the memory's one-cycle read. The
-products, the adder tree and the accumulator each have their own stage, and no stage holds more than one
-multiplier or one adder level, so that every stage fits about 600 ps at the slow corner with scan flip-flops.
+entry {``bc_dir``, ``bc_group``} from that register, and registers the memory's output before the products,
+because the memory's clock-to-output alone takes about 240 ps at the slow corner. The weights wait two cycles to
+stay aligned. The products, the adder tree and the accumulator each have their own stage, and no stage holds
+more than one multiplier or one adder level, so that every stage fits about 600 ps at the slow corner with scan
+flip-flops. A MAC cycle at the port reaches the energy update 12 cycles later.
 
 Energy
 ~~~~~~

@@ -465,21 +465,14 @@ module exc_cap_control (
     end
   end
 
-  // Sender: two caps a word into a small FIFO, then the output register
+  // Sender: two caps a word into a small FIFO, then two output registers
   logic [31:0] cap_fifo [4];
   logic [1:0]  fifo_write;
   logic [1:0]  fifo_read;
   logic [1:0]  push_count;
-  logic        load;
   logic        pop;
 
   assign push_count = send_read_q ? (send_word_q == LAST_WORD ? 2'd1 : 2'd2) : 2'd0;
-
-  // The output register and the FIFO take cap_ready straight from the port, because a
-  // registered copy would present an accepted word a second time. The count of accepted
-  // caps runs from the registered copy.
-  assign load = !cap_valid || cap_ready;
-  assign pop  = load && fifo_count != 3'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -508,27 +501,59 @@ module exc_cap_control (
     end
   end
 
-  // Close the port on the first edge of a reset, as the weights port does.
-  always_ff @(posedge clk) begin
-    if (rst || !rst_n) begin
-      cap_valid <= 1'b0;
-    end else if (load) begin
-      cap_valid <= fifo_count != 3'd0;
-    end
-  end
-
   always_ff @(posedge clk) begin
     send_word_q <= send_word;
     if (send_read_q) begin
       cap_fifo[fifo_write]        <= {send_word_q, 1'b0, lookup_rdata[22:16], lookup_rdata[15:0]};
       cap_fifo[fifo_write + 2'd1] <= {send_word_q, 1'b1, lookup_rdata[54:48], lookup_rdata[47:32]};
     end
-    if (pop) begin
-      cap_data <= cap_fifo[fifo_read];
+  end
+
+  // The port shows one of two output registers, and cap_ready only clears its full flag and
+  // moves the head to the other. The FIFO refills an empty register from registered state,
+  // so the late port input reaches six flip-flops. A refill never writes the register at
+  // the head while it is full, so cap_data holds until the word is taken.
+  logic [1:0][31:0] out_data;
+  logic [1:0]       out_full;
+  logic [3:0]       out_head;
+  logic             out_tail;
+  logic             accept;
+
+  // The head is kept in four equal copies, each choosing one byte of cap_data, so that no
+  // buffer tree lies between a copy and the port.
+  for (genvar part = 0; part < 4; part++) begin : g_cap_byte
+    assign cap_data[8*part +: 8] = out_data[out_head[part]][8*part +: 8];
+  end
+
+  assign pop       = fifo_count != 3'd0 && !out_full[out_tail];
+  assign cap_valid = out_full[out_head[0]];
+  assign accept    = cap_valid && cap_ready;
+
+  // Close the port on the first edge of a reset, as the weights port does.
+  always_ff @(posedge clk) begin
+    if (rst || !rst_n) begin
+      out_full <= 2'b00;
+      out_head <= 4'b0000;
+      out_tail <= 1'b0;
+    end else begin
+      if (pop) begin
+        out_full[out_tail] <= 1'b1;
+        out_tail           <= !out_tail;
+      end
+      if (accept) begin
+        out_full[out_head[0]] <= 1'b0;
+        out_head              <= ~out_head;
+      end
     end
   end
 
-  // Caps of the last close not yet accepted
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      out_data[out_tail] <= cap_fifo[fifo_read];
+    end
+  end
+
+  // Caps of the last close not yet accepted, counted from registered copies of the port
   logic cap_valid_q;
   logic cap_ready_q;
 
@@ -558,6 +583,8 @@ module exc_cap_control (
       assert (!(result_valid && clear_done && prb_count == 3'd0));
       assert (!(prb_end_valid && prb_count == 3'd4));
       assert (!(swap_now && rmw_state != RMW_IDLE));
+      assert (!(pop && accept && out_tail == out_head[0]));
+      assert (out_head == 4'b0000 || out_head == 4'b1111);
     end
   end
 

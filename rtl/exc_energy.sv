@@ -88,18 +88,34 @@ module exc_energy (
     update_dir  <= scaled_dir;
   end
 
-  // squares of the coarse array factor
+  // square each byte of the coarse array factor apart, and add the parts in the gain stage
   logic signed [15:0] coarse_re;
   logic signed [15:0] coarse_im;
-  logic [28:0]        square_re;
-  logic [28:0]        square_im;
+  logic signed [7:0]  high_re;
+  logic signed [7:0]  high_im;
+  logic signed [8:0]  low_re;
+  logic signed [8:0]  low_im;
+  logic [13:0]        square_high_re;
+  logic [13:0]        square_high_im;
+  logic signed [15:0] square_cross_re;
+  logic signed [15:0] square_cross_im;
+  logic [15:0]        square_low_re;
+  logic [15:0]        square_low_im;
 
   assign coarse_re = sum_re[25:10];
   assign coarse_im = sum_im[25:10];
+  assign high_re   = coarse_re[15:8];
+  assign high_im   = coarse_im[15:8];
+  assign low_re    = {1'b0, coarse_re[7:0]};
+  assign low_im    = {1'b0, coarse_im[7:0]};
 
   always_ff @(posedge clk) begin
-    square_re <= coarse_re * coarse_re;
-    square_im <= coarse_im * coarse_im;
+    square_high_re  <= high_re * high_re;
+    square_high_im  <= high_im * high_im;
+    square_cross_re <= high_re * low_re;
+    square_cross_im <= high_im * low_im;
+    square_low_re   <= low_re * low_re;
+    square_low_im   <= low_im * low_im;
   end
 
   // gain
@@ -108,7 +124,13 @@ module exc_energy (
   /* verilator lint_on UNUSEDSIGNAL */
   logic [15:0] gain;
 
-  assign square_total = {1'b0, square_re} + {1'b0, square_im};
+  // The high square lies above the low one, so each pair joins without an adder. A cross
+  // product counts twice, hence the shift by 9. The sum keeps 30 bits, as the square of
+  // an array factor of 32 ports stays below 2^29.
+  assign square_total = {square_high_re, square_low_re}
+                      + {square_high_im, square_low_im}
+                      + {{5{square_cross_re[15]}}, square_cross_re, 9'd0}
+                      + {{5{square_cross_im[15]}}, square_cross_im, 9'd0};
 
   always_ff @(posedge clk) begin
     gain <= square_total[29:14];
@@ -128,25 +150,25 @@ module exc_energy (
     end
   end
 
-  // scale by both powers, one byte at a time
-  logic [23:0] partial_low;
-  logic [23:0] partial_high;
-  logic [23:0] partial_capped_low;
-  logic [23:0] partial_capped_high;
+  // scale by both powers, one nibble at a time
+  logic [3:0][19:0] partial;
+  logic [3:0][19:0] partial_capped;
 
   always_ff @(posedge clk) begin
-    partial_low         <= gain * vector_power[7:0];
-    partial_high        <= gain * vector_power[15:8];
-    partial_capped_low  <= gain * vector_capped_power[7:0];
-    partial_capped_high <= gain * vector_capped_power[15:8];
+    for (int nibble = 0; nibble < 4; nibble++) begin
+      partial[nibble]        <= gain * vector_power[4*nibble +: 4];
+      partial_capped[nibble] <= gain * vector_capped_power[4*nibble +: 4];
+    end
   end
 
   logic [31:0] layer_energy;
   logic [31:0] layer_slot_energy;
 
   always_ff @(posedge clk) begin
-    layer_energy      <= {partial_high, 8'd0} + {8'd0, partial_low};
-    layer_slot_energy <= {partial_capped_high, 8'd0} + {8'd0, partial_capped_low};
+    layer_energy      <= {12'd0, partial[0]} + {8'd0, partial[1], 4'd0}
+                       + {4'd0, partial[2], 8'd0} + {partial[3], 12'd0};
+    layer_slot_energy <= {12'd0, partial_capped[0]} + {8'd0, partial_capped[1], 4'd0}
+                       + {4'd0, partial_capped[2], 8'd0} + {partial_capped[3], 12'd0};
   end
 
   // fetch the direction's sums alongside

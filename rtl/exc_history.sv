@@ -132,32 +132,39 @@ module exc_history (
   logic [31:0]       budget_less_quarter;
   logic [31:0]       budget_less_three_eighths;
 
-  // bin word and window lanes of the quad
-  logic [3:0][37:0] window_next;
+  // The quad's slot energies and window sums are copied into lane registers at step 0, so
+  // no adder or compare sits behind the choice of quad.
+  logic [3:0][31:0] slot_lane;
+  logic [3:0][37:0] window_lane;
   logic [3:0][2:0]  cap_next;
   logic [127:0]     bin_sum;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    logic [37:0] window_lane;
     logic [31:0] bin_lane;
     logic [31:0] mean;
-    logic        subtract;
-    logic [3:0]  dir;
 
-    assign dir         = {quad, 2'(lane)};
-    assign window_lane = window[dir];
-    assign bin_lane    = bin_word[32*lane +: 32];
-    assign subtract    = step != 3'd3;
-    assign mean        = window_lane[37:6];
+    assign bin_lane = bin_word[32*lane +: 32];
+    assign mean     = window_lane[lane][37:6];
 
     // saturating bin update
     logic [32:0] bin_total;
 
-    assign bin_total                = {1'b0, bin_lane} + {1'b0, slot_energy[dir]};
-    assign bin_sum[32*lane +: 32]   = bin_total[32] ? 32'hFFFF_FFFF : bin_total[31:0];
+    assign bin_total              = {1'b0, bin_lane} + {1'b0, slot_lane[lane]};
+    assign bin_sum[32*lane +: 32] = bin_total[32] ? 32'hFFFF_FFFF : bin_total[31:0];
 
-    // remove the old bin, add the new one, remove the bin that is cleared
-    assign window_next[lane] = subtract ? window_lane - {6'd0, bin_lane} : window_lane + {6'd0, bin_lane};
+    // load the quad, remove the old bin, add the new one, remove the bin that is cleared
+    always_ff @(posedge history_clk) begin
+      if (closing && step == 3'd0) begin
+        slot_lane[lane]   <= slot_energy[{quad, 2'(lane)}];
+        window_lane[lane] <= window[{quad, 2'(lane)}];
+      end
+      else if (closing && (step == 3'd2 || (advance && step == 3'd6))) begin
+        window_lane[lane] <= window_lane[lane] - {6'd0, bin_lane};
+      end
+      else if (closing && step == 3'd3) begin
+        window_lane[lane] <= window_lane[lane] + {6'd0, bin_lane};
+      end
+    end
 
     // budget compare, first that holds
     always_comb begin
@@ -188,26 +195,20 @@ module exc_history (
     end
   end
 
-  // window, cap and threshold registers
-  logic window_write;
-  logic cap_write;
+  // write the window sums and cap factors back at step 7
+  logic quad_end;
 
-  assign window_write = closing && (step == 3'd2 || step == 3'd3 || (advance && step == 3'd6));
-  assign cap_write    = closing && step == 3'd7;
+  assign quad_end = closing && step == 3'd7;
 
   always_ff @(posedge history_clk) begin
     if (clear_busy) begin
       window    <= '0;
       cap_level <= {16{3'd4}};
     end
-    else begin
+    else if (quad_end) begin
       for (int lane = 0; lane < 4; lane++) begin
-        if (window_write) begin
-          window[{quad, 2'(lane)}] <= window_next[lane];
-        end
-        if (cap_write) begin
-          cap_level[{quad, 2'(lane)}] <= cap_next[lane];
-        end
+        window[{quad, 2'(lane)}]    <= window_lane[lane];
+        cap_level[{quad, 2'(lane)}] <= cap_next[lane];
       end
     end
   end

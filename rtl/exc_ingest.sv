@@ -104,38 +104,46 @@ module exc_ingest (
   // Ready for the next beat. It follows the port's own handshake, because the registered
   // beat arrives too late to stop a header that would find no free buffer.
   logic [1:0] free_count;
-  logic [1:0] taken;
-  logic       header_room;
-  logic       header_open;
+  logic [1:0] taken_idle;
+  logic [1:0] taken_beat;
+  logic       header_open_idle;
+  logic       header_open_beat;
+  logic       ready_idle;
+  logic       ready_beat;
 
-  assign free_count  = {1'b0, !occupied[0]} + {1'b0, !occupied[1]};
-  assign taken       = {1'b0, claim} + {1'b0, transfer && port_index == 3'd0};
-  assign header_room = free_count > taken;
-  assign header_open = !strobe_q && !close_active && header_room;
+  assign free_count       = {1'b0, !occupied[0]} + {1'b0, !occupied[1]};
+  assign taken_idle       = {1'b0, claim};
+  assign taken_beat       = {1'b0, claim} + {1'b0, port_index == 3'd0};
+  assign header_open_idle = !strobe_q && !close_active && free_count > taken_idle;
+  assign header_open_beat = !strobe_q && !close_active && free_count > taken_beat;
+  assign ready_idle       = clear_done && (port_index != 3'd0 || header_open_idle);
+  assign ready_beat       = clear_done && (port_index != 3'd6 || header_open_beat);
 
   // The data beats of an accepted header are never stalled. The port closes on the first
   // edge of a reset, a cycle before the registered reset reaches the rest of the block.
+  // Both outcomes are formed from registers, so that wgt_valid only chooses between them.
   always_ff @(posedge clk) begin
     if (rst || !rst_n) begin
       wgt_ready <= 1'b0;
     end else begin
-      wgt_ready <= clear_done && (next_index != 3'd0 || header_open);
+      wgt_ready <= transfer ? ready_beat : ready_idle;
     end
   end
 
-  // Capped power, two partial products then their sum
-  logic        lookup_busy;
-  logic        product_valid;
-  logic [23:0] product_low;
-  logic [23:0] product_high;
+  // Capped power, four partial products then their sum
+  logic             lookup_busy;
+  logic [15:0]      lookup_power;
+  logic             product_valid;
+  logic [3:0][19:0] product;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [31:0] product;
+  logic [31:0]      capped_product;
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign lookup_request = !lookup_busy && occupied[lookup_pointer] && !pending[lookup_pointer]
                           && !looked_up[lookup_pointer];
   assign lookup_prb     = prb[lookup_pointer];
-  assign product        = {product_high, 8'd0} + {8'd0, product_low};
+  assign capped_product = {12'd0, product[0]} + {8'd0, product[1], 4'd0}
+                        + {4'd0, product[2], 8'd0} + {product[3], 12'd0};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -146,10 +154,14 @@ module exc_ingest (
   end
 
   always_ff @(posedge clk) begin
-    product_low  <= power[lookup_pointer] * lookup_cap[7:0];
-    product_high <= power[lookup_pointer] * lookup_cap[15:8];
+    if (lookup_request) begin
+      lookup_power <= power[lookup_pointer];
+    end
+    for (int nibble = 0; nibble < 4; nibble++) begin
+      product[nibble] <= lookup_power * lookup_cap[4*nibble +: 4];
+    end
     if (product_valid) begin
-      capped[lookup_pointer] <= product[30:15];
+      capped[lookup_pointer] <= capped_product[30:15];
     end
   end
 

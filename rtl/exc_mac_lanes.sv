@@ -22,18 +22,22 @@ module exc_mac_lanes (
 
   // stage tags
   logic       read_valid;
+  logic       fetch_valid;
   logic       product_valid;
   logic       port_valid;
   logic       group_valid;
   logic [3:0] read_dir;
+  logic [3:0] fetch_dir;
   logic [3:0] product_dir;
   logic [3:0] port_dir;
   logic [3:0] group_dir;
   logic       read_first;
+  logic       fetch_first;
   logic       product_first;
   logic       port_first;
   logic       group_first;
   logic       read_last;
+  logic       fetch_last;
   logic       product_last;
   logic       port_last;
   logic       group_last;
@@ -41,6 +45,7 @@ module exc_mac_lanes (
   always_ff @(posedge clk) begin
     if (reset) begin
       read_valid    <= 1'b0;
+      fetch_valid   <= 1'b0;
       product_valid <= 1'b0;
       port_valid    <= 1'b0;
       group_valid   <= 1'b0;
@@ -48,7 +53,8 @@ module exc_mac_lanes (
     end
     else begin
       read_valid    <= mac_valid;
-      product_valid <= read_valid;
+      fetch_valid   <= read_valid;
+      product_valid <= fetch_valid;
       port_valid    <= product_valid;
       group_valid   <= port_valid;
       sum_valid     <= group_valid && group_last;
@@ -57,24 +63,32 @@ module exc_mac_lanes (
 
   always_ff @(posedge clk) begin
     read_dir      <= mac_dir;
-    product_dir   <= read_dir;
+    fetch_dir     <= read_dir;
+    product_dir   <= fetch_dir;
     port_dir      <= product_dir;
     group_dir     <= port_dir;
     read_first    <= mac_group == 3'd0;
-    product_first <= read_first;
+    fetch_first   <= read_first;
+    product_first <= fetch_first;
     port_first    <= product_first;
     group_first   <= port_first;
     read_last     <= mac_group == 3'd7;
-    product_last  <= read_last;
+    fetch_last    <= read_last;
+    product_last  <= fetch_last;
     port_last     <= product_last;
     group_last    <= port_last;
   end
 
-  // delay the weights by the table read
-  logic [95:0] weight_read;
+  // The table word is registered before the products, because the memory's clock-to-output
+  // leaves too little of the cycle for a multiplier. The weights wait two cycles to match.
+  logic [95:0] read_weight;
+  logic [95:0] fetch_weight;
+  logic [63:0] fetch_steer;
 
   always_ff @(posedge clk) begin
-    weight_read <= weight;
+    read_weight  <= weight;
+    fetch_weight <= read_weight;
+    fetch_steer  <= steer;
   end
 
   // products and port sums
@@ -91,10 +105,10 @@ module exc_mac_lanes (
     logic signed [19:0] product_qi;
     logic signed [19:0] product_iq;
 
-    assign weight_i = weight_read[24*port +: 12];
-    assign weight_q = weight_read[24*port+12 +: 12];
-    assign steer_i  = steer[16*port +: 8];
-    assign steer_q  = steer[16*port+8 +: 8];
+    assign weight_i = fetch_weight[24*port +: 12];
+    assign weight_q = fetch_weight[24*port+12 +: 12];
+    assign steer_i  = fetch_steer[16*port +: 8];
+    assign steer_q  = fetch_steer[16*port+8 +: 8];
 
     always_ff @(posedge clk) begin
       product_ii <= weight_i * steer_i;
