@@ -1,0 +1,172 @@
+# Direction slice floorplan
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_libraries slow
+read_verilog $netlist
+link_design $design
+read_sdc $sdc_func
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Size the core from the cell area after the scan swap
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+}
+set cell_area [area_after_scan_swap]
+set row_height 0.27
+set core_height [expr {$rows * $row_height}]
+
+# Round the width up to 0.432 um, which is 8 sites and 9 M5 tracks
+set grid 0.432
+set core_width [expr {($cell_area + $macro_area) / ($utilization * $core_height)}]
+set core_width [expr {ceil($core_width / $grid - 1e-9) * $grid}]
+puts [format "floorplan: cells %.1f um2 and macros %.1f um2 at %.0f%% over %.3f um height give %.3f um width" \
+  $cell_area $macro_area [expr {100 * $utilization}] $core_height $core_width]
+
+initialize_floorplan -die_area [list 0 0 $core_width $core_height] \
+  -core_area [list 0 0 $core_width $core_height] -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+# Place the history memory as a column at the west edge, centred in height, which
+# leaves 3.36 um of rows with taps above and below it
+set history [lindex [instances_of $history_master] 0]
+set steering [lindex [instances_of $steering_master] 0]
+set history_width [microns [[$history getMaster] getWidth]]
+set history_height [microns [[$history getMaster] getHeight]]
+set history_margin [expr {($core_height - $history_height) / 2}]
+
+# Mirror the history memory so that its pins, all on one edge, face the logic to the east
+place_macro -macro_name [$history getName] -location [list 0 $history_margin] -orientation MY -exact
+$history setPlacementStatus FIRM
+
+# Put the steering memory in the south-east corner, its pins toward the MAC lanes to the west
+set steering_width [microns [[$steering getMaster] getWidth]]
+place_macro -macro_name [$steering getName] -location [list [expr {$core_width - $steering_width}] 0] \
+  -orientation R0 -exact
+$steering setPlacementStatus FIRM
+
+# Cut rows at the memories, keeping a channel in front of their pins and one row
+# clear above and below, so that no rail runs along a memory's edge. Taps 25 um apart
+# keep every cell within the kit's 30 um of one, and no row beside a memory is short,
+# since both memories stand at the die's edges.
+set pin_channel 2.16
+tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $pin_channel -halo_width_y $row_height
+
+# Keep the strip beside the history memory at low density for the planned ECO. It starts
+# behind the row-end taps, since a fixed cell under a partial blockage fails the placement check
+set row_start [expr {ceil(($history_width + $pin_channel) / 0.054 - 1e-9) * 0.054}]
+set eco_left [expr {$row_start + [microns [[$db findMaster $tap_master] getWidth]]}]
+set eco_width 10.8
+set eco_density 35
+create_blockage -region [list $eco_left $history_margin [expr {$eco_left + $eco_width}] \
+  [expr {$history_margin + $history_height}]] -max_density $eco_density
+
+# Connect supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build the grid with M6 straps symmetric about the centre line, so that R0 and MX copies
+# present the same straps to the top
+set strap_pitch 5.4
+set m6_width 0.288
+set m6_offset [expr {fmod($core_height / 2, $strap_pitch)}]
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.8
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing [expr {$strap_pitch / 2 - $m6_width}] \
+  -pitch $strap_pitch -offset $m6_offset
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Reach the memories' M4 supply pins from the M5 straps
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram.*} -halo 0
+add_pdn_connect -grid memories -layers {M4 M5}
+pdngen
+
+# Free M5 tracks along the south edge between the two memories' channels
+set pin_left [expr {$history_width + $pin_channel}]
+set pin_right [expr {$core_width - $steering_width - $pin_channel}]
+set blocked {}
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia] && [[$shape getTechLayer] getName] eq $pin_layer} {
+        lappend blocked [list [microns [$shape xMin]] [microns [$shape xMax]]]
+      }
+    }
+  }
+}
+set tracks {}
+for {set x [expr {0.012 + ceil(($pin_left - 0.012) / 0.048) * 0.048}]} {$x <= $pin_right} {set x [expr {$x + 0.048}]} {
+  set free 1
+  foreach span $blocked {
+    if {$x > [lindex $span 0] - 0.12 && $x < [lindex $span 1] + 0.12} { set free 0 }
+  }
+  if {$free} { lappend tracks $x }
+}
+
+# Order the pins west to east as the column registers feed them
+set pin_groups {
+  {rst_n bc_valid bc_close bc_query bc_prb_first bc_dir bc_group bc_power bc_weight}
+  {clk}
+  {rb_valid rb_data rb_rvalid rb_rdata}
+  {am_valid am_dir am_energy am_cap_valid am_cap slice_id}
+  {scan_en test_mode scan_in scan_out}
+}
+set ordered {}
+foreach group $pin_groups {
+  foreach port $group {
+    set bits {}
+    foreach bterm [$block getBTerms] {
+      set name [$bterm getName]
+      if {$name eq $port} {
+        lappend bits [list -1 $name]
+      } elseif {[regexp "^${port}\\\[(\[0-9\]+)\\\]$" $name -> index]} {
+        lappend bits [list $index $name]
+      }
+    }
+    if {![llength $bits]} { error "floorplan: no port $port" }
+    foreach bit [lsort -integer -index 0 $bits] { lappend ordered [lindex $bit 1] }
+  }
+}
+set missing {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $ordered} {
+    lappend missing [$bterm getName]
+  }
+}
+if {[llength $missing]} {
+  error "floorplan: ports missing from the pin order: $missing"
+}
+
+# Spread the pins evenly over the free tracks
+set count [llength $ordered]
+set spacing [expr {double([llength $tracks] - 1) / ($count - 1)}]
+if {$spacing < 2} { error "floorplan: $count pins need more than [llength $tracks] free tracks" }
+set pin_length 0.24
+for {set i 0} {$i < $count} {incr i} {
+  set x [lindex $tracks [expr {round($i * $spacing)}]]
+  place_pin -pin_name [lindex $ordered $i] -layer $pin_layer -location [list $x [expr {$pin_length / 2}]] \
+    -pin_size [list 0.024 $pin_length]
+}
+puts [format "floorplan: %d pins on %s from %.2f to %.2f um, one in %.1f tracks" \
+  $count $pin_layer $pin_left $pin_right $spacing]
+
+# Swap in scan flip-flops and tie their supplies
+swap_scan_flops scan_en
+global_connect
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+report_design_area
+save_stage 2_floorplan

@@ -1,0 +1,66 @@
+# Top level placement
+
+source [file join [file dirname [info script]] setup.tcl]
+
+open_stage $results/2_floorplan.odb slow $sdc_func
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# Place once to find where the flip-flops want to be
+global_placement -timing_driven -density $place_density
+
+# Order the spine's core flip-flops east along the south half of the strip and back
+# west along the north half, so that the chains end beside slice 0. The flip-flops of
+# other clocks go in at the turn, so that each chain changes clock at most twice.
+set by_clock [dict create]
+foreach inst [$block getInsts] {
+  if {[is_scan_flop $inst]} {
+    dict lappend by_clock [clock_root [$inst findITerm CLK]] $inst
+  }
+}
+if {![dict exists $by_clock clk]} { error "scan: no flip-flop runs on clk" }
+lassign [out_and_back [dict get $by_clock clk] x 4.32] outward back
+set turn {}
+dict for {clock flops} $by_clock {
+  if {$clock ne "clk"} {
+    puts "scan: [llength $flops] flip-flops on clock '$clock' join the chains at the east turn"
+    set turn [concat $turn [serpentine $flops x 0 4.32]]
+  }
+}
+set spine [concat $outward $turn $back]
+
+# Deal the spine's flip-flops to the chains in turn, then run each chain through
+# slices 0 to 7
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set order {}
+  for {set i $chain} {$i < [llength $spine]} {incr i $scan_chains} {
+    lappend order [lindex $spine $i]
+  }
+  set tail [join_chain [port_net "scan_in\[$chain\]"] $order]
+  for {set slice 0} {$slice < $slice_count} {incr slice} {
+    set inst [$block findInst u_slice_$slice]
+    set input [$inst findITerm "scan_in\[$chain\]"]
+    set tie [$input getNet]
+    if {$tie ne "NULL"} {
+      $input disconnect
+      remove_idle_tie $tie
+    }
+    $input connect $tail
+    set tail [output_net [$inst findITerm "scan_out\[$chain\]"]]
+  }
+  drive_sink $tail [free_scan_output "scan_out\[$chain\]"]
+  puts [format "scan: chain %d holds %d spine flip-flops over %.0f um and slices 0 to %d" \
+    $chain [llength $order] [chain_length $order] [expr {$slice_count - 1}]]
+}
+
+# Place again around the chains, then legalize
+global_placement -timing_driven -incremental -density $place_density
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+check_placement
+global_connect
+
+report_placed_timing 3_place
+save_stage 3_place

@@ -1,0 +1,59 @@
+# Top level settings
+
+set flow_dir [file normalize [file join [file dirname [info script]] ..]]
+source $flow_dir/lib/common.tcl
+source $flow_dir/lib/scan.tcl
+source $flow_dir/lib/fence.tcl
+
+set design exc_top
+set results $::env(RESULTS)
+set netlist $::env(NETLIST)
+set sdc_func $::env(SDC_FUNC)
+set slice_views $::env(SLICE_VIEWS)
+
+# Cap banks and the hardened slice
+set platform $::env(PLATFORM_DIR)
+set macro_lefs [list $platform/lef/fakeram_256x64.lef $slice_views/exc_slice.lef]
+set bank_lib $platform/lib/NLDM/fakeram_256x64.lib
+set macro_libs [dict create \
+  slow [list $bank_lib $slice_views/exc_slice_slow.lib] \
+  fast [list $bank_lib $slice_views/exc_slice_fast.lib] \
+  typ [list $bank_lib $slice_views/exc_slice_typ.lib]]
+set bank_master fakeram_256x64
+set slice_master exc_slice
+set slice_count 8
+
+# Layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Cells kept out of placement repairs
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL*}
+set tap_master TAPCELL_ASAP7_75t_R
+
+# Units by the instance names of their registers, and the fences that hold them
+set head_units {u_reset_in u_ingest u_sequencer u_cap_control u_argmax_tree_2}
+set band_units {u_bc_trunk u_rb_trunk u_bc_column_* u_rb_column_* u_argmax_column_* u_argmax_tree_0
+  u_argmax_tree_1 u_rb_return}
+set tail_units {u_axi_slave u_reg_master}
+set fence_units [dict create head $head_units tail $tail_units trunk {u_bc_trunk u_rb_trunk}]
+foreach column {0 1 2 3} {
+  dict set fence_units column_$column [list u_bc_column_$column u_rb_column_$column u_argmax_column_$column]
+}
+
+# The head holds two 768-bit vector buffers and their read multiplexers, which wire
+# densely, so it is sized for 35% and the small tail for half
+set head_density 0.35
+set tail_density 0.5
+set scan_chains 4
+
+# Ports by edge
+set west_ports {wgt_* slot_strobe cap_* clk rst_n scan_en scan_in* test_mode}
+set east_ports {s_axi_* axi_aclk axi_aresetn scan_out*}
+
+# Register that starts the broadcast, for the depth measurement
+set sequencer_unit u_sequencer
+set broadcast_ports {bc_*}
+
+# Placement
+set place_density 0.6
