@@ -65,7 +65,8 @@
       "+case=cap_backpressure",
       "+case=reset_core",
       "+case=reset_axi",
-      "+case=errors"
+      "+case=errors",
+      "+case=reset_xfer"
     ]
   },
   "spec": "doc/plan.rst",

@@ -53,7 +53,8 @@
       "+case=cap_backpressure",
       "+case=reset_core",
       "+case=reset_axi",
-      "+case=errors"
+      "+case=errors",
+      "+case=reset_xfer"
     ],
     "instance": "dut.u_slice_0"
   },

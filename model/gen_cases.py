@@ -858,6 +858,95 @@ def case_errors():
     return prog
 
 
+# Normal latency of each access class, from its valids to its response, as the bench reports it, and the cycles
+# after the response in which request and acknowledge return to idle. The bench fails the case if a sweep ends
+# before that.
+ACCESS_CYCLES = {"spine read": 8, "spine write": 8, "slice read": 20, "slice write": 22}
+TRANSFER_TAIL = 6
+
+
+def case_reset_xfer():
+    rng = random.Random(112)
+    prog = p.Program("reset_xfer", "resets at their minimum lengths in every cycle of an AXI4-Lite transfer")
+    kinds = [(p.XFER_CORE, "a core reset"), (p.XFER_BOTH, "both resets"), (p.XFER_AXI, "an AXI reset")]
+
+    def sweep(name):
+        return range(ACCESS_CYCLES[name] + TRANSFER_TAIL + 1)
+
+    def bad_header():
+        weights = [(rng.randint(-2048, 2047), rng.randint(-2048, 2047)) for _ in range(m.PORTS)]
+        prog.vector(p.Vector(rng.randint(273, 511), 0, rng.randrange(1 << 16), weights))
+
+    def settle(address, value):
+        prog.read_either(address)
+        prog.write(address, value)
+
+    prog.comment("normal accesses of every class, for the bench to measure")
+    for _ in range(3):
+        prog.read(m.SPINE_HDR_ERRORS)
+        prog.write(m.SPINE_HDR_ERRORS, rng.getrandbits(32))
+    for slice_index in range(3):
+        prog.read_slice(slice_index, m.WORD_CAP + slice_index)
+        prog.write_slice(slice_index, m.WORD_BUDGET, rng.getrandbits(32))
+
+    for kind, text in kinds:
+        if kind == p.XFER_AXI:
+            prog.comment("HDR_ERRORS away from 0, so that a read and a clear show")
+            for _ in range(3):
+                bad_header()
+            prog.wait(64)
+            prog.read(m.SPINE_HDR_ERRORS)
+
+        prog.comment("spine reads met by %s" % text)
+        for k in sweep("spine read"):
+            prog.xfer_reset(m.SPINE_HDR_ERRORS, k, kind)
+
+        prog.comment("spine writes met by %s" % text)
+        for k in sweep("spine write"):
+            if kind == p.XFER_AXI:
+                bad_header()
+                prog.wait(32)
+            prog.xfer_reset(m.SPINE_HDR_ERRORS, k, kind, write=True, data=rng.getrandbits(32))
+            settle(m.SPINE_HDR_ERRORS, rng.getrandbits(32))
+
+        prog.comment("slice reads met by %s" % text)
+        for k in sweep("slice read"):
+            slice_index = k % m.SLICES
+            word = m.WORD_BIN if k % 2 else m.WORD_CAP + rng.randrange(m.LOCAL_DIRECTIONS)
+            prog.xfer_reset(m.slice_address(slice_index, word), k, kind)
+
+        prog.comment("slice writes met by %s" % text)
+        for k in sweep("slice write"):
+            address = m.slice_address(k % m.SLICES, m.WORD_SLOTS_PER_BIN if k % 2 else m.WORD_BUDGET)
+            prog.xfer_reset(address, k, kind, write=True, data=rng.getrandbits(32))
+            settle(address, rng.getrandbits(32))
+
+    prog.comment("registers after the sweeps")
+    for slice_index in range(m.SLICES):
+        prog.read_slice(slice_index, m.WORD_BUDGET)
+        prog.read_slice(slice_index, m.WORD_SLOTS_PER_BIN)
+        read_bin(prog, slice_index)
+    read_counters(prog)
+
+    prog.comment("a write and a read presented together, the write served first")
+    bad_header()
+    prog.wait(64)
+    prog.read(m.SPINE_HDR_ERRORS)
+    prog.write_read(m.SPINE_HDR_ERRORS, 0, m.SPINE_HDR_ERRORS)
+    for slice_index, word in ((2, m.WORD_BUDGET), (5, m.WORD_SLOTS_PER_BIN), (7, m.WORD_BUDGET)):
+        address = m.slice_address(slice_index, word)
+        prog.write_read(address, rng.getrandbits(32), address)
+    prog.write_read(m.slice_address(1, m.WORD_BUDGET), rng.getrandbits(32), m.slice_address(6, m.WORD_BUDGET))
+    prog.write_read(m.slice_address(4, m.WORD_SLOTS_PER_BIN), rng.getrandbits(32), m.slice_address(4, m.WORD_BUDGET))
+    prog.write_read(m.SPINE_STROBE_LOST, rng.getrandbits(32), m.slice_address(3, m.WORD_CAP + 9))
+    prog.write_read(m.slice_address(0, m.WORD_BUDGET), rng.getrandbits(32), m.SPINE_ID)
+    for slice_index in (0, 1, 2, 4, 5, 6, 7):
+        prog.read_slice(slice_index, m.WORD_BUDGET)
+        prog.read_slice(slice_index, m.WORD_SLOTS_PER_BIN)
+    prog.end()
+    return prog
+
+
 CASES = [
     case_workload,
     case_first_slot,
@@ -870,6 +959,7 @@ CASES = [
     case_reset_core,
     case_reset_axi,
     case_errors,
+    case_reset_xfer,
 ]
 
 

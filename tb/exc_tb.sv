@@ -16,6 +16,9 @@ module exc_tb;
   localparam int STEADY_SKIP = 4;
   localparam int PRINTED_ERRORS = 40;
   localparam int PRINTED_CAP_MISMATCHES = 10;
+  // After the response the request and then the acknowledge of the transfer still have to drop, each seen through
+  // a register on the other side. A reset sweep runs this many clk cycles past the response to cover both.
+  localparam int TRANSFER_TAIL = 6;
 
   localparam logic [31:0] CAP_MISSING = 32'hFFFF_FFFF;
   localparam logic [127:0] WORD_MISSING = {128{1'b1}};
@@ -40,6 +43,19 @@ module exc_tb;
   localparam logic [7:0] OP_WAIT = 8'h0A;
   localparam logic [7:0] OP_READY_WAIT = 8'h0B;
   localparam logic [7:0] OP_RESET_BOTH = 8'h0C;
+  localparam logic [7:0] OP_XFER_RESET = 8'h0D;
+  localparam logic [7:0] OP_READ_EITHER = 8'h0E;
+  localparam logic [7:0] OP_WRITE_READ = 8'h0F;
+
+  // Access classes, reset kinds of XFER_RESET and what became of an access that such a reset met
+  localparam int CLASSES = 4;
+  localparam int KINDS = 3;
+  localparam int OUTCOMES = 5;
+  localparam int OUTCOME_DONE = 0;
+  localparam int OUTCOME_DONE_HIT = 1;
+  localparam int OUTCOME_SLVERR = 2;
+  localparam int OUTCOME_AFTER_CLEAR = 3;
+  localparam int OUTCOME_ABANDONED = 4;
 
   // Ports
   logic clk = 1'b0;
@@ -121,6 +137,7 @@ module exc_tb;
   string case_dir = "tests/cases";
   int timeout_cycles = 5000000;
   int op_timeout_cycles = 50000;
+  int unsigned start_seed = 0;
 
   // Program and expected caps
   logic [127:0] program_words [PROGRAM_WORDS];
@@ -170,6 +187,13 @@ module exc_tb;
 
   always @(posedge clk) cycle <= cycle + 1;
 
+  function automatic int unsigned scramble(input int unsigned value);
+    value ^= value << 13;
+    value ^= value >> 17;
+    value ^= value << 5;
+    return value;
+  endfunction
+
   // Error reporting
   function automatic void report_error(input string message);
     error_count++;
@@ -208,6 +232,24 @@ module exc_tb;
   logic [31:0] request_expected = '0;
   logic [31:0] request_mask = '0;
   string request_label = "";
+  logic request_together = 1'b0;
+  logic request_either = 1'b0;
+  logic [31:0] request_other = '0;
+  logic request_measure = 1'b0;
+  int request_kind = 0;
+  logic request_side = 1'b0;
+  logic [15:0] request_side_address = '0;
+  logic [31:0] request_side_expected = '0;
+
+  // Options of the next request, back to their defaults once it is posted
+  logic next_together = 1'b0;
+  logic next_either = 1'b0;
+  logic [31:0] next_other = '0;
+  logic next_measure = 1'b0;
+  int next_kind = 0;
+  logic next_side = 1'b0;
+  logic [15:0] next_side_address = '0;
+  logic [31:0] next_side_expected = '0;
 
   logic axi_active = 1'b0;
   logic axi_write = 1'b0;
@@ -218,11 +260,23 @@ module exc_tb;
   logic [1:0] expected_response = '0;
   logic [31:0] expected_data = '0;
   logic [31:0] expected_mask = '0;
+  logic expected_either = 1'b0;
+  logic [31:0] expected_other = '0;
   string active_label = "";
   int axi_start_cycle = 0;
+  int axi_class = -1;
+  int axi_kind = 0;
+  logic axi_measure = 1'b0;
   logic axi_exempt = 1'b0;
   logic axi_hit_by_core_reset = 1'b0;
+  logic axi_cleared_after_hit = 1'b0;
   logic axi_late_reported = 1'b0;
+
+  // A read presented together with a write (WRITE_READ)
+  logic side_active = 1'b0;
+  logic [31:0] side_expected = '0;
+  string side_label = "";
+  int side_start_cycle = 0;
 
   int axi_issued = 0;
   int axi_finished = 0;
@@ -235,7 +289,68 @@ module exc_tb;
   logic [31:0] last_read_data = '0;
   logic last_abandoned = 1'b0;
 
+  // Normal latency of each access class, and the reset cycles that XFER_RESET ops have swept
+  int xfer_ops = 0;
+  int class_latency [CLASSES] = '{-1, -1, -1, -1};
+  logic [255:0] swept [CLASSES][KINDS];
+  int outcomes [CLASSES][KINDS][OUTCOMES];
+
   logic finished = 1'b0;
+
+  function automatic int class_of(input logic write, input logic [15:0] address);
+    if (address >= 16'h8000) return -1;
+    return (address >= 16'h4000 ? 2 : 0) + (write ? 1 : 0);
+  endfunction
+
+  function automatic string class_name(input int index);
+    case (index)
+      0: return "spine read";
+      1: return "spine write";
+      2: return "slice read";
+      default: return "slice write";
+    endcase
+  endfunction
+
+  function automatic string kind_name(input int kind);
+    case (kind)
+      1: return "core reset";
+      2: return "AXI reset";
+      default: return "both resets";
+    endcase
+  endfunction
+
+  task automatic check_sweeps();
+    int need;
+    int reached;
+    for (int index = 0; index < CLASSES; index++) begin
+      if (class_latency[index] >= 0) $display("SUMMARY normal %s latency %0d cycles", class_name(index), class_latency[index]);
+    end
+    if (xfer_ops == 0) return;
+    for (int index = 0; index < CLASSES; index++) begin
+      for (int kind = 1; kind <= KINDS; kind++) begin
+        if (swept[index][kind - 1] == '0) begin
+          if (case_name == "reset_xfer") report_error($sformatf("no XFER_RESET of a %s with %s", class_name(index), kind_name(kind)));
+          continue;
+        end
+        reached = -1;
+        while (reached < 255 && swept[index][kind - 1][reached + 1]) reached++;
+        $display("SUMMARY %s with %s: k 0 to %0d, done %0d, OKAY while hit %0d, SLVERR %0d, served after the clear %0d, abandoned %0d",
+                 class_name(index), kind_name(kind), reached,
+                 outcomes[index][kind - 1][OUTCOME_DONE], outcomes[index][kind - 1][OUTCOME_DONE_HIT],
+                 outcomes[index][kind - 1][OUTCOME_SLVERR], outcomes[index][kind - 1][OUTCOME_AFTER_CLEAR],
+                 outcomes[index][kind - 1][OUTCOME_ABANDONED]);
+        if (class_latency[index] < 0) begin
+          report_error($sformatf("no normal %s was measured to judge the sweep of k against", class_name(index)));
+          continue;
+        end
+        need = class_latency[index] + TRANSFER_TAIL;
+        if (reached < need) begin
+          report_error($sformatf("resets meet a %s with %s at k = 0 to %0d only, the transfer lasts to k = %0d",
+                                 class_name(index), kind_name(kind), reached, need));
+        end
+      end
+    end
+  endtask
 
   task automatic end_run();
     if (finished) forever @(posedge clk);
@@ -274,11 +389,18 @@ module exc_tb;
     string text;
     logic normal;
     logic after_reset;
-    normal = (response == expected_response) && (axi_write || ((data & expected_mask) == (expected_data & expected_mask)));
+    logic data_match;
+    data_match = ((data & expected_mask) == (expected_data & expected_mask))
+                 || (expected_either && ((data & expected_mask) == (expected_other & expected_mask)));
+    normal = (response == expected_response) && (axi_write || data_match);
     after_reset = axi_hit_by_core_reset && (response == SLVERR) && (axi_write || data == 32'h0);
     if (!(normal || after_reset)) begin
       if (axi_write) begin
         text = $sformatf("%s: BRESP %0d, expected %0d", active_label, response, expected_response);
+      end
+      else if (expected_either) begin
+        text = $sformatf("%s: RRESP %0d data 0x%08x, expected %0d data 0x%08x or 0x%08x under mask 0x%08x",
+                         active_label, response, data, expected_response, expected_data, expected_other, expected_mask);
       end
       else begin
         text = $sformatf("%s: RRESP %0d data 0x%08x, expected %0d data 0x%08x under mask 0x%08x",
@@ -294,11 +416,33 @@ module exc_tb;
       if (after_reset && !normal) met_slverr++;
       else met_normal++;
     end
+
+    // Normal latency, measured from the cycle in which every valid of the access rose
+    if (normal && axi_measure && !axi_exempt && axi_class >= 0 && cycle - axi_start_cycle > class_latency[axi_class]) begin
+      class_latency[axi_class] = cycle - axi_start_cycle;
+    end
+
+    if (axi_kind != 0 && axi_class >= 0) begin
+      if (!axi_hit_by_core_reset) outcomes[axi_class][axi_kind - 1][OUTCOME_DONE]++;
+      else if (after_reset && !normal) outcomes[axi_class][axi_kind - 1][OUTCOME_SLVERR]++;
+      else if (axi_cleared_after_hit) outcomes[axi_class][axi_kind - 1][OUTCOME_AFTER_CLEAR]++;
+      else outcomes[axi_class][axi_kind - 1][OUTCOME_DONE_HIT]++;
+    end
     last_response = response;
     last_read_data = data;
     last_abandoned = 1'b0;
     axi_active = 1'b0;
     axi_finished++;
+  endtask
+
+  task automatic finish_side_read(input logic [1:0] response, input logic [31:0] data);
+    if (response != OKAY || data != side_expected) begin
+      report_error($sformatf("%s: RRESP %0d data 0x%08x, expected %0d data 0x%08x", side_label, response, data, OKAY, side_expected));
+    end
+    if (cycle - side_start_cycle > AXI_LATENCY_LIMIT) begin
+      report_error($sformatf("%s took %0d cycles", side_label, cycle - side_start_cycle));
+    end
+    side_active = 1'b0;
   endtask
 
   initial begin
@@ -314,17 +458,27 @@ module exc_tb;
         aw_now = s_axi_awvalid && seen_awready;
         w_now = s_axi_wvalid && seen_wready;
         ar_now = s_axi_arvalid && seen_arready;
-        if (axi_active && axi_write && seen_bvalid) begin
-          if (!(aw_done && w_done)) report_error($sformatf("%s: write response before address and data were taken", active_label));
-          finish_transaction(seen_bresp, 32'h0);
+        if (seen_bvalid) begin
+          if (axi_active && axi_write) begin
+            if (!(aw_done && w_done)) report_error($sformatf("%s: write response before address and data were taken", active_label));
+            finish_transaction(seen_bresp, 32'h0);
+          end
+          else begin
+            report_error("write response with no write outstanding");
+          end
         end
-        else if (axi_active && !axi_write && seen_rvalid) begin
-          if (!ar_done) report_error($sformatf("%s: read response before the address was taken", active_label));
-          finish_transaction(seen_rresp, seen_rdata);
-        end
-        else begin
-          if (seen_bvalid) report_error("write response with no write outstanding");
-          if (seen_rvalid) report_error("read response with no read outstanding");
+        if (seen_rvalid) begin
+          if (axi_active && !axi_write) begin
+            if (!ar_done) report_error($sformatf("%s: read response before the address was taken", active_label));
+            finish_transaction(seen_rresp, seen_rdata);
+          end
+          else if (side_active) begin
+            if (!ar_done) report_error($sformatf("%s: read response before the address was taken", side_label));
+            finish_side_read(seen_rresp, seen_rdata);
+          end
+          else begin
+            report_error("read response with no read outstanding");
+          end
         end
         if (aw_now) begin
           aw_done = 1'b1;
@@ -345,6 +499,10 @@ module exc_tb;
         s_axi_awvalid = 1'b0;
         s_axi_wvalid = 1'b0;
         s_axi_arvalid = 1'b0;
+        if (axi_active && axi_kind != 0 && axi_class >= 0) outcomes[axi_class][axi_kind - 1][OUTCOME_ABANDONED]++;
+        if (request_pending && request_kind != 0 && class_of(request_write, request_address) >= 0) begin
+          outcomes[class_of(request_write, request_address)][request_kind - 1][OUTCOME_ABANDONED]++;
+        end
         if (axi_active || request_pending) begin
           axi_abandoned++;
           axi_finished++;
@@ -352,6 +510,7 @@ module exc_tb;
           axi_active = 1'b0;
           request_pending = 1'b0;
         end
+        side_active = 1'b0;
       end
       else begin
         // Raise the second half of a write one cycle late
@@ -369,14 +528,19 @@ module exc_tb;
           expected_response = request_response;
           expected_data = request_expected;
           expected_mask = request_mask;
+          expected_either = request_either;
+          expected_other = request_other;
           active_label = request_label;
           axi_start_cycle = cycle;
+          axi_class = class_of(request_write, request_address);
+          axi_kind = request_kind;
           axi_exempt = 1'b0;
           axi_hit_by_core_reset = 1'b0;
+          axi_cleared_after_hit = 1'b0;
           axi_late_reported = 1'b0;
           if (request_write) begin
             axi_writes++;
-            write_order = 2'(axi_writes % 3);
+            write_order = request_together ? 2'd0 : 2'(axi_writes % 3);
             s_axi_awaddr = request_address;
             s_axi_wdata = request_data;
             s_axi_wstrb = request_strobes;
@@ -386,6 +550,16 @@ module exc_tb;
           else begin
             axi_reads++;
             s_axi_araddr = request_address;
+            s_axi_arvalid = 1'b1;
+          end
+          axi_measure = request_measure && (!request_write || write_order == 2'd0);
+          if (request_side) begin
+            axi_reads++;
+            side_active = 1'b1;
+            side_expected = request_side_expected;
+            side_label = $sformatf("%s, read 0x%04x", request_label, request_side_address);
+            side_start_cycle = cycle;
+            s_axi_araddr = request_side_address;
             s_axi_arvalid = 1'b1;
           end
         end
@@ -399,7 +573,7 @@ module exc_tb;
                              input logic [31:0] expected, input logic [31:0] mask,
                              input string label, input logic wait_done);
     int ticket;
-    while (request_pending || axi_active) next_cycle();
+    while (request_pending || axi_active || side_active) next_cycle();
     request_write = write;
     request_address = address;
     request_data = data;
@@ -408,11 +582,24 @@ module exc_tb;
     request_expected = expected;
     request_mask = mask;
     request_label = label;
+    request_together = next_together;
+    request_either = next_either;
+    request_other = next_other;
+    request_measure = next_measure;
+    request_kind = next_kind;
+    request_side = next_side;
+    request_side_address = next_side_address;
+    request_side_expected = next_side_expected;
+    next_together = 1'b0;
+    next_either = 1'b0;
+    next_measure = 1'b0;
+    next_kind = 0;
+    next_side = 1'b0;
     request_pending = 1'b1;
     axi_issued++;
     ticket = axi_issued;
     if (wait_done) begin
-      while (axi_finished < ticket) next_cycle();
+      while (axi_finished < ticket || side_active) next_cycle();
     end
   endtask
 
@@ -653,6 +840,7 @@ module exc_tb;
     // AXI latency, unless a reset, a clear or a close came in the way
     if (axi_active) begin
       if (!rst_n) axi_hit_by_core_reset = 1'b1;
+      if (axi_hit_by_core_reset && rst_n && !core_clearing) axi_cleared_after_hit = 1'b1;
       if (!rst_n || core_clearing || !axi_aresetn || batches_presented < strobe_count) axi_exempt = 1'b1;
       if (!axi_exempt && !axi_late_reported && edge_now - axi_start_cycle > AXI_LATENCY_LIMIT) begin
         report_error($sformatf("%s has not completed after %0d cycles", active_label, AXI_LATENCY_LIMIT));
@@ -756,6 +944,47 @@ module exc_tb;
     probe_read();
   endtask
 
+  // An access that resets meet k clk cycles after its valids rise. The AXI reset is driven at the last AXI drive
+  // point at or before cycle k, because the same axi_aclk edge samples it there and the port's input delay holds.
+  // The master drops its valids in that cycle.
+  task automatic xfer_reset(input logic write, input logic [15:0] address, input logic [31:0] data, input int k,
+                            input int kind, input int core_low, input int axi_low, input string label);
+    int start;
+    while (request_pending || axi_active || side_active) next_cycle();
+    align_axi();
+    next_together = 1'b1;
+    next_kind = kind;
+    axi_request(write, address, data, 4'hF, OKAY, data, 32'hFFFF_FFFF, label, 1'b0);
+    start = cycle;
+    xfer_ops++;
+    if (class_of(write, address) >= 0) swept[class_of(write, address)][kind - 1][k] = 1'b1;
+    if (k == 0) $display("[%0d] sweep starts: %s", cycle, label);
+
+    fork
+      begin
+        next_cycle();
+        if (kind == 1 || k >= 2) begin
+          if (axi_start_cycle != start) report_error($sformatf("bench: %s started in cycle %0d, not %0d", label, axi_start_cycle, start));
+        end
+      end
+      if (kind & 1) begin
+        repeat (k) next_cycle();
+        rst_n = 1'b0;
+        repeat (core_low) next_cycle();
+        rst_n = 1'b1;
+      end
+      if (kind & 2) begin
+        repeat (k / 2) next_axi_cycle();
+        axi_aresetn = 1'b0;
+        repeat (axi_low) next_axi_cycle();
+        axi_aresetn = 1'b1;
+      end
+    join
+
+    // Offer a read as soon as the later reset has ended; it waits for the met access if the core still serves it
+    probe_read();
+  endtask
+
   // Vary the lead of the met read so that resets hit each phase of the transfer
   task automatic lead_read();
     read_in_flight();
@@ -780,6 +1009,9 @@ module exc_tb;
       OP_WAIT: return "WAIT";
       OP_READY_WAIT: return "READY_WAIT";
       OP_RESET_BOTH: return "RESET_BOTH";
+      OP_XFER_RESET: return "XFER_RESET";
+      OP_READ_EITHER: return "READ_EITHER";
+      OP_WRITE_READ: return "WRITE_READ";
       default: return "UNKNOWN";
     endcase
   endfunction
@@ -825,12 +1057,14 @@ module exc_tb;
           end
           running = 1'b0;
           $display("[%0d] END after %0d ops", cycle, op_count);
+          check_sweeps();
           end_run();
         end
 
         OP_WRITE: begin
           logic [3:0] strobes;
           strobes = (word[55:52] == 4'h0) ? 4'hF : word[55:52];
+          next_measure = 1'b1;
           axi_write_word(word[47:32], word[31:0], strobes, word[49:48],
                          $sformatf("WRITE 0x%04x = 0x%08x (word %0d)", word[47:32], word[31:0], pc));
           writes++;
@@ -839,6 +1073,7 @@ module exc_tb;
         end
 
         OP_READ: begin
+          next_measure = 1'b1;
           axi_read(word[47:32], word[97:96], word[31:0], word[95:64],
                    $sformatf("READ 0x%04x (word %0d)", word[47:32], pc));
           reads++;
@@ -968,6 +1203,50 @@ module exc_tb;
           pc++;
         end
 
+        OP_XFER_RESET: begin
+          int k;
+          int kind;
+          int core_low;
+          int axi_low;
+          string direction;
+          k = int'(word[71:64]);
+          kind = int'(word[73:72]);
+          core_low = int'(word[87:80]);
+          axi_low = int'(word[95:88]);
+          if (kind == 0) begin
+            report_error($sformatf("XFER_RESET at word %0d names no reset", pc));
+            end_run();
+          end
+          if ((kind & 1) && core_low < 4) report_error($sformatf("XFER_RESET core reset of %0d cycles is below the minimum of 4", core_low));
+          if ((kind & 2) && axi_low < 2) report_error($sformatf("XFER_RESET AXI reset of %0d AXI cycles is below the minimum of 2", axi_low));
+          direction = word[56] ? "write" : "read";
+          xfer_reset(word[56], word[47:32], word[31:0], k, kind, core_low, axi_low,
+                     $sformatf("XFER_RESET %s 0x%04x, %s at k = %0d (word %0d)", direction, word[47:32],
+                               kind_name(kind), k, pc));
+          pc++;
+        end
+
+        OP_READ_EITHER: begin
+          next_measure = 1'b1;
+          next_either = 1'b1;
+          next_other = program_words[pc + 1][31:0];
+          axi_read(word[47:32], word[97:96], word[31:0], word[95:64],
+                   $sformatf("READ_EITHER 0x%04x (word %0d)", word[47:32], pc));
+          reads++;
+          pc += 2;
+        end
+
+        OP_WRITE_READ: begin
+          $display("[%0d] write 0x%04x and read 0x%04x together", cycle, word[47:32], word[79:64]);
+          next_together = 1'b1;
+          next_side = 1'b1;
+          next_side_address = word[79:64];
+          next_side_expected = word[111:80];
+          axi_write_word(word[47:32], word[31:0], 4'hF, OKAY,
+                         $sformatf("WRITE_READ 0x%04x = 0x%08x (word %0d)", word[47:32], word[31:0], pc));
+          pc++;
+        end
+
         default: begin
           report_error($sformatf("unknown opcode 0x%02x at word %0d", opcode, pc));
           end_run();
@@ -994,6 +1273,7 @@ module exc_tb;
     // Load the case; words the files leave out keep a marker that no run accepts
     for (int index = 0; index < PROGRAM_WORDS; index++) program_words[index] = WORD_MISSING;
     for (int index = 0; index < CAP_WORDS; index++) expected_caps[index] = CAP_MISSING;
+    foreach (swept[index, kind]) swept[index][kind] = '0;
     prog_path = {case_dir, "/", case_name, ".prog"};
     caps_path = {case_dir, "/", case_name, ".caps"};
     $readmemh(prog_path, program_words);
@@ -1005,10 +1285,33 @@ module exc_tb;
     end
     $display("case %s, clk period %0.3f ns, watchdog %0d cycles", case_name, period_ns, timeout_cycles);
 
-    // Power-on reset of both domains
-    repeat (16) next_cycle();
-    align_axi();
-    axi_aresetn = 1'b1;
+    // Power-on reset of both domains, released after a seeded number of cycles and in either clk phase of
+    // axi_aclk, with the idle address and data inputs at random values
+    if (!$value$plusargs("seed=%d", start_seed)) start_seed = $urandom();
+    begin
+      int unsigned state;
+      int reset_cycles;
+      int core_gap;
+      state = (start_seed == 32'h0) ? 32'h1 : start_seed;
+      state = scramble(state);
+      reset_cycles = 8 + int'(state % 32);
+      state = scramble(state);
+      core_gap = int'(state % 8);
+      state = scramble(state);
+      wgt_data = {4{state}};
+      state = scramble(state);
+      s_axi_awaddr = state[15:0];
+      s_axi_araddr = state[31:16];
+      state = scramble(state);
+      s_axi_wdata = state;
+      s_axi_wstrb = state[3:0];
+      $display("start seed %0d: resets held for %0d cycles, the AXI reset released first, the core reset after %0d more",
+               start_seed, reset_cycles, core_gap);
+      repeat (reset_cycles) next_cycle();
+      align_axi();
+      axi_aresetn = 1'b1;
+      repeat (core_gap) next_cycle();
+    end
     op_start_cycle = cycle;
     op_limit = op_timeout_cycles;
     running = 1'b1;
