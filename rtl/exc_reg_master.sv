@@ -57,6 +57,10 @@ module exc_reg_master (
   logic [15:0] command;
   logic        spine_low;
   logic        steer_gap;
+  logic [2:0]  status_copy;
+  logic [15:0] hdr_errors_copy;
+  logic [15:0] strobe_lost_copy;
+  logic [31:0] slot_count_copy;
   logic        take;
   logic        send;
   logic        collect;
@@ -82,16 +86,26 @@ module exc_reg_master (
   assign last_beat = rb_rvalid && (req_write || beats == 2'd1);
   assign all_beats = beats == (req_write ? 2'd1 : 2'd2);
 
+  // Copy the spine registers into the tail
+  // The counters sit in the head, about 420 um away, so they cross the band on plain register-to-register
+  // wires and the read select works on these copies, which lag by one cycle.
+  always_ff @(posedge clk) begin
+    status_copy      <= {caps_pending, close_busy, clear_done};
+    hdr_errors_copy  <= hdr_errors;
+    strobe_lost_copy <= strobe_lost;
+    slot_count_copy  <= slot_count;
+  end
+
   // Select the spine register
   always_comb begin
     spine_rdata = 32'd0;
     if (spine_low) begin
       case (req_addr[4:2])
         3'd0: spine_rdata = BLOCK_ID;
-        3'd1: spine_rdata = {29'd0, caps_pending, close_busy, clear_done};
-        3'd2: spine_rdata = {16'd0, hdr_errors};
-        3'd3: spine_rdata = {16'd0, strobe_lost};
-        3'd4: spine_rdata = slot_count;
+        3'd1: spine_rdata = {29'd0, status_copy};
+        3'd2: spine_rdata = {16'd0, hdr_errors_copy};
+        3'd3: spine_rdata = {16'd0, strobe_lost_copy};
+        3'd4: spine_rdata = slot_count_copy;
         default: spine_rdata = 32'd0;
       endcase
     end
