@@ -164,18 +164,33 @@ module exc_axi_slave (
   assign s_axi_rresp = {r_error, 1'b0};
 
   // Load the response fields
+  // The response codes are reset so that they are never unknown, even before the first response.
   always_ff @(posedge axi_aclk) begin
-    if (start_write && !w_all_bytes) begin
-      b_error <= 1'b1;
+    if (!axi_aresetn) begin
+      b_error <= 1'b0;
+      r_error <= 1'b0;
+    end else begin
+      if (start_write && !w_all_bytes) begin
+        b_error <= 1'b1;
+      end
+      if (req && (ack || !core_ready)) begin
+        if (ack && !ack_error) begin
+          b_error <= 1'b0;
+          r_error <= 1'b0;
+        end else begin
+          b_error <= 1'b1;
+          r_error <= 1'b1;
+        end
+      end
     end
+  end
+
+  // Load the read data
+  always_ff @(posedge axi_aclk) begin
     if (req && (ack || !core_ready)) begin
       if (ack && !ack_error) begin
-        b_error     <= 1'b0;
-        r_error     <= 1'b0;
         s_axi_rdata <= ack_rdata;
       end else begin
-        b_error     <= 1'b1;
-        r_error     <= 1'b1;
         s_axi_rdata <= 32'd0;
       end
     end
