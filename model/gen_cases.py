@@ -70,6 +70,30 @@ def layer(rng, prb, index, direction, power=None, silent_groups=()):
     return p.Vector(prb, index, power, weights)
 
 
+def pair_layers(rng, prb, first, second, powers, limit, tries=20000):
+    # Layers with two beams of equal amplitude, drawn until the PRB energies of the two directions lie 1 to
+    # limit - 1 apart, with the first ahead and both above every other direction
+    model = m.ExcModel()
+    for slice_index, unit in enumerate(model.slices):
+        for entry in range(m.ENTRIES):
+            low, high = steering_halves(slice_index * m.LOCAL_DIRECTIONS + (entry >> 3), entry & 7)
+            unit.write(2 * entry, low)
+            unit.write(2 * entry + 1, high)
+    for _ in range(tries):
+        amplitude = rng.randint(1100, BEAM_AMPLITUDE)
+        vectors = [p.Vector(prb, index, power, beam_weights(rng, [(first, amplitude), (second, amplitude)]))
+                   for index, power in enumerate(powers)]
+        energy = [0] * m.DIRECTIONS
+        for vector in vectors:
+            for direction, value in enumerate(model.gains(m.decode_weights(vector.beats))):
+                energy[direction] += value * vector.power
+        ranked = sorted(range(m.DIRECTIONS), key=lambda d: -energy[d])
+        if ranked[:2] == [first, second] and 0 < energy[first] - energy[second] < limit \
+                and energy[second] > energy[ranked[2]]:
+            return vectors
+    raise p.ProgramError("no near tie of directions %d and %d in %d draws" % (first, second, tries))
+
+
 def random_reserved(rng):
     # Set bits outside the PRB, layer and power fields
     reserved = 0
@@ -130,6 +154,22 @@ def read_direction(prog, direction):
 
 def read_bin(prog, slice_index):
     prog.read_slice(slice_index, m.WORD_BIN)
+
+
+# Unmapped words around BUDGET, SLOTS_PER_BIN and BIN, and between the CAP, WINDOW and GAIN blocks
+UNMAPPED_NEAR_REGISTERS = list(range(0x103, 0x110)) + [0x130, 0x13F, 0x150, 0x1FF]
+
+
+def read_slice_registers(prog, slice_index):
+    for word in (m.WORD_BUDGET, m.WORD_SLOTS_PER_BIN, m.WORD_BIN):
+        prog.read_slice(slice_index, word)
+
+
+def read_all_directions(prog, directions=range(m.DIRECTIONS)):
+    for direction in directions:
+        read_direction(prog, direction)
+    for slice_index in sorted({direction >> 4 for direction in directions}):
+        read_bin(prog, slice_index)
 
 
 def read_counters(prog):
@@ -348,6 +388,28 @@ def case_partial():
     for direction in sorted({target, HOT[1], HOT[3], HOT[6]}):
         read_direction(prog, direction)
 
+    # The argmax must resolve the smallest step of a PRB energy. A single layer steps by its power, two layers
+    # of power 1 by a single gain step.
+    prog.comment("near ties between a direction of slice 0 and one of another slice")
+    near = []
+    for prb, (first, second) in zip(range(210, 222, 2), [(9, 26), (12, 45), (9, 77), (6, 101), (13, 58), (9, 122)]):
+        power = rng.randint(1000, 3000)
+        near += pair_layers(rng, prb, first, second, [power], 4 * power)
+    for prb, second in zip(range(230, 240, 2), (26, 45, 58, 90, 122)):
+        near += pair_layers(rng, prb, 3, second, [1, 1], 32)
+        near += pair_layers(rng, prb + 1, second, 3, [1, 1], 32)
+    prog.wait(prog.spacing_idle())
+    send(prog, near)
+    prog.strobe()
+
+    prog.comment("requested powers of 0x8000 and 0xFFFF, the beams at the edge between slices 0 and 1")
+    prog.wait(prog.spacing_idle())
+    send(prog, [layer(rng, 30, 0, 15, power=0x8000), layer(rng, 31, 0, 16, power=0x8000),
+                layer(rng, 32, 0, 14, power=0xFFFF), layer(rng, 32, 1, 17, power=0xFFFF)])
+    prog.strobe()
+    for direction in (14, 15, 16, 17):
+        read_direction(prog, direction)
+
     prog.drain()
     read_counters(prog)
     prog.end()
@@ -399,6 +461,41 @@ def case_budget():
         spaced_strobe(prog)
         read_direction(prog, target)
         read_bin(prog, target >> 4)
+
+    prog.drain()
+    read_counters(prog)
+
+    prog.comment("registers of every slice, and the unmapped words beside them, while no bin is 0")
+    for slice_index in range(m.SLICES):
+        for word in UNMAPPED_NEAR_REGISTERS:
+            prog.read_slice(slice_index, word)
+        read_slice_registers(prog, slice_index)
+
+    # The oldest bin is cleared as the window moves onto it, so its energy must leave the window sum then.
+    # Empty slots at one slot a bin bring the bin index to just before bin 0, a slot at two slots a bin stays in
+    # that bin, and the next close moves onto bin 0.
+    prog.comment("empty slots until the window wraps round to bin 0, the first bin with energy")
+    closes = 0
+    while prog.model.slices[0].bin_index != m.BINS - 1:
+        spaced_strobe(prog)
+        closes += 1
+        if closes % 16 == 0:
+            read_all_directions(prog, range(closes // 16 - 1, m.DIRECTIONS, 8))
+    set_all(prog, m.WORD_SLOTS_PER_BIN, 2)
+    spaced_strobe(prog)
+    prog.comment("bin 63 holds a second slot, so the next close moves onto bin 0")
+    read_all_directions(prog)
+    spaced_strobe(prog)
+    prog.comment("bin 0 has left every window")
+    read_all_directions(prog)
+
+    # A bin must also hold 0 in the memory once the window has moved onto it, which only the next round shows.
+    prog.comment("a second round of empty slots at one slot a bin, back onto bin 0")
+    set_all(prog, m.WORD_SLOTS_PER_BIN, 1)
+    while prog.model.slices[0].bin_index != m.BINS - 1:
+        spaced_strobe(prog)
+    spaced_strobe(prog)
+    read_all_directions(prog)
 
     prog.drain()
     read_counters(prog)
@@ -595,6 +692,10 @@ def case_strobe_split():
     return prog
 
 
+# Cycles from a strobe to the first cap word of its close with no vectors in flight, about
+CAPS_START = 520
+
+
 def case_cap_backpressure():
     rng = random.Random(108)
     prog = p.Program("cap_backpressure", "cap_ready low while weights go on, a slow reader, a held bank swap")
@@ -644,6 +745,26 @@ def case_cap_backpressure():
     for slot in slots[4:]:
         send(prog, slot)
         spaced_strobe(prog)
+    prog.drain()
+    read_direction(prog, target)
+
+    prog.comment("cap_ready at random, mostly low and then mostly high")
+    for high, seed in ((48, 0x5EED0001), (208, 0x5EED0002)):
+        prog.cap_ready_random(high, seed)
+        for _ in range(2):
+            send(prog, loaded())
+            spaced_strobe(prog)
+        prog.drain()
+    prog.cap_ready(1)
+
+    prog.comment("cap_ready low for 40 cycles at a different point of each close's caps")
+    for delay in (0, 1, 2, 3, 5, 8, 13, 21, 34, 55, 89, 144, 233):
+        send(prog, loaded())
+        spaced_strobe(prog)
+        prog.wait(CAPS_START + delay)
+        prog.cap_ready(0)
+        prog.wait(40)
+        prog.cap_ready(1)
     prog.drain()
     read_direction(prog, target)
     read_counters(prog)

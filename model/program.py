@@ -92,6 +92,7 @@ class Program:
         self.strobes = []
         self.vectors_since_strobe = 0
         self.cap_ready_level = 1
+        self.caps_slowdown = 1.0
         self.blocked_closes = 0
 
         # The bench starts the program right after its own reset
@@ -277,7 +278,7 @@ class Program:
 
         self.close_end = max(self.time, self.close_end) + CLOSE_CYCLES
         if self.cap_ready_level:
-            self.caps_end = max(self.caps_end, self.close_end) + CAPS_CYCLES
+            self.caps_end = max(self.caps_end, self.close_end) + int(CAPS_CYCLES * self.caps_slowdown)
         else:
             self.unsent += CAPS_CYCLES
             self.blocked_closes += 1
@@ -330,8 +331,22 @@ class Program:
         self.time += 1
         self.least += 1
         self.cap_ready_level = level & 1
+        self.caps_slowdown = 1.0
         if level and self.unsent:
             self.caps_end = max(self.time, self.close_end, self.caps_end) + self.unsent
+            self.unsent = 0
+
+    def cap_ready_random(self, high, seed):
+        # cap_ready drawn every cycle, high in this many of 256 cycles; the caps still all leave, only slower
+        assert 0 < high < 256 and 0 < seed < 1 << 32
+        self._emit(op_word(CAP_READY, seed << 32 | high << 8 | 0x2 | 0x1))
+        self.op_count += 1
+        self.time += 1
+        self.least += 1
+        self.cap_ready_level = 1
+        self.caps_slowdown = 256.0 / high
+        if self.unsent:
+            self.caps_end = max(self.time, self.close_end, self.caps_end) + int(self.unsent * self.caps_slowdown)
             self.unsent = 0
 
     def wait(self, cycles):

@@ -480,17 +480,23 @@ module exc_tb;
             report_error("read response with no read outstanding");
           end
         end
+
+        // Invert address and data once they are taken, as AXI allows, so that the slave must serve its own copy
         if (aw_now) begin
           aw_done = 1'b1;
           s_axi_awvalid = 1'b0;
+          s_axi_awaddr = ~s_axi_awaddr;
         end
         if (w_now) begin
           w_done = 1'b1;
           s_axi_wvalid = 1'b0;
+          s_axi_wdata = ~s_axi_wdata;
+          s_axi_wstrb = ~s_axi_wstrb;
         end
         if (ar_now) begin
           ar_done = 1'b1;
           s_axi_arvalid = 1'b0;
+          s_axi_araddr = ~s_axi_araddr;
         end
       end
 
@@ -861,6 +867,19 @@ module exc_tb;
     end
   end
 
+  // Random cap_ready from a seeded sequence, drawn at every drive point
+  logic cap_random = 1'b0;
+  int cap_random_high = 0;
+  int unsigned cap_random_state = 1;
+
+  always @(posedge clk) begin
+    #(skew_ns);
+    if (cap_random) begin
+      cap_random_state = scramble(cap_random_state);
+      cap_ready = int'(cap_random_state[15:8]) < cap_random_high;
+    end
+  end
+
   // Weights driver
 
   int header_edge = 0;
@@ -1154,8 +1173,16 @@ module exc_tb;
         end
 
         OP_CAP_READY: begin
+          cap_random = word[1];
           cap_ready = word[0];
-          $display("[%0d] cap_ready held at %0d", cycle, word[0]);
+          if (word[1]) begin
+            cap_random_high = int'(word[15:8]);
+            cap_random_state = (word[63:32] == 32'h0) ? 32'h1 : word[63:32];
+            $display("[%0d] cap_ready random, high in %0d of 256 cycles", cycle, cap_random_high);
+          end
+          else begin
+            $display("[%0d] cap_ready held at %0d", cycle, word[0]);
+          end
           pc++;
         end
 

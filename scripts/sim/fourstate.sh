@@ -1,0 +1,85 @@
+#!/bin/bash
+# Four-state check of the control outputs after reset
+#
+# Usage: scripts/sim/fourstate.sh [rtl] [synth] [place]
+# Without levels all three run. synth and place take the netlists of both levels from build/.
+
+set -u
+cd "$(dirname "$0")/../.."
+
+out=${SIM_OUT:-build/sim}/fourstate
+levels=${*:-rtl synth place}
+source scripts/sim/models.sh
+
+# Prepare the models
+echo "models into $out/models"
+sim_models "$out/models" || { echo "FOURSTATE FAIL: no models"; exit 1; }
+steer_model_loaded "$out/models" || { echo "FOURSTATE FAIL: no steering model"; exit 1; }
+
+failures=0
+for level in $levels; do
+  mkdir -p "$out/$level"
+  list=$out/$level/files.f
+  cp "$out/models/models.f" "$list"
+
+  # Collect the design at this level; a missing netlist fails the level
+  case $level in
+    rtl)
+      python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' >> "$list"
+      ;;
+    synth|place)
+      if [ "$level" = synth ]; then
+        top_netlist=build/exc_top/synth/synth.v
+        slice_netlist=build/exc_slice/synth/synth.v
+      else
+        top_netlist=build/exc_top/place/3_place.v
+        slice_netlist=build/exc_slice/place/3_place.v
+      fi
+      missing=0
+      for netlist in "$top_netlist" "$slice_netlist"; do
+        if [ ! -s "$netlist" ]; then
+          echo "$level: $netlist is missing"
+          missing=1
+        fi
+      done
+      if [ $missing -ne 0 ]; then
+        echo "$level: FAIL (netlist missing)"
+        failures=$((failures + 1))
+        continue
+      fi
+
+      # Copy the netlists, because a layout run may rewrite them meanwhile
+      cp "$top_netlist" "$out/$level/exc_top.v"
+      cp "$slice_netlist" "$out/$level/exc_slice.v"
+      echo "$out/$level/exc_top.v" >> "$list"
+      echo "$out/$level/exc_slice.v" >> "$list"
+      ;;
+    *)
+      echo "unknown level $level"
+      exit 2
+      ;;
+  esac
+  echo "scripts/sim/control_x_tb.sv" >> "$list"
+
+  # Run from unknown state
+  log=$out/$level/run.log
+  echo "$level: simulating, log in $log"
+  start=$(date +%s)
+  tools/sim_run.sh "$list" control_x_tb "$out/$level/cache" > "$log" 2>&1
+  status=$?
+  seconds=$(($(date +%s) - start))
+  grep -E "^\[|checks over|unknown with" "$log" | sed "s/^/$level: /"
+  if [ $status -eq 0 ] && [ "$(grep -v '^\s*$' "$log" | tail -n 1)" = "CONTROL X PASS" ]; then
+    echo "$level: PASS in $seconds s"
+  else
+    grep -E '^ERROR|FAIL|rror' "$log" | head -n 20 | sed "s/^/$level: /"
+    echo "$level: FAIL (exit $status) in $seconds s"
+    failures=$((failures + 1))
+  fi
+done
+
+if [ $failures -ne 0 ]; then
+  echo "FOURSTATE FAIL: $failures of the levels $levels"
+  exit 1
+fi
+echo "FOURSTATE PASS: $levels"
