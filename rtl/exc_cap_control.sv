@@ -576,8 +576,9 @@ module exc_cap_control (
   assign caps_pending = caps_left != 9'd0;
 
   // No lookup or report may fall into the walk.
+  // The registered reset holds any value before the first edge, so the checks also wait for the raw one.
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst_n && !rst) begin
       assert (!(lookup_request && walk_read));
       assert (!(rmw_access && (walk_read || walk_write)));
       assert (!(result_valid && clear_done && prb_count == 3'd0));

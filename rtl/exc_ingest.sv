@@ -283,8 +283,9 @@ module exc_ingest (
     end
   end
 
+  // The registered reset holds any value before the first edge, so the checks also wait for the raw one.
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst_n && !rst) begin
       assert (!(claim && slot_swap));
       assert (!(vector_done && !vector_ready));
     end

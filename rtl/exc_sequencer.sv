@@ -2,6 +2,7 @@
 
 module exc_sequencer (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        rst,
 
   // head vector of the ingest
@@ -147,8 +148,9 @@ module exc_sequencer (
   end
 
   // Close commands only arrive while no vector runs.
+  // The registered reset holds any value before the first edge, so the checks also wait for the raw one.
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst_n && !rst) begin
       assert (!(running && command));
       assert (!(close_request && query_request));
     end

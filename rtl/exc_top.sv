@@ -137,6 +137,7 @@ module exc_top (
 
   exc_sequencer u_sequencer (
     .clk           (clk),
+    .rst_n         (rst_n),
     .rst           (rst),
     .vector_ready  (vector_ready),
     .vector_prb    (vector_prb),
