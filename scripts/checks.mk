@@ -1,0 +1,66 @@
+# Own checks across both levels
+
+CHECKS ?= build/checks
+CHECK_THREADS ?= 4
+CHECK_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+
+# Final layouts of both levels. The checks read them as they stand and build none of them, so run the
+# layout targets first.
+CHECK_SLICE_FINAL ?= build/exc_slice/final
+CHECK_TOP_FINAL ?= build/exc_top/final
+CHECK_SLICE_VIEWS ?= build/exc_slice/views
+
+# Design review R10 bounds the skew between the registers of the clk and axi_aclk transfer
+TRANSFER_SKEW_PS ?= 30
+# The integration notes' static drop limit, shared between the levels
+DROP_TOTAL_PCT ?= 3.0
+
+.PHONY: flat-timing clock-report drop-sum
+
+# Flat timing, each mode and corner in a session of its own
+flat-timing:
+	@mkdir -p $(CHECKS)
+	@failed=0; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    out=$(CHECKS)/flat_$${mode}_$$corner; \
+	    mkdir -p $$out; \
+	    echo "checks: flat timing, $$mode mode at the $$corner corner, log in $$out/run.log"; \
+	    PLATFORM_DIR=$(CHECK_PLATFORM) DESIGN=exc_top MODE=$$mode CORNER=$$corner REPORTS=$$out SLICE_COUNT=8 \
+	      TOP_NETLIST=$(CHECK_TOP_FINAL)/exc_top.v TOP_SPEF=$(CHECK_TOP_FINAL)/exc_top_$$corner.spef \
+	      SLICE_NETLIST=$(CHECK_SLICE_FINAL)/exc_slice.v SLICE_SPEF=$(CHECK_SLICE_FINAL)/exc_slice_$$corner.spef \
+	      SDC=constraints/exc_top.$$mode.sdc SLICE_SDC=constraints/exc_slice.$$mode.sdc \
+	      $(PNR) -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl > $$out/run.log 2>&1 || failed=1; \
+	    grep -E '^(flat: (totals|boundary|MISS)|PASS |FAIL )' $$out/run.log || { echo "FAIL flat timing $$mode $$corner: no verdict"; failed=1; }; \
+	  done; \
+	done; \
+	exit $$failed
+
+# Insertion delay and skew of each level, and the skew of the transfer at the top
+clock-report:
+	@mkdir -p $(CHECKS)
+	@failed=0; \
+	for corner in slow fast; do \
+	  out=$(CHECKS)/clock_slice_$$corner; \
+	  mkdir -p $$out; \
+	  echo "checks: clock tree of exc_slice at the $$corner corner, log in $$out/run.log"; \
+	  PLATFORM_DIR=$(CHECK_PLATFORM) LEVEL=exc_slice CORNER=$$corner REPORTS=$$out CLOCKS=clk \
+	    DB=$(CHECK_SLICE_FINAL)/exc_slice.odb SPEF=$(CHECK_SLICE_FINAL)/exc_slice_$$corner.spef \
+	    SDC=constraints/exc_slice.func.sdc \
+	    $(PNR) -threads $(CHECK_THREADS) -exit scripts/clock_report.tcl > $$out/run.log 2>&1 || failed=1; \
+	  grep -E '^(clock: |PASS|FAIL)' $$out/run.log || { echo "FAIL clock report exc_slice $$corner: no verdict"; failed=1; }; \
+	  out=$(CHECKS)/clock_top_$$corner; \
+	  mkdir -p $$out; \
+	  echo "checks: clock trees of exc_top at the $$corner corner, log in $$out/run.log"; \
+	  PLATFORM_DIR=$(CHECK_PLATFORM) LEVEL=exc_top CORNER=$$corner REPORTS=$$out CLOCKS="clk axi_aclk" \
+	    DB=$(CHECK_TOP_FINAL)/exc_top.odb SPEF=$(CHECK_TOP_FINAL)/exc_top_$$corner.spef \
+	    SDC=constraints/exc_top.func.sdc SLICE_VIEWS=$(CHECK_SLICE_VIEWS) TRANSFER_LIMIT=$(TRANSFER_SKEW_PS) \
+	    $(PNR) -threads $(CHECK_THREADS) -exit scripts/clock_report.tcl > $$out/run.log 2>&1 || failed=1; \
+	  grep -E '^(clock: |PASS|FAIL)' $$out/run.log || { echo "FAIL clock report exc_top $$corner: no verdict"; failed=1; }; \
+	done; \
+	exit $$failed
+
+# Static drop of both levels, as the sign-off runs measured it
+drop-sum:
+	@mkdir -p $(CHECKS)
+	@python3 scripts/drop_sum.py --total $(DROP_TOTAL_PCT) 2>&1 | tee $(CHECKS)/drop_sum.log; exit $${PIPESTATUS[0]}
