@@ -10,7 +10,7 @@ POPPY ?= poppy
 # Testbench runner, on the simulator
 BENCH_SIM ?= tools/bench_sim.sh
 
-.PHONY: synth synth-slice synth-top equiv equiv-slice equiv-top FORCE
+.PHONY: synth synth-slice synth-top equiv equiv-slice equiv-slice-placed equiv-top FORCE
 FORCE:
 
 # Cell libraries
@@ -137,6 +137,19 @@ build/exc_slice/equiv/pass: build/exc_slice/equiv/inputs.sha256
 	@rm -f $@
 	@$(EQUIV_ENV) tools/equiv.sh build/exc_slice exc_slice clk "$(CELL_LIBS) $(SLICE_MACRO_LIBS)" \
 	    -f $(SLICE_LIST)
+	@touch $@
+
+# The placed slice, with its scan chains: the enable held at 0 and the scan outputs taken off both sides
+equiv-slice-placed: build/exc_slice/equiv_placed/pass
+
+build/exc_slice/equiv_placed/inputs.sha256: build/exc_slice/place/3_place.odb FORCE
+	$(call content_stamp,tools/equiv.sh build/exc_slice/place/3_place.v $(SLICE_SOURCES),$(EQUIV_SETTINGS))
+
+build/exc_slice/equiv_placed/pass: build/exc_slice/equiv_placed/inputs.sha256
+	@rm -f $@
+	@$(EQUIV_ENV) EQUIV_NETLIST=place/3_place.v EQUIV_DIR=equiv_placed EQUIV_REMOVE=scan_out \
+	    EQUIV_CONSTANTS="scan_en: 0" tools/equiv.sh build/exc_slice exc_slice clk \
+	    "$(CELL_LIBS) $(SLICE_MACRO_LIBS)" -f $(SLICE_LIST)
 	@touch $@
 
 build/exc_top/equiv/inputs.sha256: $(TOP_SYNTH)/synth.v FORCE
