@@ -19,6 +19,8 @@ help:
 	@echo "make cases      regenerate tests/cases from the reference model"
 	@echo "make synth      synthesis of both levels; make equiv proves them"
 	@echo "make slice-place top-place check-placed measure   layout through placement"
+	@echo "make slice-gds slice-views top-gds   clock trees, routing, GDS and views of both levels"
+	@echo "make check-gates   the flow's gates against planted faults"
 
 # Reference model and its cases
 
@@ -43,13 +45,13 @@ function-top:
 function-slice:
 	$(SIGNOFF) run signoff/exc_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/function_slice
 
-# Early sign-off: the slice on its placed DEF, the top on its synthesized netlist
+# Early sign-off of both levels on their placed DEF
 
 early-slice: $(SLICE_PLACE)/3_place.odb
 	$(SIGNOFF) run signoff/exc_slice.toml --early $(SLICE_PLACE)/3_place.def -j $(SIGNOFF_CORES) --out $(CI_OUT)/early_slice
 
-early-top: $(TOP_SYNTH)/synth.v
-	$(SIGNOFF) run signoff/exc_top.toml --early $(TOP_SYNTH)/synth.v -j $(SIGNOFF_CORES) --out $(CI_OUT)/early_top
+early-top: $(TOP_PLACE)/3_place.odb
+	$(SIGNOFF) run signoff/exc_top.toml --early $(TOP_PLACE)/3_place.def -j $(SIGNOFF_CORES) --out $(CI_OUT)/early_top
 
 # Flow of the main partition through placement, its checks and its equivalence
 
@@ -59,7 +61,7 @@ ci-placed-check: $(SLICE_PLACE)/3_place.odb
 	$(call run_layout,exc_slice,scripts/check_placed.tcl,$(SLICE_PLACE),check_placed,$(SLICE_ENV) LEVEL=exc_slice PLACED_DB=$(SLICE_PLACE)/3_place.odb)
 	@grep -E '^(PASS|FAIL) ' $(SLICE_PLACE)/logs/check_placed.log
 
-ci-equiv: equiv-slice
+ci-equiv: equiv-slice-placed
 
 # Everything that CI runs
 

@@ -1,4 +1,4 @@
-# Layout flow through placement
+# Layout flow
 # The place-and-route command is PNR, from tools/tools.mk; it takes OpenROAD's command line.
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -10,17 +10,32 @@ SLICE_SDC ?= constraints/exc_slice.func.sdc
 TOP_SDC ?= constraints/exc_top.func.sdc
 
 SLICE_PLACE := build/exc_slice/place
+SLICE_CTS := build/exc_slice/cts
+SLICE_ROUTE := build/exc_slice/route
+SLICE_FINAL := build/exc_slice/final
 SLICE_VIEWS := build/exc_slice/views
 TOP_PLACE := build/exc_top/place
-FLOW_LIB := flow/lib/common.tcl flow/lib/scan.tcl flow/lib/fence.tcl
+TOP_CTS := build/exc_top/cts
+TOP_ROUTE := build/exc_top/route
+TOP_FINAL := build/exc_top/final
+FLOW_LIB := flow/lib/common.tcl flow/lib/scan.tcl flow/lib/fence.tcl flow/lib/gates.tcl
 
-.PHONY: slice-floorplan slice-place slice-views top-floorplan top-place check-placed measure layout-pictures
+.PHONY: slice-floorplan slice-place slice-cts slice-route slice-final slice-gds slice-views top-floorplan \
+    top-place top-cts top-route top-final top-gds check-placed check-gates measure layout-pictures
 
 slice-floorplan: $(SLICE_PLACE)/2_floorplan.odb
 slice-place: $(SLICE_PLACE)/3_place.odb
+slice-cts: $(SLICE_CTS)/4_cts.odb
+slice-route: $(SLICE_ROUTE)/6_final.odb
+slice-final: $(SLICE_FINAL)/exc_slice.def
+slice-gds: $(SLICE_FINAL)/exc_slice.gds
 slice-views: $(SLICE_VIEWS)/exc_slice.lef
 top-floorplan: $(TOP_PLACE)/2_floorplan.odb
 top-place: $(TOP_PLACE)/3_place.odb
+top-cts: $(TOP_CTS)/4_cts.odb
+top-route: $(TOP_ROUTE)/6_final.odb
+top-final: $(TOP_FINAL)/exc_top.def
+top-gds: $(TOP_FINAL)/exc_top.gds
 
 # Run one stage script of a level, with its log under the stage's folder
 # $(1): level, $(2): script, $(3): results folder, $(4): log name, $(5): more environment
@@ -63,15 +78,59 @@ $(SLICE_PLACE)/place.sha256: $(SLICE_PLACE)/2_floorplan.odb $(SLICE_SDC) flow/ex
 $(SLICE_PLACE)/3_place.odb: $(SLICE_PLACE)/place.sha256
 	$(call run_layout,exc_slice,flow/exc_slice/place.tcl,$(SLICE_PLACE),place,$(SLICE_ENV))
 
-# Views of the placed slice, each corner in a session of its own
-$(SLICE_VIEWS)/views.sha256: $(SLICE_PLACE)/3_place.odb $(SLICE_SDC) flow/exc_slice/setup.tcl \
+# Clock tree, routing with fill, and the final database, netlist and parasitics
+$(SLICE_CTS)/clock.sha256: $(SLICE_PLACE)/3_place.odb $(SLICE_SDC) flow/exc_slice/setup.tcl \
+    flow/exc_slice/clock.tcl $(FLOW_LIB) FORCE
+	$(layout_stamp)
+
+$(SLICE_CTS)/4_cts.odb: $(SLICE_CTS)/clock.sha256
+	$(call run_layout,exc_slice,flow/exc_slice/clock.tcl,$(SLICE_CTS),clock,$(SLICE_ENV) PLACED_DB=$(SLICE_PLACE)/3_place.odb)
+
+$(SLICE_ROUTE)/route.sha256: $(SLICE_CTS)/4_cts.odb flow/exc_slice/setup.tcl flow/exc_slice/route.tcl $(FLOW_LIB) FORCE
+	$(layout_stamp)
+
+$(SLICE_ROUTE)/6_final.odb: $(SLICE_ROUTE)/route.sha256
+	$(call run_layout,exc_slice,flow/exc_slice/route.tcl,$(SLICE_ROUTE),route,$(SLICE_ENV) \
+	    CLOCK_DB=$(SLICE_CTS)/4_cts.odb LAYOUT_SDC=$(SLICE_CTS)/exc_slice.layout.sdc)
+
+$(SLICE_FINAL)/final.sha256: $(SLICE_ROUTE)/6_final.odb flow/exc_slice/setup.tcl flow/exc_slice/final.tcl $(FLOW_LIB) FORCE
+	$(layout_stamp)
+
+$(SLICE_FINAL)/exc_slice.def: $(SLICE_FINAL)/final.sha256
+	$(call run_layout,exc_slice,flow/exc_slice/final.tcl,$(SLICE_FINAL),final,$(SLICE_ENV) \
+	    ROUTED_DB=$(SLICE_ROUTE)/6_final.odb LAYOUT_SDC=$(SLICE_CTS)/exc_slice.layout.sdc)
+
+# GDS of a level, streamed by KLayout with the platform's layer map
+KLAYOUT ?= klayout
+CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# $(1): design, $(2): DEF, $(3): GDS, $(4): macro LEFs, $(5): block GDS
+define stream_gds
+	@echo "layout: $(1) GDS, log in $(dir $(3))logs/gds.log"
+	@mkdir -p $(dir $(3))logs
+	@$(KLAYOUT) -zz -r flow/lib/stream_gds.py -rd design=$(1) -rd def_file=$(2) -rd gds_file=$(3).part \
+	    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(CELL_LEFS) $(4)" \
+	    -rd cell_gds="$(CELL_GDS) $(5)" -rd allow_empty='fakeram.*' > $(dir $(3))logs/gds.log 2>&1 \
+	    || { tail -5 $(dir $(3))logs/gds.log; exit 1; }
+	@mv $(3).part $(3)
+	@tail -1 $(dir $(3))logs/gds.log
+endef
+
+SLICE_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+
+$(SLICE_FINAL)/exc_slice.gds: $(SLICE_FINAL)/exc_slice.def flow/lib/stream_gds.py
+	$(call stream_gds,exc_slice,$(SLICE_FINAL)/exc_slice.def,$@,$(SLICE_MACRO_LEFS),)
+
+# Views of the routed slice, each corner in a session of its own
+$(SLICE_VIEWS)/views.sha256: $(SLICE_FINAL)/exc_slice.def $(SLICE_SDC) flow/exc_slice/setup.tcl \
     flow/exc_slice/views.tcl $(FLOW_LIB) FORCE
 	$(layout_stamp)
 
 $(SLICE_VIEWS)/exc_slice.lef: $(SLICE_VIEWS)/views.sha256
-	$(call run_layout,exc_slice,flow/exc_slice/views.tcl,$(SLICE_PLACE),views_fast,$(SLICE_ENV) VIEWS=$(SLICE_VIEWS) CORNER=fast)
-	$(call run_layout,exc_slice,flow/exc_slice/views.tcl,$(SLICE_PLACE),views_typ,$(SLICE_ENV) VIEWS=$(SLICE_VIEWS) CORNER=typ)
-	$(call run_layout,exc_slice,flow/exc_slice/views.tcl,$(SLICE_PLACE),views_slow,$(SLICE_ENV) VIEWS=$(SLICE_VIEWS) CORNER=slow)
+	$(call run_layout,exc_slice,flow/exc_slice/views.tcl,$(SLICE_FINAL),views_fast,$(SLICE_ENV) VIEWS=$(SLICE_VIEWS) FINAL=$(SLICE_FINAL) CORNER=fast)
+	$(call run_layout,exc_slice,flow/exc_slice/views.tcl,$(SLICE_FINAL),views_typ,$(SLICE_ENV) VIEWS=$(SLICE_VIEWS) FINAL=$(SLICE_FINAL) CORNER=typ)
+	$(call run_layout,exc_slice,flow/exc_slice/views.tcl,$(SLICE_FINAL),views_slow,$(SLICE_ENV) VIEWS=$(SLICE_VIEWS) FINAL=$(SLICE_FINAL) CORNER=slow)
 
 # Top stages
 
@@ -89,6 +148,33 @@ $(TOP_PLACE)/place.sha256: $(TOP_PLACE)/2_floorplan.odb $(TOP_SDC) $(SLICE_VIEWS
 $(TOP_PLACE)/3_place.odb: $(TOP_PLACE)/place.sha256
 	$(call run_layout,exc_top,flow/exc_top/place.tcl,$(TOP_PLACE),place,$(TOP_ENV))
 
+# Clock trees, routing with fill, and the final database, netlist and parasitics
+$(TOP_CTS)/clock.sha256: $(TOP_PLACE)/3_place.odb $(TOP_SDC) flow/exc_top/setup.tcl flow/exc_top/clock.tcl $(FLOW_LIB) FORCE
+	$(layout_stamp)
+
+$(TOP_CTS)/4_cts.odb: $(TOP_CTS)/clock.sha256
+	$(call run_layout,exc_top,flow/exc_top/clock.tcl,$(TOP_CTS),clock,$(TOP_ENV) PLACED_DB=$(TOP_PLACE)/3_place.odb)
+
+$(TOP_ROUTE)/route.sha256: $(TOP_CTS)/4_cts.odb flow/exc_top/setup.tcl flow/exc_top/route.tcl $(FLOW_LIB) FORCE
+	$(layout_stamp)
+
+$(TOP_ROUTE)/6_final.odb: $(TOP_ROUTE)/route.sha256
+	$(call run_layout,exc_top,flow/exc_top/route.tcl,$(TOP_ROUTE),route,$(TOP_ENV) \
+	    CLOCK_DB=$(TOP_CTS)/4_cts.odb LAYOUT_SDC=$(TOP_CTS)/exc_top.layout.sdc)
+
+$(TOP_FINAL)/final.sha256: $(TOP_ROUTE)/6_final.odb flow/exc_top/setup.tcl flow/exc_top/final.tcl $(FLOW_LIB) FORCE
+	$(layout_stamp)
+
+$(TOP_FINAL)/exc_top.def: $(TOP_FINAL)/final.sha256
+	$(call run_layout,exc_top,flow/exc_top/final.tcl,$(TOP_FINAL),final,$(TOP_ENV) \
+	    ROUTED_DB=$(TOP_ROUTE)/6_final.odb LAYOUT_SDC=$(TOP_CTS)/exc_top.layout.sdc)
+
+# The slices' GDS comes last, so that their own cells replace the top's copies
+TOP_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(SLICE_VIEWS)/exc_slice.lef
+
+$(TOP_FINAL)/exc_top.gds: $(TOP_FINAL)/exc_top.def $(SLICE_FINAL)/exc_slice.gds flow/lib/stream_gds.py
+	$(call stream_gds,exc_top,$(TOP_FINAL)/exc_top.def,$@,$(TOP_MACRO_LEFS),$(SLICE_FINAL)/exc_slice.gds)
+
 # Checks and figures of the placed levels
 
 check-placed: $(SLICE_PLACE)/3_place.odb $(TOP_PLACE)/3_place.odb
@@ -101,6 +187,18 @@ measure: $(SLICE_PLACE)/3_place.odb $(TOP_PLACE)/3_place.odb
 	$(call run_layout,exc_slice,scripts/measure_floorplan.tcl,$(SLICE_PLACE),measure,$(SLICE_ENV) LEVEL=exc_slice PLACED_DB=$(SLICE_PLACE)/3_place.odb MEASURE_TABLE=$(SLICE_PLACE)/measure.tsv)
 	$(call run_layout,exc_top,scripts/measure_floorplan.tcl,$(TOP_PLACE),measure,$(TOP_ENV) LEVEL=exc_top PLACED_DB=$(TOP_PLACE)/3_place.odb MEASURE_TABLE=$(TOP_PLACE)/measure.tsv SLICE_TABLE=$(SLICE_PLACE)/measure.tsv)
 	@sed -n '/^figure /,$$p' $(TOP_PLACE)/logs/measure.log
+
+# Flow gates against planted faults, each case in a session of its own
+define check_gate_case
+	$(call run_layout,exc_slice,scripts/check_gates.tcl,$(SLICE_PLACE),gates_$(1),$(SLICE_ENV) GATE_CASE=$(1) GATE_SCRATCH=build/exc_slice/gates)
+	@grep -E '^(PASS|FAIL) ' $(SLICE_PLACE)/logs/gates_$(1).log
+
+endef
+
+check-gates: $(SLICE_PLACE)/3_place.odb
+	$(call check_gate_case,misspelled_port)
+	$(call check_gate_case,missing_input_delay)
+	$(call check_gate_case,layout)
 
 # Pictures of the placed levels, drawn by OpenROAD's viewer without a display
 PICTURE_WIDTH ?= 1200

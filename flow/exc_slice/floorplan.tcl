@@ -5,7 +5,8 @@ source [file join [file dirname [info script]] setup.tcl]
 read_libraries slow
 read_verilog $netlist
 link_design $design
-read_sdc $sdc_func
+read_constraints $sdc_func
+check_constraints
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -41,13 +42,14 @@ set history_height [microns [[$history getMaster] getHeight]]
 set history_margin [expr {($core_height - $history_height) / 2}]
 
 # Mirror the history memory so that its pins, all on one edge, face the logic to the east
-place_macro -macro_name [$history getName] -location [list 0 $history_margin] -orientation MY -exact
+place_macro -macro_name [$history getName] -location [list 0 $history_margin] \
+  -orientation [dict get $macro_orientations $history_master] -exact
 $history setPlacementStatus FIRM
 
 # Put the steering memory in the south-east corner, its pins toward the MAC lanes to the west
 set steering_width [microns [[$steering getMaster] getWidth]]
 place_macro -macro_name [$steering getName] -location [list [expr {$core_width - $steering_width}] 0] \
-  -orientation R0 -exact
+  -orientation [dict get $macro_orientations $steering_master] -exact
 $steering setPlacementStatus FIRM
 
 # Cut rows at the memories, keeping a channel in front of their pins and one row
@@ -92,6 +94,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram.*} -halo 0
 add_pdn_connect -grid memories -layers {M4 M5}
 pdngen
+check_macros $macro_orientations
 
 # Free M5 tracks along the south edge between the two memories' channels
 set pin_left [expr {$history_width + $pin_channel}]
@@ -162,11 +165,30 @@ for {set i 0} {$i < $count} {incr i} {
 puts [format "floorplan: %d pins on %s from %.2f to %.2f um, one in %.1f tracks" \
   $count $pin_layer $pin_left $pin_right $spacing]
 
+# Keep the slice's own wires out of a strip along the pins, on the pin layer between
+# the pins and on the layers beside it throughout, so that the top's router may land
+# its vias on the pins. The abstract opens the pins in the same strip, a track less wide.
+set strip_left [expr {$pin_left - 2 * $pin_access_margin}]
+set strip_right [expr {$pin_right + 2 * $pin_access_margin}]
+foreach layer $pin_access_layers {
+  create_obstruction -region [list $strip_left 0 $strip_right $pin_access_depth] -layer $layer
+}
+set column [expr {0.012 + $pin_column_margin + 0.048}]
+set left $strip_left
+foreach x [lsort -real [lmap name $ordered { microns [[[$block findBTerm $name] getBBox] xCenter] }]] {
+  if {$x - $column - $left > 0.024} {
+    create_obstruction -region [list $left 0 [expr {$x - $column}] $pin_access_depth] -layer $pin_layer
+  }
+  set left [expr {$x + $column}]
+}
+create_obstruction -region [list $left 0 $strip_right $pin_access_depth] -layer $pin_layer
+
 # Swap in scan flip-flops and tie their supplies
 swap_scan_flops scan_en
 global_connect
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+check_supplies -floorplanning
 report_design_area
 save_stage 2_floorplan

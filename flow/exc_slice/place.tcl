@@ -27,8 +27,15 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   puts [format "scan: chain %d holds %d flip-flops over %.0f um" $chain [llength $order] [chain_length $order]]
 }
 
-# Place again around the chains, then legalize
+# Place again around the chains
 global_placement -timing_driven -incremental -density $place_density
+
+# Buffer every port that meets logic, and have the repairs keep the buffers
+set_opt_config -keep_port_buffers 1
+buffer_bare_inputs $port_buffer {clk}
+buffer_bare_outputs $port_buffer
+
+# Repair limits and legalize
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -36,5 +43,13 @@ improve_placement
 check_placement
 global_connect
 
+# Check the constraints, macros and supplies
+check_constraints
+check_macros $macro_orientations
+check_supplies
+
 report_placed_timing 3_place
 save_stage 3_place
+
+# Write the placed netlist for the equivalence check, without taps
+write_verilog -remove_cells $physical_cells $results/3_place.v

@@ -5,7 +5,8 @@ source [file join [file dirname [info script]] setup.tcl]
 read_libraries slow
 read_verilog $netlist
 link_design $design
-read_sdc $sdc_func
+read_constraints $sdc_func
+check_constraints
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -37,8 +38,11 @@ dict for {region value} $area {
 # trunk and back to columns 0 and 1 (280 nets), with the argmax and register returns
 # and the head's commands: about 400 nets. M4 and M6 give 36 tracks an um, half of
 # which are kept for the slices' pin escapes and the grid, so the band needs 22 um.
+# Routed with its repair and hold buffers, about 1,000 nets cross the band beside
+# column 0, where 80 rows gave the global router 1,082 tracks and it overflowed. At
+# 104 rows the band holds 1,400 tracks, so the crossing fills 71% of them.
 set row_height 0.27
-set band_height [expr {80 * $row_height}]
+set band_height [expr {104 * $row_height}]
 
 # Keep one row clear above and below the slices, whose rails and strap vias reach
 # 23 nm past their outline
@@ -52,9 +56,15 @@ set slice_halo 2.16
 set slice_pitch [expr {ceil(($slice_width + 2.0) / $step) * $step}]
 set channel [expr {$slice_pitch - $slice_width}]
 
-# Size the head for its cells and both cap banks, and the tail for its cells
+# Size the head for its cells and both cap banks, and the tail for its cells. The
+# head stops short of the slices by the halo and a mouth, a strip where the nets
+# between the head and the band turn into the band beside the corners of slices 0 and
+# 1. No horizontal layer crosses the slices, and with the halo alone the detailed
+# router left hundreds of shorts at those corners.
+set mouth_width 4.32
+set head_gap [expr {$slice_halo + $mouth_width}]
 set bank_area [expr {2 * ($bank_width + $slice_halo) * ($bank_height + 2 * $row_height)}]
-set head_width [expr {([dict get $area head] / $head_density + $bank_area) / $core_height + $slice_halo}]
+set head_width [expr {([dict get $area head] / $head_density + $bank_area) / $core_height + $head_gap}]
 set head_width [expr {ceil($head_width / $step) * $step}]
 set tail_width [expr {max(10.8, [dict get $area tail] / $tail_density / $core_height) + $slice_halo}]
 set core_width [expr {$head_width + 3 * $slice_pitch + $slice_width + $tail_width}]
@@ -77,12 +87,17 @@ for {set column 0} {$column < $slice_count / 2} {incr column} {
 }
 
 # Put the cap banks in the head beside column 0, level with the slices, their pins
-# facing west to the ingest and cap control
+# facing west to the ingest and cap control. Their M4 pins lie 12 nm off a 48 nm step
+# from the macro's edge, as the M4 tracks do from the die's, so the banks stand on
+# that step.
 set banks [lsort [lmap inst [instances_of $bank_master] { $inst getName }]]
 if {[llength $banks] != 2} { error "floorplan: [llength $banks] cap banks, expected 2" }
-set bank_x [expr {$head_width - $slice_halo - $bank_width}]
-set bank_rows [list [expr {$north_y + ($slice_height - $bank_height) / 2}] \
-  [expr {$south_y + ($slice_height - $bank_height) / 2}]]
+set bank_x [expr {$head_width - $head_gap - $bank_width}]
+set m4_step 0.048
+set bank_rows {}
+foreach slice_y [list $north_y $south_y] {
+  lappend bank_rows [expr {floor(($slice_y + ($slice_height - $bank_height) / 2) / $m4_step) * $m4_step}]
+}
 foreach name $banks bank_y $bank_rows {
   place_macro -macro_name $name -location [list $bank_x $bank_y] -orientation R0 -exact
 }
@@ -100,7 +115,7 @@ set band_bottom [expr {$south_y + $slice_height + $row_height}]
 set band_top [expr {$north_y - $row_height}]
 set tail_left [expr {$head_width + 3 * $slice_pitch + $slice_width + $slice_halo}]
 
-create_fence head [list 0 0 [expr {$head_width - $slice_halo}] $core_height]
+create_fence head [list 0 0 [expr {$head_width - $head_gap}] $core_height]
 create_fence tail [list $tail_left 0 $core_width $core_height]
 set middle [expr {($head_width + $tail_left - $slice_halo) / 2}]
 set trunk_width 21.6
@@ -114,6 +129,12 @@ for {set column 0} {$column < $slice_count / 2} {incr column} {
   if {$left < $trunk_right && $right > $trunk_right} { set left $trunk_right }
   create_fence column_$column [list $left $band_bottom $right $band_top]
 }
+
+# Keep cells out of the mouth and the band's first um beyond it, where the first
+# global routes overflowed
+set mouth_reach 8.1
+create_blockage -region [list [expr {$head_width - $head_gap}] [expr {$band_bottom - $mouth_reach}] \
+  [expr {$head_width + $mouth_width}] [expr {$band_top + $mouth_reach}]] -soft
 
 # Cut rows at the macros, with a channel in front of the banks' pins and one row
 # clear above and below each macro. Taps 25 um apart keep every cell within the
@@ -179,8 +200,10 @@ place_pins -hor_layers {M4 M6} -ver_layers {M5} -corner_avoidance 2
 swap_scan_flops scan_en
 global_connect
 fill_fences $fence_units
+check_macros $macro_orientations
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+check_supplies -floorplanning
 report_design_area
 save_stage 2_floorplan

@@ -4,10 +4,14 @@ source [file join [file dirname [info script]] setup.tcl]
 
 open_stage $results/2_floorplan.odb slow $sdc_func
 set_dont_use $dont_use_cells
+
+# Leave out the cures of crosstalk on wires over and into the slices, which no limit
+# asks for. At the first global route they put 14,000 buffers into the band.
+set_signoff_parts -noise_cures 0 -block_copies 0
 set block [ord::get_db_block]
 
 # Place once to find where the flip-flops want to be
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density
 
 # Order the spine's core flip-flops east along the south half of the strip and back
 # west along the north half, so that the chains end beside slice 0. The flip-flops of
@@ -53,14 +57,30 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     $chain [llength $order] [chain_length $order] [expr {$slice_count - 1}]]
 }
 
-# Place again around the chains, then legalize
-global_placement -timing_driven -incremental -density $place_density
+# Place again around the chains
+global_placement -timing_driven -routability_driven -incremental -density $place_density
+
+# Buffer every port that meets logic, and have the repairs keep the buffers
+set_opt_config -keep_port_buffers 1
+buffer_bare_inputs $port_buffer {clk axi_aclk}
+buffer_bare_outputs $port_buffer
+
+# Repair limits and legalize
 estimate_parasitics -placement
 repair_design
+join_fences
 detailed_placement
 improve_placement
 check_placement
 global_connect
 
+# Check the constraints, macros and supplies
+check_constraints
+check_macros $macro_orientations
+check_supplies
+
 report_placed_timing 3_place
 save_stage 3_place
+
+# Write the placed netlist for the equivalence check, without taps
+write_verilog -remove_cells $physical_cells $results/3_place.v

@@ -4,6 +4,7 @@ set flow_dir [file normalize [file join [file dirname [info script]] ..]]
 source $flow_dir/lib/common.tcl
 source $flow_dir/lib/scan.tcl
 source $flow_dir/lib/fence.tcl
+source $flow_dir/lib/gates.tcl
 
 set design exc_top
 set results $::env(RESULTS)
@@ -22,14 +23,21 @@ set macro_libs [dict create \
 set bank_master fakeram_256x64
 set slice_master exc_slice
 set slice_count 8
+set macro_orientations {u_slice_[0246] R0 u_slice_[1357] MX fakeram_256x64 R0}
 
 # Layers
 set signal_layers M2-M7
 set clock_layers M4-M7
 
+# The platform gives the power layers M8 and M9 no resistance, so they take the
+# extraction rules' values
+set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
 # Cells kept out of placement repairs
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL*}
 set tap_master TAPCELL_ASAP7_75t_R
+set port_buffer BUFx2_ASAP7_75t_R
+set physical_cells {TAPCELL_ASAP7_75t_* FILLER*_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
 
 # Units by the instance names of their registers, and the fences that hold them
 set head_units {u_reset_in u_ingest u_sequencer u_cap_control u_argmax_tree_2}
@@ -56,4 +64,22 @@ set sequencer_unit u_sequencer
 set broadcast_ports {bc_*}
 
 # Placement
-set place_density 0.6
+set place_density 0.5
+
+# Clock trees and timing repair
+set timing_corners {slow fast}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_leaf_buffer BUFx4_ASAP7_75t_L
+set clock_max_skew 20
+set clock_max_slew 50
+set hold_margin 10
+set filler_cells [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
+
+# Registers on both sides of the transfer between clk and axi_aclk, and the cell that
+# delays the axi_aclk root to meet them
+set transfer_core_units {u_reg_master.*}
+set transfer_axi_units {u_axi_slave.*}
+set root_delay_cell BUFx4_ASAP7_75t_L
+set root_step 20
+set routed_hold_margin 5

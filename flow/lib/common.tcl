@@ -1,7 +1,8 @@
 # Shared flow procedures
 
-# Read the technology, the cells of every threshold voltage and the macros
-proc read_libraries {corner} {
+# Read the technology, the cells of every threshold voltage and the macros. With
+# several corners, each gets its own libraries in one session.
+proc read_libraries {corners} {
   set platform $::env(PLATFORM_DIR)
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach vt {R L SL} {
@@ -11,26 +12,50 @@ proc read_libraries {corner} {
     read_lef $lef
   }
 
-  set tag [dict get {slow SS fast FF typ TT} $corner]
-  foreach vt {RVT LVT SLVT} {
-    foreach pattern {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
-                     OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
-                     SEQ_%s_%s_nldm_220123.lib} {
-      read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $pattern $vt $tag]
+  set several [expr {[llength $corners] > 1}]
+  if {$several} { define_corners {*}$corners }
+  foreach corner $corners {
+    set scope [expr {$several ? [list -corner $corner] : {}}]
+    set tag [dict get {slow SS fast FF typ TT} $corner]
+    foreach vt {RVT LVT SLVT} {
+      foreach pattern {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
+                       OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
+                       SEQ_%s_%s_nldm_220123.lib} {
+        read_liberty {*}$scope $platform/lib/NLDM/asap7sc7p5t_[format $pattern $vt $tag]
+      }
     }
-  }
-  foreach lib [dict get $::macro_libs $corner] {
-    read_liberty $lib
+    foreach lib [dict get $::macro_libs $corner] {
+      read_liberty {*}$scope $lib
+    }
   }
 }
 
 # Open a saved stage with its constraints and wire model
-proc open_stage {odb corner sdc} {
-  read_libraries $corner
+proc open_stage {odb corners sdc} {
+  read_libraries $corners
   read_db $odb
-  read_sdc $sdc
+  read_constraints $sdc
   source $::env(PLATFORM_DIR)/setRC.tcl
+  foreach {layer resistance} $::upper_layer_resistance {
+    set_layer_rc -layer $layer -resistance $resistance
+  }
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# Copy an SDC without the commands that begin with one of the given words, each with
+# the lines that continue it
+proc filter_sdc {source target commands} {
+  set input [open $source]
+  set output [open $target w]
+  set skipping 0
+  foreach line [split [read $input] \n] {
+    if {[lindex [regexp -inline {^\s*(\S+)} $line] 1] in $commands} { set skipping 1 }
+    if {!$skipping} { puts $output $line }
+    if {$skipping && ![regexp {\\\s*$} $line]} { set skipping 0 }
+  }
+  close $input
+  close $output
+  return $target
 }
 
 # Save a stage as a database and as DEF
@@ -91,4 +116,396 @@ proc microns {dbu} {
 
 proc dbu {microns} {
   expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# Report setup and hold at each corner of the session
+proc report_stage_timing {name} {
+  set reports $::results/reports
+  file mkdir $reports
+  set summary $reports/$name.timing.rpt
+  file delete $summary
+  foreach corner $::timing_corners {
+    foreach {side label} {max setup min hold} {
+      report_checks -path_delay $side -scenes $corner -group_path_count 1 -format end >> $summary
+      report_checks -path_delay $side -scenes $corner -group_path_count 10 -endpoint_path_count 1 \
+        -fields {slew capacitance fanout} -digits 3 > $reports/$name.$corner.$label.rpt
+    }
+  }
+  set totals $reports/$name.totals.rpt
+  file delete $totals
+  foreach command {{report_worst_slack -max -digits 3} {report_tns -max -digits 3}
+                   {report_worst_slack -min -digits 3} {report_tns -min -digits 3} report_design_area
+                   {report_check_types -max_slew -max_capacitance -max_fanout -violators}} {
+    tee -file $totals -append -quiet $command
+  }
+  puts [string trim [read_text $summary]]
+  puts [string trim [read_text $totals]]
+}
+
+# Report insertion delay and skew of each clock at each corner, with the spread of
+# arrivals over the flip-flops alone
+proc report_clock_tree {name} {
+  set reports $::results/reports
+  file mkdir $reports
+  set report $reports/$name.clock.rpt
+  file delete $report
+  set pins [register_clock_pins *]
+  foreach corner $::timing_corners {
+    puts $corner
+    tee -file $report -append [list report_clock_latency -scenes $corner -digits 1]
+    tee -file $report -append [list report_clock_skew -scenes $corner -digits 1]
+    tee -file $report -append [list report_clock_skew -hold -scenes $corner -digits 1]
+  }
+  foreach clock [lmap clock [all_clocks] { get_name $clock }] {
+    foreach corner $::timing_corners {
+      if {[catch {clock_arrivals $clock $pins $corner} range]} continue
+      lassign $range least mean most
+      set line [format "clock: %s at %s reaches its flip-flops from %.1f to %.1f ps, mean %.1f, spread %.1f" \
+        $clock $corner $least $most $mean [expr {$most - $least}]]
+      puts $line
+      set channel [open $report a]
+      puts $channel $line
+      close $channel
+    }
+  }
+}
+
+# Report the arrivals of both clocks at the registers of the transfer between them
+proc report_transfer {name} {
+  set core_side [register_clock_pins $::transfer_core_units]
+  set axi_side [register_clock_pins $::transfer_axi_units]
+  set channel [open $::results/reports/$name.transfer.rpt w]
+  foreach corner $::timing_corners {
+    lassign [clock_arrivals clk $core_side $corner] core_least core_mean core_most
+    lassign [clock_arrivals axi_aclk $axi_side $corner] axi_least axi_mean axi_most
+    set spread [expr {max($core_most, $axi_most) - min($core_least, $axi_least)}]
+    set line [format "transfer: at %s clk %.1f to %.1f ps (mean %.1f), axi_aclk %.1f to %.1f ps (mean %.1f), all within %.1f ps" \
+      $corner $core_least $core_most $core_mean $axi_least $axi_most $axi_mean $spread]
+    puts $line
+    puts $channel $line
+  }
+  close $channel
+}
+
+# Route globally and stop on overflow, which the router only reports
+proc route_globally {args} {
+  set failed [catch {tee -variable text -quiet [list global_route -verbose {*}$args]} message]
+  puts [join [lsearch -all -inline -not [split $text \n] {*GRT-0041*}] \n]
+  if {$failed} { error "route: global routing stopped: $message" }
+  if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $text -> horizontal vertical overflow]} {
+    error "route: no congestion report from the global router"
+  }
+  if {$overflow > 0} {
+    error "route: global routes overflow by $overflow ($horizontal horizontal, $vertical vertical)"
+  }
+  puts "route: global routes without overflow"
+}
+
+# Count the markers that the detailed router finds on the wires as they stand
+proc router_markers {report} {
+  tee -variable text -quiet [list detailed_route -check_only -output_drc $report -verbose 0]
+  set counts [regexp -all -inline {Number of violations = (\d+)} $text]
+  if {![llength $counts]} {
+    error "route: no count of violations from the router's check"
+  }
+  return [lindex $counts end]
+}
+
+# Clock arrival at the given register clock pins at one corner, midway between early
+# and late: {least mean most} in time units
+proc clock_arrivals {clock pins corner} {
+  set values {}
+  foreach pin $pins {
+    tee -variable text -quiet [list report_arrival -scene $corner -digits 3 $pin]
+    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      lappend values [expr {($early + $late) / 2}]
+    }
+  }
+  if {![llength $values]} { error "clock: $clock reaches none of [llength $pins] pins at $corner" }
+  list [tcl::mathfunc::min {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+    [tcl::mathfunc::max {*}$values]
+}
+
+# Clock pins of the flip-flops whose names match one of the patterns
+proc register_clock_pins {patterns} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_scan_flop $inst]} continue
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend pins [get_pins "[$inst getName]/CLK"]
+        break
+      }
+    }
+  }
+  return $pins
+}
+
+# Clock a macro pin from the register tree: a buffer of its own beside the pin, fed
+# from the same net as the leaf buffer nearest to it, so that the pin sees the leaves'
+# arrival and the leaf keeps its load. Only leaves that reach the clock port through
+# buffers alone count, never those behind a clock gate. Returns the distance in um.
+proc hang_on_register_tree {pin buffer_cell name} {
+  set block [ord::get_db_block]
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance inf
+  set seen {}
+  foreach inst [$block getInsts] {
+    if {![is_scan_flop $inst]} continue
+    set driver [net_driver [[$inst findITerm CLK] getNet]]
+    if {$driver eq "" || [dict exists $seen [$driver getId]]} continue
+    dict set seen [$driver getId] 1
+    if {![ungated_buffer $driver]} continue
+    lassign [$driver getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { error "clock: no ungated leaf buffer for [[$pin getInst] getName]" }
+
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  microns $best_distance
+}
+
+# The instance that drives a net, or nothing
+proc net_driver {net} {
+  if {$net eq "NULL"} { return "" }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+# Tell whether a buffer reaches a clock port through buffers alone
+proc ungated_buffer {inst} {
+  while {[regexp {^BUF} [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} { return 0 }
+    if {[llength [$net getBTerms]]} { return 1 }
+    set inst [net_driver $net]
+    if {$inst eq ""} { return 0 }
+  }
+  return 0
+}
+
+# Give each output port a buffer of its own where its net meets other logic, as
+# sign-off asks. The buffer stands at the port and joins the fence of the net's driver.
+proc buffer_bare_outputs {buffer_cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || ![llength [$net getITerms]]} continue
+    set bare 0
+    set group "NULL"
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![[$inst getMaster] isBlock] && ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} { set bare 1 }
+      if {[$iterm isOutputSignal]} { set group [$inst getGroup] }
+    }
+    if {!$bare} continue
+
+    # Move the port onto a net of its own, driven by the new buffer
+    set buffer [odb::dbInst_create $block $master port_output_buffer_$added]
+    set port_net [odb::dbNet_create $block port_output_net_$added]
+    $bterm disconnect
+    $bterm connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    set box [$bterm getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    if {$group ne "NULL"} { $group addInst $buffer }
+    incr added
+  }
+  puts "ports: $added outputs given a buffer"
+}
+
+# Put a buffer between each input port but the clocks and the logic that it meets, as
+# sign-off asks. Synthesis leaves inputs on registers and reset gates.
+proc buffer_bare_inputs {buffer_cell clocks} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in $clocks} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$master isBlock] && ![regexp {^(BUF|INV)} [$master getName]]} { set bare 1 }
+    }
+    if {!$bare} continue
+    set groups [lsort -unique [lmap iterm [$net getITerms] { [$iterm getInst] getGroup }]]
+    insert_buffer -net $net -buffer_cell $buffer_cell -buffer_name port_buffer -net_name port_net
+
+    # Put the buffer in the fence of its loads, since the placer keeps it out of every
+    # fence but its own and would push it far from the port
+    set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+    if {[llength $groups] == 1 && [lindex $groups 0] ne "NULL"} {
+      [lindex $groups 0] addInst $buffer
+    }
+    incr added
+  }
+  puts "ports: $added inputs given a buffer"
+}
+
+# Write the SDC that the layout steps time: the functional one with the scan controls
+# left free, so that hold repair reaches the scan paths. Their setup is left out, since
+# they switch at the shift clock, whose mode sign-off times at its own period.
+proc write_layout_sdc {source target} {
+  filter_sdc $source $target set_case_analysis
+  set channel [open $target a]
+  puts $channel "\n# Scan controls, timed for hold alone"
+  puts $channel {set_false_path -setup -from [get_ports {scan_en test_mode}]}
+  close $channel
+  return $target
+}
+
+# Add or take out buffers at the axi_aclk root until the mean arrivals of both clocks
+# at the registers of the transfer lie within half a buffer at the slow corner.
+# estimate names the parasitics to estimate after each change: -placement or
+# -global_routing, or nothing on extracted wires, which then stand for the changed
+# nets too. Returns the number of changes.
+proc balance_transfer {estimate} {
+  set block [ord::get_db_block]
+  set core_side [register_clock_pins $::transfer_core_units]
+  set axi_side [register_clock_pins $::transfer_axi_units]
+  set gap [transfer_gap $core_side $axi_side]
+  set step $::root_step
+  set changes 0
+  while 1 {
+    set roots {}
+    foreach inst [instances_of $::root_delay_cell] {
+      if {[string match axi_aclk_root* [$inst getName]]} { lappend roots [$inst getName] }
+    }
+    if {$gap > $step / 2} {
+      insert_buffer -net [[$block findBTerm axi_aclk] getNet] -buffer_cell $::root_delay_cell \
+        -buffer_name axi_aclk_root -net_name axi_aclk_root
+    } elseif {$gap < -$step / 2 && [llength $roots]} {
+      remove_buffers [lindex $roots end]
+    } else {
+      break
+    }
+    if {[incr changes] > 40} { error "clock: the transfer is still $gap ps apart after $changes changes at the root" }
+    if {$estimate ne ""} { estimate_parasitics $estimate }
+    set before $gap
+    set gap [transfer_gap $core_side $axi_side]
+    if {abs($before - $gap) > 1} { set step [expr {abs($before - $gap)}] }
+  }
+  puts [format "clock: %d changes at the axi_aclk root leave %.1f ps between the sides" $changes $gap]
+  return $changes
+}
+
+proc transfer_gap {core_side axi_side} {
+  expr {[lindex [clock_arrivals clk $core_side slow] 1] - [lindex [clock_arrivals axi_aclk $axi_side slow] 1]}
+}
+
+# Clear a block abstract's obstructions around each signal pin on the pin layer and on
+# the given access layers, by the given reach beyond its ends and margins beside it.
+# The writer blocks every shape of a layer in use, the pins and the block's own wires
+# onto them too, so the top's router finds no legal way in.
+proc open_pins_in_abstract {lef layer access_layers reach margin access_margin} {
+  set lines [split [read_text $lef] \n]
+
+  # Signal pin shapes on the layer
+  set cuts {}
+  set section ""
+  set current ""
+  foreach line $lines {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      PIN { set section pin }
+      OBS { set section obs }
+      END { if {[lindex $words 1] ne "" && $section eq "pin"} { set section "" } }
+      LAYER { set current [lindex $words 1] }
+      RECT {
+        if {$section eq "pin" && $current eq $layer} {
+          lassign [lrange $words 1 4] x1 y1 x2 y2
+          dict lappend cuts $layer [list [expr {$x1 - $margin}] [expr {$y1 - $reach}] \
+            [expr {$x2 + $margin}] [expr {$y2 + $reach}]]
+          foreach access $access_layers {
+            dict lappend cuts $access [list [expr {$x1 - $access_margin}] [expr {$y1 - $reach}] \
+              [expr {$x2 + $access_margin}] [expr {$y2 + $reach}]]
+          }
+        }
+      }
+    }
+  }
+  if {![dict exists $cuts $layer]} { error "abstract: no pins on $layer in $lef" }
+
+  # Obstructions on the layer less the cuts
+  set output {}
+  set section ""
+  set opened 0
+  foreach line $lines {
+    set words [regexp -all -inline {\S+} $line]
+    set keyword [lindex $words 0]
+    if {$keyword eq "OBS"} { set section obs }
+    if {$keyword eq "END" && [llength $words] == 1} { set section "" }
+    if {$keyword eq "LAYER"} {
+      set current [lindex $words 1]
+
+      # Have the pieces left beside the pins spaced as plain wires, not as the wide
+      # metal that the whole obstruction would count as
+      if {$section eq "obs" && [dict exists $cuts $current]} {
+        set width [[[ord::get_db_tech] findLayer $current] getWidth]
+        lappend output [format "    LAYER %s DESIGNRULEWIDTH %s ;" $current [microns_of_tech $width]]
+        continue
+      }
+    }
+    if {$section ne "obs" || ![dict exists $cuts $current] || $keyword ne "RECT"} {
+      lappend output $line
+      continue
+    }
+    set pieces [list [lrange $words 1 4]]
+    foreach cut [dict get $cuts $current] {
+      set remaining {}
+      foreach piece $pieces {
+        set remaining [concat $remaining [box_minus $piece $cut]]
+      }
+      set pieces $remaining
+    }
+    if {[llength $pieces] != 1 || [lindex $pieces 0] ne [lrange $words 1 4]} { incr opened }
+    foreach piece $pieces {
+      lappend output [format "     RECT  %s %s %s %s ;" {*}$piece]
+    }
+  }
+  set channel [open $lef w]
+  puts -nonewline $channel [join $output \n]
+  close $channel
+  puts "abstract: [llength [dict get $cuts $layer]] pins on $layer opened through $opened obstructions"
+}
+
+# Parts of box a outside box b, as boxes
+proc box_minus {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  if {$bx1 >= $ax2 || $bx2 <= $ax1 || $by1 >= $ay2 || $by2 <= $ay1} { return [list $a] }
+  set parts {}
+  if {$bx1 > $ax1} { lappend parts [list $ax1 $ay1 $bx1 $ay2] }
+  if {$bx2 < $ax2} { lappend parts [list $bx2 $ay1 $ax2 $ay2] }
+  set left [expr {max($ax1, $bx1)}]
+  set right [expr {min($ax2, $bx2)}]
+  if {$by1 > $ay1} { lappend parts [list $left $ay1 $right $by1] }
+  if {$by2 < $ay2} { lappend parts [list $left $by2 $right $ay2] }
+  return $parts
+}
+
+proc microns_of_tech {dbu} {
+  expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}
 }

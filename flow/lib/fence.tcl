@@ -85,3 +85,34 @@ proc fill_fences {units_by_fence} {
     puts "fences: $fence holds [llength [[$block findGroup $fence] getInsts]] cells"
   }
 }
+
+# Put each cell that the repairs or the trees added into the fence whose cells alone it
+# meets, and repeat for chains of such cells. The placer keeps every cell out of the
+# fences but its own, so a buffer on a net inside the head would else stand in the band.
+proc join_fences {} {
+  set block [ord::get_db_block]
+  set joined 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
+      set groups {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {$neighbour ne $inst} { lappend groups [$neighbour getGroup] }
+        }
+      }
+      set groups [lsort -unique $groups]
+      if {[llength $groups] == 1 && [lindex $groups 0] ne "NULL"} {
+        [lindex $groups 0] addInst $inst
+        incr joined
+        set changed 1
+      }
+    }
+  }
+  puts "fences: $joined added cells joined their fence"
+}

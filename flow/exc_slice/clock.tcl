@@ -1,0 +1,51 @@
+# Direction slice clock tree
+
+source [file join [file dirname [info script]] setup.tcl]
+
+# Time shift paths too, so that hold repair reaches the scan inputs and the scan
+# enable gets its buffer tree. Sign-off holds scan_en and test_mode in each mode.
+file mkdir $results
+set layout_sdc [write_layout_sdc $sdc_func $results/$design.layout.sdc]
+open_stage $::env(PLACED_DB) $timing_corners $layout_sdc
+set_dont_use $dont_use_cells
+check_constraints
+set block [ord::get_db_block]
+
+# Estimate clock wires on M5, where the tree runs, not at the platform's mean of all layers
+set_wire_rc -clock -layer M5
+
+# Take the memories' clock pins off the clock before the tree is built, since the
+# builder would give them a tree of their own, well ahead of the registers
+set memories {}
+foreach inst [instances_of fakeram*] {
+  lappend memories [$inst getName]
+  [$inst findITerm clk] disconnect
+}
+
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -max_skew $clock_max_skew -max_sink_slew $clock_max_slew
+
+# Clock each memory from the register tree
+foreach name $memories {
+  set distance [hang_on_register_tree [[$block findInst $name] findITerm clk] $clock_leaf_buffer ${name}_clock]
+  puts [format "clock: %s on a leaf buffer of its own, %.1f um from the nearest leaf" $name $distance]
+}
+
+# Read the constraints again with the tree built, so that port delays count from the
+# registers' mean clock arrival
+set ::clock_tree_built 1
+read_constraints $layout_sdc
+check_constraints
+
+# Repair the scan enable and other limits, then setup and hold at both corners
+estimate_parasitics -placement
+repair_design -case_ports
+repair_timing -setup -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_connect
+check_supplies
+
+save_stage 4_cts
+report_clock_tree 4_cts
+report_stage_timing 4_cts

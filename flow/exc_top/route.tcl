@@ -1,0 +1,63 @@
+# Top level routing
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set ::clock_tree_built 1
+set layout_sdc $::env(LAYOUT_SDC)
+open_stage $::env(CLOCK_DB) $timing_corners $layout_sdc
+set_dont_use $dont_use_cells
+set_wire_rc -clock -layer M5
+set block [ord::get_db_block]
+file mkdir $results/reports
+
+# Route globally
+route_globally -congestion_report_file $results/reports/congestion.rpt
+check_antennas -report_file $results/reports/antenna_global.rpt
+
+# Repair on the global routes, then route the changed nets again
+estimate_parasitics -global_routing
+global_route -start_incremental
+
+# Balance the transfer again on the routes, which make the clk trunk to the tail
+# slower than the estimate behind the tree
+balance_transfer -global_routing
+repair_design
+repair_timing -setup -hold -hold_margin $hold_margin
+join_fences
+detailed_placement
+check_placement
+route_globally -end_incremental
+report_stage_timing 5_global
+
+# Route in detail
+detailed_route -output_drc $results/reports/drc.rpt -verbose 1
+
+# Balance the transfer once more on extracted wires, on which the clk trunk to the
+# tail came out faster than on the global routes, and route the change
+set_extraction_rules_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing
+global_route -start_incremental
+balance_transfer ""
+detailed_placement
+route_globally -end_incremental
+detailed_route -output_drc $results/reports/drc.rpt -verbose 1
+
+# Repair hold, which the tree's late change and the extraction leave narrow on the
+# transfer, and stop on what the router leaves
+repair_routed_timing -skip_design -hold_margin $routed_hold_margin \
+  -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+report_transfer 5_route
+set markers [router_markers $results/reports/drc_left.rpt]
+set antennas [check_antennas -report_file $results/reports/antenna.rpt]
+set opens [check_wiring]
+save_stage 5_route
+if {$markers || $antennas || $opens} {
+  error "route: $markers router markers, $antennas antenna faults and $opens wiring faults left"
+}
+
+# Fill every gap in the rows, keeping the taps
+filler_placement $filler_cells
+global_connect
+check_placement
+check_supplies
+save_stage 6_final
