@@ -5,13 +5,15 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
 CI_OUT := build/ci
 
 .PHONY: help test model-test cases-check cases bench function-top function-slice \
-    early-slice early-top ci-slice-flow ci-equiv ci-placed-check
+    early-slice early-top ci-slice-flow ci-equiv ci-placed-check layout signoff signoff-slice signoff-top \
+    own-checks fourstate scan-shift
 
 help:
 	@echo "make test       the checks that CI runs (about 20 minutes)"
@@ -21,6 +23,7 @@ help:
 	@echo "make slice-place top-place check-placed measure   layout through placement"
 	@echo "make slice-gds slice-views top-gds   clock trees, routing, GDS and views of both levels"
 	@echo "make check-gates   the flow's gates against planted faults"
+	@echo "make signoff    both levels from scratch to GDS, the sign-off command at each, and the own checks"
 
 # Reference model and its cases
 
@@ -40,10 +43,10 @@ bench:
 # Each run gets its own folder, because a run empties the folder that it writes.
 
 function-top:
-	$(SIGNOFF) run signoff/exc_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/function_top
+	$(SIGNOFF) run signoff/exc_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/function_top
 
 function-slice:
-	$(SIGNOFF) run signoff/exc_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/function_slice
+	$(SIGNOFF) run signoff/exc_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/function_slice
 
 # Early sign-off of both levels on their placed DEF
 
@@ -64,6 +67,36 @@ ci-placed-check: $(SLICE_PLACE)/3_place.odb
 ci-equiv: equiv-slice-placed
 
 # Everything that CI runs
+# CI calls this with make -j 3, so the two function checks and the flow run side by side.
 
 test: model-test cases-check function-top function-slice ci-slice-flow ci-placed-check ci-equiv early-slice early-top
 	@echo "make test: every step passed"
+
+# Full sign-off
+# The slice's run must pass in its own folder before the top's, whose check of levels reads it there.
+
+layout: slice-gds slice-views top-gds
+
+signoff-slice: slice-gds slice-views
+	-$(SIGNOFF) run signoff/exc_slice.toml -j $(SIGNOFF_CORES)
+
+signoff-top: top-gds signoff-slice
+	-$(SIGNOFF) run signoff/exc_top.toml -j $(SIGNOFF_CORES)
+
+fourstate:
+	scripts/sim/fourstate.sh rtl synth place
+
+scan-shift: $(SLICE_PLACE)/3_place.odb $(TOP_PLACE)/3_place.odb
+	scripts/sim/scan_shift.sh slice top
+
+own-checks: layout fourstate scan-shift check-placed measure flat-timing clock-report
+	$(MAKE) drop-sum
+
+# Both sign-off runs end with the verdict; the own checks follow whatever it was, and each miss is listed
+# in signoff/pending.
+signoff: signoff-top
+	$(MAKE) own-checks
+	@for level in exc_slice exc_top; do \
+	  python3 -c 'import json, sys; print(sys.argv[2] + ": " + json.load(open(sys.argv[1]))["verdict"])' \
+	    build/signoff/$$level/report.json $$level || exit 1; \
+	done
