@@ -268,7 +268,8 @@ proc hang_on_register_tree {pin buffer_cell name} {
   }
   if {$best eq ""} { error "clock: no ungated leaf buffer for [[$pin getInst] getName]" }
 
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] $name]
+  # Give the buffer and its net different names, because a netlist cannot hold a cell and a net of one name.
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] ${name}_buffer]
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
   [$buffer findITerm A] connect [[$best findITerm A] getNet]
