@@ -13,9 +13,13 @@ Run   Commit       Stage reached    Level       WNS (ps)  TNS (ps)  Hold      Ov
 02    dd3c910      synthesis        top         \-        \-        \-        \-        \-     3,219
 03    dd3c910      placement        slice       +43.5     0         -10.3     \-        \-     5,111
 04    dd3c910      placement        top         +52.6     0         -5.9      \-        \-     \-
+05    8a9874c      GDS              slice       +43.6     0         +4.4 (2)  0         0      5,227
+06    8a9874c      GDS              top         +88.0     0         +8.9 (2)  0         0      81,889 (3)
 ====  ===========  ===============  ==========  ========  ========  ========  ========  =====  ===========
 
 (1) with ideal clocks and fan-out wires only; synthesis's own layout estimate met the period at both levels.
+(2) at the fast corner, on extracted wires with the clock trees built.
+(3) with the slices and cap banks, 80% of the core.
 
 Records
 -------
@@ -24,3 +28,8 @@ Records
 * 02-pipelining.rst: the long stages split in the RTL
 * 03-slice-floorplan.rst: the slice's outline, grid, pins and placement
 * 04-top-floorplan.rst: the top's outline, fences and placement
+* 05-slice-clock-and-route.rst: the flow gates, and the slice's clock tree, routing and views
+* 06-top-clock-and-route.rst: the top's clock trees, the clk to axi_aclk transfer and routing
+* 07-mutants.rst: the surviving mutants and the tests that answered them
+* 08-own-simulations.rst: the four-state run and the scan flush of every chain
+* 09-flat-timing.rst: flat timing across both levels, clock report and drop sum
