@@ -13,7 +13,7 @@ CI_OUT := build/ci
 
 .PHONY: help test model-test cases-check cases bench function-top function-slice \
     early-slice early-top ci-slice-flow ci-equiv ci-placed-check layout signoff signoff-slice signoff-top \
-    own-checks fourstate scan-shift
+    own-checks fourstate scan-shift routed-pictures
 
 help:
 	@echo "make test       the checks that CI runs (about 20 minutes)"
@@ -100,3 +100,14 @@ signoff: signoff-top
 	  python3 -c 'import json, sys; print(sys.argv[2] + ": " + json.load(open(sys.argv[1]))["verdict"])' \
 	    build/signoff/$$level/report.json $$level || exit 1; \
 	done
+
+# Pictures of the routed levels for runs/pictures, drawn by the same script as the placed ones
+routed-pictures: $(SLICE_FINAL)/exc_slice.def $(TOP_FINAL)/exc_top.def $(SLICE_VIEWS)/exc_slice.lef
+	PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=480 \
+	    PICTURE_DEF=$(SLICE_FINAL)/exc_slice.def PICTURE_PNG=$(abspath runs/pictures/exc_slice_routed.png) \
+	    PICTURE_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef" \
+	    openroad -threads $(LAYOUT_THREADS) -gui -exit scripts/picture.tcl > build/routed_picture_slice.log 2>&1
+	PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=900 \
+	    PICTURE_DEF=$(TOP_FINAL)/exc_top.def PICTURE_PNG=$(abspath runs/pictures/exc_top_routed.png) \
+	    PICTURE_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(SLICE_VIEWS)/exc_slice.lef" \
+	    openroad -threads $(LAYOUT_THREADS) -gui -exit scripts/picture.tcl > build/routed_picture_top.log 2>&1
