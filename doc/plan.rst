@@ -244,7 +244,9 @@ process, and filling the strip would halve the slices' utilization, so the ratio
 floorplan and listed as a miss with this cause.
 
 The static drop limit of 3% is shared as 0.75% in the slice and 2.25% in the top. The top's drop is computed from
-feed points on M9 at a bump pitch of 50 um.
+feed points on M9 at a bump pitch of 50 um: each rail's bumps lie on a 50 um grid, the two rails half a pitch
+apart both ways, and each bump feeds its net's nearest M9 strap at three points under its 16 um pad. The slice is
+fed over its M6 pins.
 
 ECO provisions
 --------------
