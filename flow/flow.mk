@@ -21,7 +21,7 @@ TOP_FINAL := build/exc_top/final
 FLOW_LIB := flow/lib/common.tcl flow/lib/scan.tcl flow/lib/fence.tcl flow/lib/gates.tcl
 
 .PHONY: slice-floorplan slice-place slice-cts slice-route slice-final slice-gds slice-views top-floorplan \
-    top-place top-cts top-route top-final top-gds check-placed check-gates measure layout-pictures
+    top-place top-cts top-route top-final top-gds slice-eco top-eco check-placed check-gates measure layout-pictures
 
 slice-floorplan: $(SLICE_PLACE)/2_floorplan.odb
 slice-place: $(SLICE_PLACE)/3_place.odb
@@ -174,6 +174,25 @@ TOP_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(SLICE_VIEWS)/exc_slice
 
 $(TOP_FINAL)/exc_top.gds: $(TOP_FINAL)/exc_top.def $(SLICE_FINAL)/exc_slice.gds flow/lib/stream_gds.py
 	$(call stream_gds,exc_top,$(TOP_FINAL)/exc_top.def,$@,$(TOP_MACRO_LEFS),$(SLICE_FINAL)/exc_slice.gds)
+
+# Timing ECO on a final database, run by hand and never part of the chain. It changes
+# and writes nothing when both corners meet timing.
+SLICE_ECO_FROM ?= $(SLICE_FINAL)
+SLICE_ECO ?= build/exc_slice/eco
+SLICE_ECO_SDC ?= $(SLICE_CTS)/exc_slice.layout.sdc
+TOP_ECO_FROM ?= $(TOP_FINAL)
+TOP_ECO ?= build/exc_top/eco
+TOP_ECO_SDC ?= $(TOP_CTS)/exc_top.layout.sdc
+
+slice-eco: $(SLICE_ECO_FROM)/exc_slice.def flow/exc_slice/eco.tcl flow/lib/eco.tcl
+	$(call run_layout,exc_slice,flow/exc_slice/eco.tcl,$(SLICE_ECO),eco,$(SLICE_ENV) \
+	    FINAL=$(SLICE_ECO_FROM) LAYOUT_SDC=$(SLICE_ECO_SDC))
+	@grep '^eco: ' $(SLICE_ECO)/logs/eco.log
+
+top-eco: $(TOP_ECO_FROM)/exc_top.def flow/exc_top/eco.tcl flow/lib/eco.tcl
+	$(call run_layout,exc_top,flow/exc_top/eco.tcl,$(TOP_ECO),eco,$(TOP_ENV) \
+	    FINAL=$(TOP_ECO_FROM) LAYOUT_SDC=$(TOP_ECO_SDC))
+	@grep '^eco: ' $(TOP_ECO)/logs/eco.log
 
 # Checks and figures of the placed levels
 

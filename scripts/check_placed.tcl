@@ -257,7 +257,8 @@ report_check routing_layers [expr {$flow_layer eq $limit_layer && $block_layer e
     [$highest_pin getRoutingLevel] <= [[[ord::get_db_tech] findLayer $limit_layer] getRoutingLevel]}] \
   "flow $flow_layer, database $block_layer, highest pin [$highest_pin getName], limit $limit_layer"
 
-# Follow a chain net through buffers and inverters, which repairs may add, to the next chain element
+# Follow a chain net through buffers and inverters, which repairs may add, and lock-up latches to the
+# next chain element
 proc chain_successors {net} {
   set found {}
   set pending [list $net]
@@ -281,6 +282,9 @@ proc chain_successors {net} {
         lappend found [list block $iterm]
       } elseif {[regexp {^(BUF|HB|INV)} $master]} {
         set output [$inst findITerm Y]
+        if {[$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+      } elseif {$pin eq "D" && [string match "DLL*" $master]} {
+        set output [$inst findITerm Q]
         if {[$output getNet] ne "NULL"} { lappend pending [$output getNet] }
       }
     }

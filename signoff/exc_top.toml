@@ -43,7 +43,18 @@ reason = "scan chains are swapped in and stitched after the floorplan"
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lock-up latches where a scan chain passes between clk and axi_aclk; they open in the low phase of the launching clock and add no shift cycle"
+reason = "lock-up latches where a scan chain passes between clk and axi_aclk, open in the low phase of the launching clock"
+
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (2'b00) or SLVERR (2'b10), so the low response bit is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "the registers are 32-bit words, and the interface ignores address bits [1:0]"
 
 # The top's static drop is fed from the bumps on M9, not from every strap
 [power]

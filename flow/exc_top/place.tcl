@@ -33,14 +33,56 @@ dict for {clock flops} $by_clock {
 }
 set spine [concat $outward $turn $back]
 
+# Put a lock-up latch behind the last flip-flop of one clock, on that flip-flop's own
+# clock net, and return the latch's output net. The latch opens in the low phase, so
+# the next clock's flip-flop gets half a period of hold margin in shift.
+set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
+set lockups {}
+proc lockup_latch {net flop name} {
+  set block [ord::get_db_block]
+  set latch [odb::dbInst_create $block $::lockup_master $name]
+  [$latch findITerm D] connect $net
+  [$latch findITerm CLK] connect [[$flop findITerm CLK] getNet]
+  set output [odb::dbNet_create $block ${name}_q]
+  [$latch findITerm Q] connect $output
+  lassign [$flop getLocation] x y
+  $latch setLocation $x $y
+  $latch setPlacementStatus PLACED
+  set group [$flop getGroup]
+  if {$group ne "NULL"} { $group addInst $latch }
+  lappend ::lockups $latch
+  return $output
+}
+
 # Deal the spine's flip-flops to the chains in turn, then run each chain through
-# slices 0 to 7
+# slices 0 to 7, which shift on clk
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set order {}
   for {set i $chain} {$i < [llength $spine]} {incr i $scan_chains} {
     lappend order [lindex $spine $i]
   }
-  set tail [join_chain [port_net "scan_in\[$chain\]"] $order]
+
+  # Join runs of flip-flops on one clock, with a latch at each change of clock
+  set tail [port_net "scan_in\[$chain\]"]
+  set latches 0
+  set run {}
+  set run_clock ""
+  foreach flop [concat $order [list slices]] {
+    set clock [expr {$flop eq "slices" ? "clk" : [clock_root [$flop findITerm CLK]]}]
+    if {$run ne {} && $clock ne $run_clock} {
+      set tail [join_chain $tail $run]
+      set last [lindex $run end]
+      set tail [lockup_latch $tail $last scan_lockup_${chain}_$latches]
+      incr latches
+      puts "scan: chain $chain changes from $run_clock to $clock after [$last getName]"
+      set run {}
+    }
+    if {$flop ne "slices"} {
+      lappend run $flop
+      set run_clock $clock
+    }
+  }
+  if {$run ne {}} { set tail [join_chain $tail $run] }
   for {set slice 0} {$slice < $slice_count} {incr slice} {
     set inst [$block findInst u_slice_$slice]
     set input [$inst findITerm "scan_in\[$chain\]"]
@@ -56,6 +98,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   puts [format "scan: chain %d holds %d spine flip-flops over %.0f um and slices 0 to %d" \
     $chain [llength $order] [chain_length $order] [expr {$slice_count - 1}]]
 }
+puts "scan: [llength $lockups] lock-up latches"
 
 # Place again around the chains
 global_placement -timing_driven -routability_driven -incremental -density $place_density

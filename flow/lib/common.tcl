@@ -320,9 +320,13 @@ proc buffer_bare_outputs {buffer_cell} {
     }
     if {!$bare} continue
 
-    # Move the port onto a net of its own, driven by the new buffer
+    # Move the port onto a net of its own, driven by the new buffer. The port's net keeps
+    # the port's name, because a netlist writer turns a port on a net of another name into
+    # an assignment, and the old net of the port's name would then have two drivers.
     set buffer [odb::dbInst_create $block $master port_output_buffer_$added]
-    set port_net [odb::dbNet_create $block port_output_net_$added]
+    set name [$net getName]
+    $net rename port_output_net_$added
+    set port_net [odb::dbNet_create $block $name]
     $bterm disconnect
     $bterm connect $port_net
     [$buffer findITerm A] connect $net

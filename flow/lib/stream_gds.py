@@ -52,5 +52,8 @@ if refused:
 # Write the design's cell and all below it
 writer = pya.SaveLayoutOptions()
 writer.select_cell(top.cell_index())
+
+# Leave the time stamps out, so that the same layout always streams to the same file
+writer.gds2_write_timestamps = False
 layout.write(gds_file, writer)
 print(f"stream: wrote {gds_file} with {len(masters)} masters, {top.child_instances()} instances in {design}")

@@ -35,6 +35,8 @@ def parse(path):
 def kind(cell):
     if cell.startswith("SDF"):
         return "flop"
+    if cell.startswith("DLL"):
+        return "latch"
     if cell.startswith("BUF"):
         return "buffer"
     if cell.startswith("INV"):
@@ -48,13 +50,15 @@ class Chains:
         self.sinks = {}
         self.cells = cells
         self.outputs = None
+        self.latches = set()
         for cell, instance, pins in cells:
             for pin, nets in pins.items():
                 for index, net in enumerate(reversed(nets)):
                     self.sinks.setdefault(net, []).append((cell, instance, pin, index))
 
     def next_stop(self, net):
-        # Follow buffers and inverters from a net to the one scan input or scan output that it reaches
+        # Follow buffers, inverters and lock-up latches from a net to the one scan input or scan output
+        # that it reaches. A lock-up latch opens in the clock's low phase, so it adds no shift cycle.
         found = []
         seen = set()
         frontier = [(net, 0)]
@@ -74,6 +78,9 @@ class Chains:
                 elif kind(cell) in ("buffer", "inverter") and pin == "A":
                     output = self.output_of(instance)
                     frontier.append((output, inversions + (kind(cell) == "inverter")))
+                elif kind(cell) == "latch" and pin == "D":
+                    self.latches.add(instance)
+                    frontier.append((self.output_of(instance), inversions))
         return found
 
     def output_of(self, instance):
@@ -84,6 +91,8 @@ class Chains:
                     self.outputs[name] = pins.get("QN", pins.get("Q", [None]))[0]
                 elif kind(cell) in ("buffer", "inverter"):
                     self.outputs[name] = pins["Y"][0]
+                elif kind(cell) == "latch":
+                    self.outputs[name] = pins["Q"][0]
                 elif cell == "exc_slice":
                     self.outputs[name] = list(reversed(pins["scan_out"]))
         return self.outputs[instance]
@@ -146,10 +155,13 @@ def main():
     flops_total = sum(1 for cell, _, _ in modules[args.top] if kind(cell) == "flop")
     on_chains = 0
     for chain in range(args.chains):
+        latches_before = len(top.latches)
         flops, own, inversions, slices = top.trace(chain, slice_chains)
         on_chains += own
-        # One line a chain: number, length, 1 when the output is the inverse of the input, slices passed
-        print("chain %d length %d invert %d slices %d" % (chain, flops, inversions % 2, len(slices)))
+        # One line a chain: number, length, 1 when the output is the inverse of the input, slices passed,
+        # lock-up latches passed
+        print("chain %d length %d invert %d slices %d latches %d"
+              % (chain, flops, inversions % 2, len(slices), len(top.latches) - latches_before))
     if on_chains != flops_total:
         print("flops %d of %d of %s are on the chains" % (on_chains, flops_total, args.top), file=sys.stderr)
         return 1
