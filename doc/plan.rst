@@ -248,6 +248,17 @@ feed points on M9 at a bump pitch of 50 um: each rail's bumps lie on a 50 um gri
 apart both ways, and each bump feeds its net's nearest M9 strap at three points under its 16 um pad. The slice is
 fed over its M6 pins.
 
+Scan
+----
+
+Every flip-flop is swapped for its scan twin after the floorplan, and the chains are stitched by location after a
+first global placement. The slice has four chains of about 1,008 flip-flops. Chain ``c`` of the top runs through
+the spine's ``clk`` flip-flops out to the east tail, through the ``axi_aclk`` flip-flops of the AXI4-Lite slave,
+back along the spine, and then through chain ``c`` of slices 0 to 7, about 9,110 flip-flops in all. A lock-up
+latch, open in the low phase of the launching clock, stands at each change between ``clk`` and ``axi_aclk``, so
+the top has eight of them. The scan flip-flops have an inverting output, so a chain inverts once for each
+flip-flop. Clock gates are opened by ``test_mode``.
+
 ECO provisions
 --------------
 
