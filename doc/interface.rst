@@ -231,7 +231,7 @@ Port                     Direction  Description
 ``scan_out[3:0]``        out        Scan chain outputs, low in the RTL until the chains are stitched.
 =======================  =========  ======================================================================
 
-Chain ``c`` of the top runs through the spine's flip-flops and then through chain ``c`` of slices 0 to 7.
+Chain ``c`` of the top runs through chain ``c`` of slices 0 to 7 and then through the spine's flip-flops.
 
 Direction slice ports
 ---------------------

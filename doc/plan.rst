@@ -252,9 +252,11 @@ Scan
 ----
 
 Every flip-flop is swapped for its scan twin after the floorplan, and the chains are stitched by location after a
-first global placement. The slice has four chains of about 1,008 flip-flops. Chain ``c`` of the top runs through
-the spine's ``clk`` flip-flops out to the east tail, through the ``axi_aclk`` flip-flops of the AXI4-Lite slave,
-back along the spine, and then through chain ``c`` of slices 0 to 7, about 9,110 flip-flops in all. A lock-up
+first global placement. The slice has four chains of about 1,008 flip-flops. Chain ``c`` of the top runs from
+its port through chain ``c`` of slices 0 to 7, then through the spine's ``clk`` flip-flops out to the east tail,
+the ``axi_aclk`` flip-flops of the AXI4-Lite slave and back along the spine, about 9,110 flip-flops in all.
+Slice 0 so takes its scan inputs straight from the ports, as in the RTL, and the equivalence checks compare the
+slices' inputs unchanged. A lock-up
 latch, open in the low phase of the launching clock, stands at each change between ``clk`` and ``axi_aclk``, so
 the top has eight of them. The scan flip-flops have an inverting output, so a chain inverts once for each
 flip-flop. Clock gates are opened by ``test_mode``.

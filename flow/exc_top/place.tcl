@@ -54,35 +54,16 @@ proc lockup_latch {net flop name} {
   return $output
 }
 
-# Deal the spine's flip-flops to the chains in turn, then run each chain through
-# slices 0 to 7, which shift on clk
+# Deal the spine's flip-flops to the chains in turn. Each chain runs from its port
+# through slices 0 to 7 first, so that slice 0 takes its scan input straight from the
+# port as in the RTL, and then through the spine to the scan output.
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set order {}
   for {set i $chain} {$i < [llength $spine]} {incr i $scan_chains} {
     lappend order [lindex $spine $i]
   }
 
-  # Join runs of flip-flops on one clock, with a latch at each change of clock
   set tail [port_net "scan_in\[$chain\]"]
-  set latches 0
-  set run {}
-  set run_clock ""
-  foreach flop [concat $order [list slices]] {
-    set clock [expr {$flop eq "slices" ? "clk" : [clock_root [$flop findITerm CLK]]}]
-    if {$run ne {} && $clock ne $run_clock} {
-      set tail [join_chain $tail $run]
-      set last [lindex $run end]
-      set tail [lockup_latch $tail $last scan_lockup_${chain}_$latches]
-      incr latches
-      puts "scan: chain $chain changes from $run_clock to $clock after [$last getName]"
-      set run {}
-    }
-    if {$flop ne "slices"} {
-      lappend run $flop
-      set run_clock $clock
-    }
-  }
-  if {$run ne {}} { set tail [join_chain $tail $run] }
   for {set slice 0} {$slice < $slice_count} {incr slice} {
     set inst [$block findInst u_slice_$slice]
     set input [$inst findITerm "scan_in\[$chain\]"]
@@ -94,9 +75,32 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     $input connect $tail
     set tail [output_net [$inst findITerm "scan_out\[$chain\]"]]
   }
+
+  # Join runs of flip-flops on one clock, with a latch at each change of clock. The
+  # slices shift on clk, so the spine's part must start on clk.
+  if {[clock_root [[lindex $order 0] findITerm CLK]] ne "clk"} {
+    error "scan: chain $chain would leave the slices on another clock than clk"
+  }
+  set latches 0
+  set run {}
+  set run_clock clk
+  foreach flop $order {
+    set clock [clock_root [$flop findITerm CLK]]
+    if {$run ne {} && $clock ne $run_clock} {
+      set tail [join_chain $tail $run]
+      set last [lindex $run end]
+      set tail [lockup_latch $tail $last scan_lockup_${chain}_$latches]
+      incr latches
+      puts "scan: chain $chain changes from $run_clock to $clock after [$last getName]"
+      set run {}
+    }
+    lappend run $flop
+    set run_clock $clock
+  }
+  set tail [join_chain $tail $run]
   drive_sink $tail [free_scan_output "scan_out\[$chain\]"]
-  puts [format "scan: chain %d holds %d spine flip-flops over %.0f um and slices 0 to %d" \
-    $chain [llength $order] [chain_length $order] [expr {$slice_count - 1}]]
+  puts [format "scan: chain %d runs through slices 0 to %d and then %d spine flip-flops over %.0f um" \
+    $chain [expr {$slice_count - 1}] [llength $order] [chain_length $order]]
 }
 puts "scan: [llength $lockups] lock-up latches"
 

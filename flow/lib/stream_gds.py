@@ -49,6 +49,35 @@ for name in empty:
 if refused:
     sys.exit(f"stream: {len(refused)} masters without a layout, first {refused[0]}")
 
+# Place the blocks again from the DEF. The reader mirrors a block in FS about its
+# location instead of about its upper edge, which drops the south slices below the die.
+blocks = {}
+for path in config.lef_files:
+    lef = open(path).read()
+    for name, body in re.findall(r"^MACRO\s+(\S+)(.*?)^END\s+\1", lef, re.S | re.M):
+        size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+        if re.search(r"CLASS\s+BLOCK", body) and size:
+            blocks[name] = (float(size.group(1)), float(size.group(2)))
+units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+placed = re.findall(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)",
+                    components.group(1) if components else "", re.M)
+rotations = {"N": (0, False, 0, 0), "FS": (0, True, 0, 1), "S": (2, False, 1, 1), "FN": (2, True, 1, 0)}
+for name, (width, height) in blocks.items():
+    cell = layout.cell(name)
+    ours = [entry for entry in placed if entry[1] == name]
+    if cell is None or not ours:
+        continue
+    for instance in list(top.each_inst()):
+        if instance.cell_index == cell.cell_index():
+            instance.delete()
+    for _, _, x, y, orient in ours:
+        if orient not in rotations:
+            sys.exit(f"stream: {name} in orientation {orient} is not handled")
+        angle, mirror, shift_x, shift_y = rotations[orient]
+        origin = pya.DVector(float(x) / units + shift_x * width, float(y) / units + shift_y * height)
+        top.insert(pya.DCellInstArray(cell.cell_index(), pya.DCplxTrans(1.0, angle * 90, mirror, origin)))
+    print(f"stream: {len(ours)} of {name} placed from the DEF")
+
 # Write the design's cell and all below it
 writer = pya.SaveLayoutOptions()
 writer.select_cell(top.cell_index())
