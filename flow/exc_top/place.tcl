@@ -63,6 +63,16 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lappend order [lindex $spine $i]
   }
 
+  # Take the scan output port off slice 7's net, which carries the port's name, so that
+  # the port ends up on the spine's last net with a single driver
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set old_net [$port getNet]
+  if {$old_net ne "NULL"} {
+    $old_net rename scan_slices_out_$chain
+    $port disconnect
+    $port connect [odb::dbNet_create $block "scan_out\[$chain\]"]
+  }
+
   set tail [port_net "scan_in\[$chain\]"]
   for {set slice 0} {$slice < $slice_count} {incr slice} {
     set inst [$block findInst u_slice_$slice]
