@@ -8,6 +8,9 @@ cap control and registers. Eight copies of the hardened partition ``exc_slice`` 
 ``u_slice_7``) each own 16 directions. The ports and registers are given in the interface page; this page is the
 specification of what lies behind them, with the floorplan and clocking.
 
+The RTL is frozen at commit 4067502. A later RTL change needs a reason from a report, a review or a failing test,
+given in its commit message.
+
 Data flow
 ---------
 

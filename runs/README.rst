@@ -15,11 +15,14 @@ Run   Commit       Stage reached    Level       WNS (ps)  TNS (ps)  Hold      Ov
 04    dd3c910      placement        top         +52.6     0         -5.9      \-        \-     \-
 05    8a9874c      GDS              slice       +43.6     0         +4.4 (2)  0         0      5,227
 06    8a9874c      GDS              top         +88.0     0         +8.9 (2)  0         0      81,889 (3)
+11    0e30ae6      sign-off         slice       +50.7     0         +3.7      0         0      3,428
+11    0e30ae6      sign-off         top         +93.3     0         +8.9      0         \- (4)  3,019
 ====  ===========  ===============  ==========  ========  ========  ========  ========  =====  ===========
 
 (1) with ideal clocks and fan-out wires only; synthesis's own layout estimate met the period at both levels.
 (2) at the fast corner, on extracted wires with the clock trees built.
 (3) with the slices and cap banks, 80% of the core.
+(4) drc did not judge the rules: the south slices stood at the wrong place in the GDS (record 11).
 
 Records
 -------
@@ -33,3 +36,5 @@ Records
 * 07-mutants.rst: the surviving mutants and the tests that answered them
 * 08-own-simulations.rst: the four-state run and the scan flush of every chain
 * 09-flat-timing.rst: flat timing across both levels, clock report and drop sum
+* 10-lockup-and-eco.rst: lock-up latches on the top's chains, and the ECO stage of each level
+* 11-first-full-pass.rst: the first whole sign-off of both levels, its failures and their fixes

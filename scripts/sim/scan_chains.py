@@ -8,6 +8,7 @@ import sys
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\s*\(([^()]*)\)")
 MODULE = re.compile(r"^module\s+(\w+)(.*?)^endmodule", re.S | re.M)
+ASSIGN = re.compile(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", re.M)
 
 
 def bits(text):
@@ -28,6 +29,10 @@ def parse(path):
             if cell in ("input", "output", "wire", "inout"):
                 continue
             cells.append((cell, instance.strip(), {pin: bits(net) for pin, net in PIN.findall(pins)}))
+
+        # An assignment joins a port to the net of another name that drives it, like a wire
+        for target, source_net in ASSIGN.findall(body):
+            cells.append(("assign", "assign_" + target, {"A": [source_net], "Y": [target]}))
         modules[name] = cells
     return modules
 
@@ -41,6 +46,8 @@ def kind(cell):
         return "buffer"
     if cell.startswith("INV"):
         return "inverter"
+    if cell == "assign":
+        return "buffer"
     return "other"
 
 

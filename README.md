@@ -4,43 +4,52 @@ Chamaeleon-EXC is the time-averaged EIRP exposure controller of a 32T32R massive
 PRB-layer weight vector it measures the energy radiated into 128 fixed directions, keeps a six-minute history of
 each direction's energy, compares it with a budget, and returns a power cap for every PRB of the next slot. It is
 built in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C) as a top, `exc_top`, and eight copies of the
-hardened direction slice `exc_slice`.
+hardened direction slice `exc_slice`: about 200,000 cells and 18 memories.
 
-![exc_top after placement](runs/pictures/exc_top_placed.png)
+![exc_top after routing](runs/pictures/exc_top_routed.png)
 
-The picture shows the placed top (record 04): slices 0, 2, 4, 6 to the north in R0 and 1, 3, 5, 7 to the south in
+The picture shows the routed top (record 06): slices 0, 2, 4, 6 to the north in R0 and 1, 3, 5, 7 to the south in
 MX, the band of broadcast and argmax stages between them, the head with both cap banks to the west and the
 register interface to the east.
 
 ## Targets and results
 
-Figures are from commit 5282c9d and the runs named beside them (records in `runs/`). Timing at placement uses
-ideal clocks and typical-only memory views, so it is an estimate.
+Figures come from the runs named beside them (records in `runs/`). The top's whole sign-off run of runs/11 is on
+the layout of commit ab60777's flow, the slice's on that of commit 014b0d4's. Memory timing rests on typical-only views, so slack and drop are estimates.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock | 1.0 GHz | placed WNS +43.5 ps (slice), +52.6 ps (top) | runs/03, runs/04 |
+| Core clock, all modes and corners, extracted | no negative slack | slice +50.7 / +3.7 ps, top +93.3 / +8.9 ps (setup / hold) | runs/11 |
+| Flat timing across both levels | no negative slack | +52.9 ps setup, +8.2 ps hold | runs/09 |
 | Throughput | at most 128.2 cycles a vector | 128.00 | bench `workload` |
-| Slice cells | about 26,000 | 20,699 synthesized, 21,489 placed with taps | runs/02, runs/03 |
-| Spine cells | about 14,000 | 10,855 synthesized | runs/02 |
-| Slice utilization | 52% | 52.8% | runs/03 |
-| SLVT share | at most 35% | 2.3% (top and slices) | runs/04 |
+| Slice cells | about 26,000 | 20,699 synthesized, 22,566 placed | runs/02, runs/11 |
+| Spine cells | about 14,000 | 11,094 synthesized, 19,083 placed | runs/11 |
+| Slice utilization | 52% | 52.8% placed, 54.0% with tree and repairs | runs/03, runs/11 |
+| SLVT share | at most 35% | 2.9% slice, 2.4% top | runs/11 |
 | Broadcast depth | at most 6 cycles, equal | 3 cycles to all eight slices | runs/04 |
-| Outline | about 4.5:1 | 480.8 x 203.6 um, 2.36:1 (listed miss) | runs/04 |
+| Transfer skew, clk to axi_aclk | within 30 ps | 14.6 ps slow, 18.0 ps fast | runs/06 |
+| Outline | about 4.5:1 | 484.3 x 210.1 um, 2.31:1 (listed miss) | runs/06 |
 | Channels between slices | at most 10 um | 2.16 um | runs/04 |
-| Static IR drop | 0.75% slice, 2.25% top | not run yet | |
-| Setup and hold, both modes and corners, extracted | no negative slack | not run yet (routing pending) | |
+| Static IR drop | 0.75% slice, 2.25% top, 3% in all | 0.49% slice, 4.25% top (miss) | runs/11 |
+| Line and branch coverage | 90% each | 99.5% and 98.6% (top), 100% and 97.1% (slice) | runs/11 |
 
 ## Status
 
-Closed: the specification (`doc/`), the reference model and its generated cases, the RTL of both levels, the
-self-checking testbench (12 runs, passing in Verilator and in the simulator), constraints of both levels in the
-`func` and `shift` modes, synthesis with an equivalence proof at both levels, and placement of both levels at
-1.0 GHz within the target.
+RTL freeze: the RTL of commit 4067502 is frozen. Later RTL changes need a reason from a report, a review or a
+failing test, given in the commit message.
 
-Open: the mutant check at the top (25 of 30 caught, the bar is 26), clock trees, routing, GDS, the hand-off views
-and the full sign-off of both levels. Nothing is signed off yet. The outline ratio of 2.36:1 against 4.5:1 is a
-listed miss whose cause is given in the plan (section Floorplan).
+Signed off: `exc_slice` passes the sign-off command whole (SIGNOFF PASS, runs/11, figures in runs/signoff.csv).
+
+Not signed off: `exc_top`. Its first whole run failed equiv, rtl, drc, lvs and ir. The causes of the first four
+(the spine's scan flip-flops ahead of slice 0, and mirrored slices in the GDS) are fixed in the flow and were being
+judged again when these figures were written; the static drop of the top (4.25% against 2.25%) is open and needs a
+bump in the head and a denser M8 and M9 grid. Every miss stands in `signoff/pending` with its figure and cause.
+
+Closed as well: the specification (`doc/`), the reference model and its generated cases, the testbench (12 runs in
+Verilator and in the simulator, mutants caught 28 of 30 and 17 of 20 at the top), constraints of both modes,
+synthesis with equivalence proofs, the flow through GDS and views with its gates and ECO stage, and the own checks
+(scan flush of every chain, four-state run, flat timing, clock report). Not run: `make signoff` from a clean
+checkout in one piece; each stage was run from its predecessor.
 
 ## Building and testing
 
@@ -48,10 +57,10 @@ The project needs the sign-off command `signoff`, the four tools listed in [tool
 with their versions and steps, OpenROAD and KLayout, the ASAP7 platform in `$FLOW_HOME`, and Python 3.
 
 ```
-make test        # what CI runs: model, bench and mutants, slice flow through placement, equivalence, early sign-off
+make test        # what CI runs: model, bench, coverage and mutants, slice flow through placement, equivalence, early sign-off
 make bench       # the testbench in both simulators
-make synth       # synthesis of both levels
-make top-place   # the layout through placement of both levels
+make layout      # both levels to GDS and the slice's views
+make signoff     # both levels from scratch, the sign-off command at each level, and the own checks
 ```
 
 `build/` holds every result and is never committed. Make it a link to a folder outside the checkout if you like.
@@ -65,8 +74,8 @@ make top-place   # the layout through placement of both levels
 | `tb/` | testbench and the model of the fakeram7_128x64 |
 | `model/` | reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC of each level and mode |
-| `flow/` | layout flow library, per level |
-| `scripts/` | placed-design checks, floorplan figures, pictures |
-| `signoff/` | sign-off configuration with the locked limits |
+| `flow/` | layout flow library, per level: setup, floorplan, place, clock, route, final, ECO |
+| `scripts/` | placed-design checks, floorplan figures, flat timing, clock report, drop sum, simulations |
+| `signoff/` | sign-off configuration with the locked limits, and the open items |
 | `tools/` | everything that names a tool |
 | `runs/` | run table and records |
