@@ -62,18 +62,48 @@ Causes:
   start at x = 50 um, and the drop of VDD peaks inside slice 1. The grid and bump pattern were not changed in this
   pass; the head needs a VSS bump of its own and the M8 and M9 straps a denser pitch.
 
+Second run of the top
+---------------------
+
+After those fixes (commits 41e0491 and 014b0d4) the top ran whole again, with setup +101.5 ps and hold +10.3 ps (``signoff run signoff/exc_top.toml -j 10
+--record``, build/signoff/exc_top). equiv, rtl, structure and lvs now pass::
+
+  PASS  equiv        6 of 6 items passed
+  PASS  rtl          6 of 6 items passed
+  PASS  lvs          7 of 7 items passed
+  FAIL  ir           1 of 2 items passed
+        fail drop/VSS: 3.2181 % (at most 2.25), 22.5 mV at u_cap_control.u_cap_bank_a.u_ram (23.176, 164.208)
+  PASS  drc          3 of 3 items passed
+  FAIL  levels       0 of 1 items passed
+        fail exc_slice: no run of its own has judged this GDS; see 'signoff help levels'
+  SIGNOFF FAIL exc_top (not signed off): 27 passed; failed: ir, levels
+
+VDD now meets its share. Its drop fell from 2.45% without a change to the grid or the bumps, and the cause of
+that was not traced. VSS still peaks in the head, which has no VSS bump of its own.
+
+levels failed because the slice's third whole run was still writing its folder when the top's run started, so
+the top found no finished slice report on this GDS. The slice's run then ended in SIGNOFF PASS on the same GDS
+(its report names the hash 596417c0), and ``signoff run signoff/exc_top.toml --only levels`` passed afterwards
+(build/so_levels_top). A whole run of the top with that slice report in place was not made in this pass, so the
+top's verdict stands at FAIL; with the listed drop it would read OPEN.
+
+The own checks on these layouts (``make flat-timing clock-report``, build/checks) pass: flat setup +43.6 ps and
+hold +9.2 ps over both modes and corners, and the transfer between the clocks within 18.4 ps (slow) and 24.7 ps
+(fast). ``make drop-sum`` fails on the top's drop above and also refuses the top's report as made from an older
+DEF than the flow's, which was not traced further. The scan flush passes on the new chains (9,110 to 9,118 shifts).
+
 Figures
 -------
 
 ==============================  ==================  ==================  =============================
 Figure                          Slice               Top                 Target
 ==============================  ==================  ==================  =============================
-Setup slack, worst mode/corner  +50.7 ps            +93.3 ps            0 or more
+Setup slack, worst mode/corner  +50.7 ps            +93.3 ps (1st run)  0 or more
 Hold slack, worst mode/corner   +3.7 ps             +8.9 ps             0 or more
 Clock latency, skew             179 ps, 9.4 ps      437 ps, 65.8 ps     \-
 Clock slew at registers         27.3 ps             36.4 ps             at most 60 ps
 Power on the workload           21.0 mW             188.2 mW (levels)   \-
-Static drop                     0.49%               4.25% (VSS)         0.75% and 2.25%
+Static drop                     0.49%               3.22% (VSS, 2nd)    0.75% and 2.25%
 Utilization (sign-off)          54.0%               80.6%               slice 52%
 Cells                           22,566 placed       19,083 placed       \-
 Router markers                  0                   0                   0

@@ -17,6 +17,8 @@ Run   Commit       Stage reached    Level       WNS (ps)  TNS (ps)  Hold      Ov
 06    8a9874c      GDS              top         +88.0     0         +8.9 (2)  0         0      81,889 (3)
 11    0e30ae6      sign-off         slice       +50.7     0         +3.7      0         0      3,428
 11    0e30ae6      sign-off         top         +93.3     0         +8.9      0         \- (4)  3,019
+11    014b0d4      sign-off         slice       +50.7     0         +3.7      0         0      3,428
+11    014b0d4      sign-off         top         +101.5    0         +10.3     0         0      3,019
 ====  ===========  ===============  ==========  ========  ========  ========  ========  =====  ===========
 
 (1) with ideal clocks and fan-out wires only; synthesis's own layout estimate met the period at both levels.

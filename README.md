@@ -14,23 +14,23 @@ register interface to the east.
 
 ## Targets and results
 
-Figures come from the runs named beside them (records in `runs/`). The top's whole sign-off run of runs/11 is on
-the layout of commit ab60777's flow, the slice's on that of commit 014b0d4's. Memory timing rests on typical-only views, so slack and drop are estimates.
+Figures come from the runs named beside them (records in `runs/`). The second whole sign-off of the top and the third of the slice
+in runs/11 are on the layouts of commit 014b0d4's flow. Memory timing rests on typical-only views, so slack and drop are estimates.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, all modes and corners, extracted | no negative slack | slice +50.7 / +3.7 ps, top +93.3 / +8.9 ps (setup / hold) | runs/11 |
-| Flat timing across both levels | no negative slack | +52.9 ps setup, +8.2 ps hold | runs/09 |
+| Core clock, all modes and corners, extracted | no negative slack | slice +50.7 / +3.7 ps, top +101.5 / +10.3 ps (setup / hold) | runs/11 |
+| Flat timing across both levels | no negative slack | +43.6 ps setup, +9.2 ps hold | runs/09, runs/11 |
 | Throughput | at most 128.2 cycles a vector | 128.00 | bench `workload` |
 | Slice cells | about 26,000 | 20,699 synthesized, 22,566 placed | runs/02, runs/11 |
 | Spine cells | about 14,000 | 11,094 synthesized, 19,083 placed | runs/11 |
 | Slice utilization | 52% | 52.8% placed, 54.0% with tree and repairs | runs/03, runs/11 |
 | SLVT share | at most 35% | 2.9% slice, 2.4% top | runs/11 |
 | Broadcast depth | at most 6 cycles, equal | 3 cycles to all eight slices | runs/04 |
-| Transfer skew, clk to axi_aclk | within 30 ps | 14.6 ps slow, 18.0 ps fast | runs/06 |
+| Transfer skew, clk to axi_aclk | within 30 ps | 18.4 ps slow, 24.7 ps fast | runs/11 |
 | Outline | about 4.5:1 | 484.3 x 210.1 um, 2.31:1 (listed miss) | runs/06 |
 | Channels between slices | at most 10 um | 2.16 um | runs/04 |
-| Static IR drop | 0.75% slice, 2.25% top, 3% in all | 0.49% slice, 4.25% top (miss) | runs/11 |
+| Static IR drop | 0.75% slice, 2.25% top, 3% in all | 0.49% slice, 3.22% top on VSS (miss) | runs/11 |
 | Line and branch coverage | 90% each | 99.5% and 98.6% (top), 100% and 97.1% (slice) | runs/11 |
 
 ## Status
@@ -40,10 +40,12 @@ failing test, given in the commit message.
 
 Signed off: `exc_slice` passes the sign-off command whole (SIGNOFF PASS, runs/11, figures in runs/signoff.csv).
 
-Not signed off: `exc_top`. Its first whole run failed equiv, rtl, drc, lvs and ir. The causes of the first four
-(the spine's scan flip-flops ahead of slice 0, and mirrored slices in the GDS) are fixed in the flow and were being
-judged again when these figures were written; the static drop of the top (4.25% against 2.25%) is open and needs a
-bump in the head and a denser M8 and M9 grid. Every miss stands in `signoff/pending` with its figure and cause.
+Not signed off: `exc_top`. Its first whole run failed equiv, rtl, drc, lvs and ir. After the flow fixes (the
+chains now enter slice 0 straight from the ports, and the GDS places mirrored slices correctly) a second whole
+run passed 27 checks and failed two: ir (VSS 3.22% against the top's 2.25%, in the head, which has no VSS bump)
+and levels, because the slice's own run was still writing its report when the top's run read it; a separate
+levels run passed afterwards, but the top's whole run was not repeated. Every miss stands in `signoff/pending`
+with its figure and cause.
 
 Closed as well: the specification (`doc/`), the reference model and its generated cases, the testbench (12 runs in
 Verilator and in the simulator, mutants caught 28 of 30 and 17 of 20 at the top), constraints of both modes,
