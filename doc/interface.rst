@@ -34,6 +34,8 @@ A core reset alone:
 * drops any vector that is partly transferred, every buffered vector and every unsent cap,
 * returns ``BUDGET``, ``SLOTS_PER_BIN``, the counters, the bins, window sums and cap factors to their reset values,
   and in the ECO design every ``GAIN`` entry to 0x80,
+* abandons a close in whatever step it is, in the ECO design the gain pass included: no cap of that close is
+  sent, the clear sets every slot energy to 0, and the PRB energies restart with the next vector,
 * keeps the steering tables, which are memories without reset,
 * ends an AXI4-Lite transaction that the core has taken and not answered with ``SLVERR`` (read data 0),
 * keeps an address or write data that the slave has accepted but not yet passed to the core, and serves it after
@@ -94,19 +96,19 @@ within two cycles of the strobe, so at most two vectors of the new slot are take
 ``wgt_ready`` rises again when the close has ended.
 
 A strobe that arrives during a close is held and starts the next close as soon as the current one ends. That
-slot then has no vectors. A strobe that arrives while another is already held is lost and counted in
+slot holds only the vectors taken after the first strobe (at most two, see above). A strobe that arrives while another is already held is lost and counted in
 ``STROBE_LOST``.
 
 Caps port
 ---------
 
-=================  =========  ===============================================================================
-Port               Direction  Description
-=================  =========  ===============================================================================
-``cap_valid``      out        Cap word valid.
-``cap_ready``      in         Cap word accepted on a rising ``clk`` edge where both are high.
-``cap_data[31:0]`` out        Cap word: PRB in [31:23], direction in [22:16], cap factor in [15:0].
-=================  =========  ===============================================================================
+==================  =========  ===============================================================================
+Port                Direction  Description
+==================  =========  ===============================================================================
+``cap_valid``       out        Cap word valid.
+``cap_ready``       in         Cap word accepted on a rising ``clk`` edge where both are high.
+``cap_data[31:0]``  out        Cap word: PRB in [31:23], direction in [22:16], cap factor in [15:0].
+==================  =========  ===============================================================================
 
 After each close exactly 273 cap words leave, for PRBs 0 to 272 in ascending order. The cap factor is unsigned
 with 15 fraction bits (0x8000 is 1.0). The block never removes a cap word that it has presented, and
@@ -210,11 +212,16 @@ slice serves all eight positions. The frozen design has no table, and ``GAIN[d]`
 Item            Definition
 ==============  ===========================================================================================
 format          ``g`` in [7:0], unsigned, 7 fraction bits: 0x80 is 1.0, 0xFF is 1.9921875, 0x00 is 0
-scaled energy   ``S'[d] = min((S[d] * g[d]) >> 7, 2^32 - 1)``, with ``>>`` a floor shift
+scaled energy   ``S'[d] = min((S[d] * g[d]) >> 7, 2^32 - 1)``, with ``>>`` a floor shift; but a saturated
+                ``S[d] = 2^32 - 1`` stays ``2^32 - 1`` for every ``g[d]`` other than 0
 write           bits [7:0] of the data are taken; bits [31:8] are ignored
 read            ``g[d]`` in [7:0], 0 in [31:8]
 reset           0x80 after a core reset; an AXI reset leaves the table unchanged
 ==============  ===========================================================================================
+
+A saturated slot energy only bounds the direction's true energy from below, so scaling it down would
+under-report the direction and could lift its cap factor. It therefore stays saturated under every gain but 0,
+which removes the direction from the budget.
 
 Every close uses ``S'[d]`` in place of ``S[d]`` in step 1 of the history update (plan, History and budget
 compare), so the bins, the window sums that ``WINDOW[d]`` reads and the budget compare that sets ``CAP[d]`` all
@@ -224,9 +231,13 @@ design's caps and the same ``CAP``, ``WINDOW`` and ``BIN`` reads, because ``(S *
 ``GAIN``, which reads 0x80 after a core reset where the frozen design reads 0 (``ID`` is the same in both), and in
 the length of the slice's close.
 
-A ``GAIN`` write, like every slice register access, waits while a close runs (see Where requests meet). A close
-therefore uses the gains that the slice had taken before the strobe, and a write that waits takes effect from
-the next close on.
+A ``GAIN`` write, like every slice register access, waits while a close runs (see Where requests meet). The
+boundary is the edge that samples the strobe high: a write that the core side takes on that edge or before it
+reaches the slice, and so the table, before the slice receives ``bc_close``, and this close uses it; a write
+that the core side takes after that edge waits until the close has ended with its bank swap, and applies from
+the next close that starts after it has been performed. A strobe held during the close (see Slot strobe)
+starts its close at that swap without a free cycle, so a write that waited through the first close waits
+through the held strobe's close too and applies from the close after that.
 
 Where requests meet
 -------------------
@@ -234,7 +245,7 @@ Where requests meet
 =============================================  ================================================================
 Case                                           Outcome
 =============================================  ================================================================
-``STEER`` access while vectors run            The access waits for a one-cycle gap that the broadcast leaves at
+``STEER`` access while vectors run             The access waits for a one-cycle gap that the broadcast leaves at
                                                the next vector boundary. The vector in flight is unaffected;
                                                vectors that start after the gap use the new entry. The gap
                                                delays the next vector by one cycle.
@@ -245,8 +256,14 @@ Strobe during a PRB                            The PRB ends. Its later layers be
 Strobe during a close                          Held; the next close follows at once (see Slot strobe).
 Second held strobe                             Lost and counted in ``STROBE_LOST``.
 ``GAIN`` write during a close (ECO design)     It waits from the strobe until the close has ended with the bank
-                                               swap. The close scales with the gains from before the strobe;
-                                               the new gain applies from the next close.
+                                               swap. The close scales with the gains taken up to the edge that
+                                               samples the strobe; the new gain applies from the next close.
+Slice register access during a close and a     It waits through both closes, since the held strobe's close
+held strobe                                    starts at the first one's swap; a ``GAIN`` write then applies
+                                               from the third close.
+Core reset during a close                      The close is abandoned in whatever step it is, the gain pass
+                                               included: no cap of it is sent, and the clear after the reset
+                                               sets the slot energies to 0 (see Clocks and resets).
 ``cap_ready`` held low                         Caps wait, the close goes on; the next close waits before its
                                                bank swap (see Caps port).
 Read and write waiting together on AXI4-Lite   The write is served first.

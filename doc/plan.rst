@@ -300,13 +300,46 @@ energy unit's frozen cells, so every wire between the two ends at a register:
 #. In pass cycle ``k`` (0 to 15) the read port fetches ``S[k]`` into the energy unit's ``slot_old`` register.
 #. Cycle ``k + 1`` copies ``S[k]`` and the table entry ``g[k]`` into the pass's operand registers.
 #. Cycle ``k + 2`` registers the 40-bit product ``S[k] * g[k]``, one multiplier of 32 by 8 bits in the stage.
-#. Cycle ``k + 3`` registers ``min(product >> 7, 2^32 - 1)``.
+#. Cycle ``k + 2`` also registers whether ``S[k]`` is saturated and ``g[k]`` is not 0.
+#. Cycle ``k + 3`` registers ``2^32 - 1`` if so, else ``min(product >> 7, 2^32 - 1)``.
 #. Cycle ``k + 4`` writes that value back into ``S[k]`` through the write port.
 
-Quad ``q`` (directions ``4q`` to ``4q+3``) is so rewritten by the end of pass cycle ``4q + 7``, before the history
-update loads it at cycle ``16 + 8q``. The history update then runs unchanged and ends within 64 cycles of
-``bc_close``, when the spine's wait ends. The table is 16 registers of 8 bits on the core reset, written and
-read over the slice's register bus at ``GAIN``.
+Pass cycle 0 is the cycle after the slice's input register takes ``bc_close``. The ports are used as follows:
+
+=================  ==========================  ===================================================
+Pass cycles        Read port (``slot_old``)    Write port
+=================  ==========================  ===================================================
+0 to 15            ``S[0]`` to ``S[15]``       none
+4 to 19                                        ``S'[0]`` to ``S'[15]``
+16 to 47           none                        none; the history update reads ``S`` directly
+47                                             none; the clear sets every ``S`` to 0
+=================  ==========================  ===================================================
+
+The history update is started by the pass in cycle 15 and runs from cycle 16; it reads quad ``q`` (directions
+``4q`` to ``4q+3``) at its step 0, in cycle ``16 + 8q``, after the pass has written the quad back by the end of
+cycle ``4q + 7``, and writes the quad's window sums and cap factors at its step 7, in cycle ``23 + 8q``. The
+slot energies are cleared by the clear of the energy unit's registers, which takes priority over the write port,
+in the update's last cycle (47), and no write of the pass falls in it. The update itself runs unchanged.
+
+In the spine's frame, with cycle 0 the one in which ``bc_close`` leaves the spine's register, the slice's input
+register holds it in cycle 3, pass cycle 0 is cycle 4, and the last cap factors (quad 3) are written at the end
+of cycle 51. The spine's 64-cycle wait ends in cycle 63, the walk's first query leaves the spine in cycle 66 and
+reaches the slices' input registers in cycle 70, so the last cap factor is written 18 cycles before the first
+query that can read it (34 in the frozen design). These cycles are counted from the RTL and were read from a
+simulation of the ECO design; the testbench asserts in every close of every case that each slice's last cap
+factor is written before the first query of the walk reaches it.
+
+The table is 16 registers of 8 bits on the core reset, written and read over the slice's register bus at
+``GAIN``.
+
+Size and room. The pass needs 260 flip-flops (the table's 128 bits, the operands' 40, the product's 33, the
+written-back energy's 32, the saturation flag, and 26 of control and stage tags) and a 32 by 8 bit multiplier.
+Synthesis of the patched slice gave 22,096 cells and 4,875 um2 against the frozen slice's 20,701 cells and
+4,679 um2, so about 1,400 cells and 196 um2 more before scan, tree and repair (``make synth-slice
+eco-synth-slice``). The strip beside the history macro is 10.8 um wide and 84 um high (907 um2) and is kept at
+35% density, so about 590 um2 of it stay free for the ECO, three times the estimate. The free sites of the rows
+around it take what the strip does not. Each of the eight slices is the same ECO slice, so
+the fit of one is the fit of all.
 
 The ECO is kept as a patch on the frozen RTL, which make applies to a copy, so that the frozen and the ECO
 design both build from one checkout. The ECO stage on the routed frozen slice synthesizes the patched RTL, finds

@@ -16,7 +16,7 @@ Run   Commit       Stage reached    Level       WNS (ps)  TNS (ps)  Hold      Ov
 05    8a9874c      GDS              slice       +43.6     0         +4.4 (2)  0         0      5,227
 06    8a9874c      GDS              top         +88.0     0         +8.9 (2)  0         0      81,889 (3)
 11    0e30ae6      sign-off         slice       +50.7     0         +3.7      0         0      3,428
-11    0e30ae6      sign-off         top         +93.3     0         +8.9      0         \- (4)  3,019
+11    0e30ae6      sign-off         top         +93.3     0         +8.9      0         \-(4)   3,019
 11    014b0d4      sign-off         slice       +50.7     0         +3.7      0         0      3,428
 11    014b0d4      sign-off         top         +101.5    0         +10.3     0         0      3,019 (5)
 12    554f52b      sign-off         slice       +50.7     0         +3.7      0         0      3,428
