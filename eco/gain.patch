@@ -60,10 +60,10 @@ index dd2c39a..259d034 100644
  
 diff --git a/rtl/exc_gain.sv b/rtl/exc_gain.sv
 new file mode 100644
-index 0000000..bc00ae6
+index 0000000..895e2c0
 --- /dev/null
 +++ b/rtl/exc_gain.sv
-@@ -0,0 +1,111 @@
+@@ -0,0 +1,114 @@
 +// Element-pattern gain pass
 +
 +module exc_gain (
@@ -151,16 +151,19 @@ index 0000000..bc00ae6
 +  logic [39:0] full_product;
 +  /* verilator lint_on UNUSEDSIGNAL */
 +  logic [39:7] product;
++  logic        keep_saturated;
 +
 +  assign full_product = energy * gain;
 +
++  // A saturated slot energy only bounds the true energy from below, so it stays saturated under any gain but 0.
 +  always_ff @(posedge clk) begin
-+    product <= full_product[39:7];
++    product        <= full_product[39:7];
++    keep_saturated <= &energy && |gain;
 +  end
 +
 +  // saturate
 +  always_ff @(posedge clk) begin
-+    pass_new <= product[39] ? 32'hFFFF_FFFF : product[38:7];
++    pass_new <= (product[39] || keep_saturated) ? 32'hFFFF_FFFF : product[38:7];
 +  end
 +
 +  // start the history update 16 cycles after the close
