@@ -73,6 +73,9 @@ def cap_factor(window, budget):
 
 
 def scaled_energy(energy, gain_value):
+    # A saturated slot energy is only a lower bound, so every gain but 0 keeps it saturated
+    if energy == MASK32 and gain_value:
+        return MASK32
     return min((energy * gain_value) >> 7, MASK32)
 
 

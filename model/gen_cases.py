@@ -1305,6 +1305,98 @@ def case_strobe_lost():
     return prog
 
 
+# Cap query of the last direction
+
+# Local direction 15 lies in the last quad that a close writes, and the walk queries PRB 0's direction first and
+# PRB 1's next. Each close points PRB 0 and PRB 1 at local direction 15 of two slices and moves both factors.
+LAST_DIRECTION_CLOSES = [
+    ((7, 0x2000), (0, 0x4000)),
+    ((3, 0x0000), (5, 0x6000)),
+    ((0, 0x8000), (7, 0x0000)),
+    ((5, 0x2000), (3, 0x8000)),
+    ((7, 0x6000), (6, 0x4000)),
+]
+
+# Gains of the ECO case's two directions at each close
+LAST_DIRECTION_GAINS = [(0xC0, 0x50), (0xFF, 0x30), (0x20, 0xE0), (0xA0, 0x08), (0x70, 0x90)]
+
+
+def last_direction(slice_index):
+    return slice_index * m.LOCAL_DIRECTIONS + m.LOCAL_DIRECTIONS - 1
+
+
+def factor_budget(mean, factor):
+    # For 0x8000 take the smallest budget whose lowest threshold lies above the mean
+    if factor != m.CAP_ONE:
+        return boundary_budget(mean, factor)
+    guess = mean * 8 // 5
+    for budget in range(max(0, guess - 16), guess + 17):
+        if m.cap_factor(mean << 6, budget) == m.CAP_ONE:
+            return budget
+    raise p.ProgramError("no budget leaves %d below the 0x6000 threshold" % mean)
+
+
+def case_cap_last_direction(eco=False):
+    rng = random.Random(115)
+    if eco:
+        prog = p.Program("eco_cap_last_direction", "the walk's first queries read local direction 15, written "
+                         "last in the close, with gains that move the factors", eco=True)
+    else:
+        prog = p.Program("cap_last_direction", "the walk's first queries read local direction 15, written last in "
+                         "the close")
+    write_tables(prog)
+    set_all(prog, m.WORD_SLOTS_PER_BIN, 1)
+
+    for number, targets in enumerate(LAST_DIRECTION_CLOSES):
+        directions = [last_direction(slice_index) for slice_index, _ in targets]
+        slot = [layer(rng, 0, index, directions[0]) for index in range(2)] + [layer(rng, 1, 0, directions[1])]
+        slot += make_slot(rng, user_plan(rng, sorted(rng.sample(range(2, m.PRBS), 6)), [1, 2], HOT))
+
+        # Set each direction's gain, then the budget that puts its window on the planned factor
+        if eco:
+            for direction, value in zip(directions, LAST_DIRECTION_GAINS[number]):
+                write_gain(prog, rng, direction, value)
+        windows = simulate(prog.model, [slot], {})[0]["window"]
+        unit_windows = simulate(unit_gain_copy(prog.model), [slot], {})[0]["window"]
+        budgets = {}
+        unit_factors = []
+        for direction, (slice_index, factor) in zip(directions, targets):
+            if prog.model.cap_of(direction) == factor:
+                raise p.ProgramError("direction %d already has factor 0x%04x" % (direction, factor))
+            budgets[slice_index] = factor_budget(windows[direction] >> 6, factor)
+            unit_factors.append(m.cap_factor(unit_windows[direction], budgets[slice_index]))
+        for slice_index, budget in sorted(budgets.items()):
+            prog.write_slice(slice_index, m.WORD_BUDGET, budget)
+
+        # A PRB whose cap was 0 brings no slot energy, so its direction's factor moves by the budget alone
+        parts = []
+        for prb, (direction, (_, factor)) in enumerate(zip(directions, targets)):
+            parts.append("PRB %d at direction %d from 0x%04x to 0x%04x" % (prb, direction, prog.model.cap_of(direction),
+                                                                          factor))
+            if eco:
+                parts[-1] += " with gain 0x%02x (0x%04x at unit gain)" % (LAST_DIRECTION_GAINS[number][prb],
+                                                                         unit_factors[prb])
+        if eco and all(unit == factor for unit, (_, factor) in zip(unit_factors, targets)):
+            raise p.ProgramError("the gains of close %d move no factor" % (number + 1))
+        prog.comment("close %d: %s" % (number + 1, ", ".join(parts)))
+        send(prog, slot)
+        words = spaced_strobe(prog)
+        for prb, (direction, (_, factor)) in enumerate(zip(directions, targets)):
+            if m.split_cap_word(words[prb])[1:] != (direction, factor):
+                raise p.ProgramError("PRB %d has cap word 0x%08x, not direction %d at 0x%04x"
+                                     % (prb, words[prb], direction, factor))
+        for direction in directions:
+            if eco:
+                read_gain(prog, direction)
+            read_direction(prog, direction)
+            read_bin(prog, direction >> 4)
+
+    prog.drain()
+    read_counters(prog)
+    prog.end()
+    return prog
+
+
 # ECO cases: element-pattern gain
 
 # Gains that the cases single out
@@ -1675,6 +1767,332 @@ def case_eco_gain_reset():
     return prog
 
 
+def case_eco_cap_last_direction():
+    return case_cap_last_direction(eco=True)
+
+
+# Saturated slot energies
+
+# Directions driven into saturation, each with its own full-scale steering: the row of the 32 by 32 Hadamard matrix
+# that sets the signs of its ports, its gain and its vectors a slot. Row 0 gives the largest gain, 2^14, and its
+# four vectors come closest to saturation that four can. The other rows leak the least into the steering tables.
+SATURATED = [
+    (2, 30, 0x00, 5),
+    (27, 31, 0x01, 5),
+    (53, 22, 0x40, 5),
+    (57, 0, 0x40, 4),
+    (78, 23, 0x7F, 5),
+    (96, 26, 0x80, 5),
+    (119, 18, 0x01, 5),
+    (127, 27, 0xFF, 5),
+]
+
+SATURATED_BUDGET = (1 << 26) - (1 << 23)
+
+# Slice 4 gets a budget between the means of a saturated window under 0x7F with and without the saturation case
+SATURATED_BUDGETS = {4: (1 << 26) - (1 << 18)}
+
+# Slice 6 keeps two slots a bin, so that its bin saturates at the second close
+SATURATED_SLOTS_PER_BIN = {6: 2}
+
+
+def pattern_sign(row, port):
+    return -1 if bin(row & port).count("1") % 2 else 1
+
+
+def write_full_scale_steering(prog, direction, row):
+    pairs = [(-128, -128) if pattern_sign(row, port) > 0 else (127, 127) for port in range(m.PORTS)]
+    for group in range(m.GROUPS):
+        quad = pairs[4 * group:4 * group + 4]
+        prog.write_slice(direction >> 4, m.steer_word(direction & 15, group, 0), m.encode_half(quad[0], quad[1]))
+        prog.write_slice(direction >> 4, m.steer_word(direction & 15, group, 1), m.encode_half(quad[2], quad[3]))
+
+
+def full_scale_vector(prb, row):
+    weights = [(-2048, -2048) if pattern_sign(row, port) > 0 else (2047, 2047) for port in range(m.PORTS)]
+    return p.Vector(prb, 0, 0xFFFF, weights)
+
+
+def unsaturated_rule(energy, value):
+    return min((energy * value) >> 7, m.MASK32)
+
+
+def case_eco_gain_saturated():
+    prog = p.Program("eco_gain_saturated", "saturated slot energies under gains 0x00 to 0xFF in several slices",
+                     eco=True)
+    write_tables(prog)
+    prog.comment("full-scale steering of the saturated directions")
+    for direction, row, _, _ in SATURATED:
+        write_full_scale_steering(prog, direction, row)
+
+    slices = sorted({direction >> 4 for direction, _, _, _ in SATURATED})
+    for slice_index in slices:
+        prog.write_slice(slice_index, m.WORD_SLOTS_PER_BIN, SATURATED_SLOTS_PER_BIN.get(slice_index, 1))
+        prog.write_slice(slice_index, m.WORD_BUDGET, SATURATED_BUDGETS.get(slice_index, SATURATED_BUDGET))
+    for direction, _, value, _ in SATURATED:
+        prog.write_slice(direction >> 4, gain_word(direction), value)
+
+    def slot():
+        candidates = [prb for prb in range(m.PRBS) if prog.model.lookup[prb][1] == m.CAP_ONE
+                      and prb not in used]
+        vectors = []
+        for direction, row, _, count in SATURATED:
+            for _ in range(count):
+                prb = candidates.pop(0)
+                used.add(prb)
+                vectors.append((prb, direction, full_scale_vector(prb, row)))
+        vectors.sort(key=lambda entry: entry[0])
+
+        trial = copy.deepcopy(prog.model)
+        for prb, direction, vector in vectors:
+            trial.vector(vector.header, vector.beats)
+        for direction, _, _, count in SATURATED:
+            expected = m.MASK32 if count == 5 else (1 << 32) - (1 << 16)
+            if trial.slot_energy[direction] != expected:
+                raise p.ProgramError("direction %d has slot energy %d" % (direction, trial.slot_energy[direction]))
+        listed = {direction for direction, _, _, _ in SATURATED}
+        others = [d for d in range(m.DIRECTIONS) if d not in listed and trial.slot_energy[d] == m.MASK32]
+        if others:
+            raise p.ProgramError("directions %s saturate as well" % others)
+        return vectors, trial
+
+    def show(text):
+        prog.comment(text)
+        for direction, _, _, _ in SATURATED:
+            read_gain(prog, direction)
+            read_direction(prog, direction)
+        for slice_index in slices:
+            read_bin(prog, slice_index)
+
+    used = set()
+    vectors, trial = slot()
+    prog.comment("close 1: five full-scale vectors a direction saturate the slot energy, while four stop at "
+                 "2^32 - 2^16 at best")
+    for direction, _, value, count in SATURATED:
+        energy = trial.slot_energy[direction]
+        budget = SATURATED_BUDGETS.get(direction >> 4, SATURATED_BUDGET)
+        scaled = m.scaled_energy(energy, value)
+        before = unsaturated_rule(energy, value)
+        prog.comment("direction %d, %d vectors, gain 0x%02x, budget 0x%08x: WINDOW 0x%08x and CAP 0x%04x, "
+                     "without the saturation case 0x%08x and 0x%04x"
+                     % (direction, count, value, budget, scaled >> 6, m.cap_factor(scaled, budget),
+                        before >> 6, m.cap_factor(before, budget)))
+    figure = [(m.cap_factor(m.scaled_energy(trial.slot_energy[d], v), SATURATED_BUDGET),
+               m.cap_factor(unsaturated_rule(trial.slot_energy[d], v), SATURATED_BUDGET))
+              for d, _, v, _ in SATURATED if d in (53, 57)]
+    if figure != [(0x0000, 0x8000), (0x8000, 0x8000)]:
+        raise p.ProgramError("gain 0x40 at budget 2^26 - 2^23 gives factors %s" % figure)
+    prog.comment("at gain 0x40, one slot a bin and a budget of 2^26 - 2^23, five vectors (direction 53) give 0x0000 "
+                 "where the rule without the saturation case gave 0x8000, and four (direction 57) give 0x8000 "
+                 "under both")
+    send(prog, [vector for _, _, vector in vectors])
+    words = spaced_strobe(prog)
+    for prb, direction, _ in vectors:
+        if m.split_cap_word(words[prb])[1] != direction:
+            raise p.ProgramError("PRB %d has cap word 0x%08x, not direction %d" % (prb, words[prb], direction))
+    show("gains, windows, factors and bins after close 1")
+
+    vectors, trial = slot()
+    prog.comment("close 2: the same energies on other PRBs, a second bin in every slice but 6, whose bin "
+                 "saturates at 2^32 - 1")
+    send(prog, [vector for _, _, vector in vectors])
+    spaced_strobe(prog)
+    show("gains, windows, factors and bins after close 2")
+
+    prog.drain()
+    read_counters(prog)
+    prog.end()
+    return prog
+
+
+# Core resets during a close
+
+# Offsets from the edge that samples the strobe to the first edge that samples the core reset low, with no vector
+# in flight at the strobe. The spine's registered reset acts in the cycle after that edge and the slices' 4 cycles
+# later, behind the broadcast's three stages and their input register. In the spine's count from the strobe's
+# edge, the close drains in cycle 1, waits in cycles 2 to 17, sends bc_close in 18, the slices run pass cycle k in
+# cycle 22 + k and their history update in pass cycles 16 to 47, the wait ends in 81, the walk runs in 82 to 368
+# and the banks swap in 369.
+CLOSE_RESETS = (
+    [(1, "drain"), (2, "first cycle of the 16-cycle wait"), (9, "16-cycle wait"),
+     (17, "last cycle of the 16-cycle wait, bc_close not sent")]
+    + [(18 + k, "gain pass cycle %d" % k) for k in range(20)]
+    + [(38, "history update, pass cycle 20"), (41, "history update, pass cycle 23, quad 0 written"),
+       (49, "history update, pass cycle 31, quad 1 written"), (57, "history update, pass cycle 39, quad 2 written"),
+       (64, "history update, pass cycle 46"), (65, "history update, pass cycle 47, quad 3 written and slot "
+                                                 "energies cleared")]
+    + [(66, "spine's wait after the slices' close"), (81, "last cycle of the spine's 64-cycle wait")]
+    + [(82, "first walk cycle"), (88, "walk, first cap query at the slices"), (150, "walk"), (250, "walk"),
+       (368, "last walk cycle")]
+    + [(369, "bank swap")]
+)
+
+# Idle before each strobe of the case, so that no vector is in flight and both buffers are free
+QUIET_STROBE = 300
+
+
+def case_eco_reset_close():
+    rng = random.Random(204)
+    prog = p.Program("eco_reset_close", "core resets in every step of a close, the gain pass included", eco=True)
+    write_tables(prog)
+
+    def loaded(target):
+        prbs = sorted(rng.sample(range(m.PRBS), 4))
+        return make_slot(rng, [(prb, 1, target if index % 2 == 0 else rng.choice(HOT))
+                               for index, prb in enumerate(prbs)])
+
+    def traffic(target):
+        # Move every register that the reset returns, in one slot
+        prog.write_slice(target >> 4, m.WORD_SLOTS_PER_BIN, 1)
+        write_gain(prog, rng, target, other_gain(rng, GAIN_UNITY, GAIN_ZERO))
+        slot = loaded(target)
+        budget, trace = budget_for(prog.model, [slot], target, 0, 0x4000)
+        prog.write_slice(target >> 4, m.WORD_BUDGET, budget)
+        prog.comment("a slot in which direction %d reaches 0x4000" % target)
+        send(prog, slot)
+        prog.strobe(QUIET_STROBE)
+        read_gain(prog, target)
+        read_direction(prog, target)
+        read_bin(prog, target >> 4)
+        prog.read(m.SPINE_SLOT_COUNT)
+
+    def reset_values(target):
+        prog.read_slice(target >> 4, gain_word(target))
+        read_direction(prog, target)
+        read_bin(prog, target >> 4)
+        prog.read_slice(target >> 4, m.WORD_BUDGET)
+        prog.read(m.SPINE_SLOT_COUNT)
+
+    prog.comment("offset n: the core reset is first sampled low n edges after the edge that samples the strobe")
+    for number, (offset, phase) in enumerate(CLOSE_RESETS):
+        target = HOT[number % len(HOT)]
+        prog.comment("reset %d at offset %d, %s, with direction %d in use" % (number + 1, offset, phase, target))
+        traffic(target)
+        send(prog, loaded(target))
+        prog.strobe(QUIET_STROBE)
+        if offset > 1:
+            prog.wait(offset - 1)
+        prog.core_reset(4, first_access=True)
+        reset_values(target)
+
+    prog.comment("a slot after the last reset")
+    traffic(HOT[0])
+    prog.drain()
+    read_counters(prog)
+    prog.end()
+    return prog
+
+
+# GAIN writes at the strobe and across a held strobe
+
+def case_eco_gain_held():
+    rng = random.Random(205)
+    prog = p.Program("eco_gain_held", "a GAIN write through a close and a held strobe's close, and writes on both "
+                     "sides of the strobe's edge", eco=True)
+    write_tables(prog)
+
+    target = HOT[4]
+    neighbour = HOT[6]
+    watched = (target, neighbour)
+
+    def loaded(count=6):
+        prbs = sorted(rng.sample(range(1, m.PRBS), count))
+        return make_slot(rng, [(prb, rng.randint(1, 2), watched[index % 2]) for index, prb in enumerate(prbs)])
+
+    def show(text):
+        prog.comment(text)
+        for direction in watched:
+            read_gain(prog, direction)
+            read_direction(prog, direction)
+
+    def check_energy(model, direction):
+        if model.slot_energy[direction] < 1 << 16:
+            raise p.ProgramError("direction %d has slot energy %d only" % (direction, model.slot_energy[direction]))
+
+    set_all(prog, m.WORD_SLOTS_PER_BIN, 1)
+    write_gain(prog, rng, target, 0x60)
+
+    # The budget puts the window that close 2 would reach with 0xE0 on the 0x2000 threshold
+    first = loaded()
+    early = layer(rng, 0, 0, target, power=0xFFFF)
+    trial = copy.deepcopy(prog.model)
+    for vector in first:
+        trial.vector(vector.header, vector.beats)
+    trial.strobe()
+    trial.vector(early.header, early.beats)
+    check_energy(trial, target)
+    scaled = m.scaled_energy(trial.slot_energy[target], 0xE0)
+    budget = boundary_budget((trial.window_of(target) + scaled) >> 6, 0x2000)
+    kept = simulate(trial, [[]], {target >> 4: budget})[0]["caps"][target]
+    if kept == 0x2000:
+        raise p.ProgramError("budget %d gives 0x2000 with either gain" % budget)
+    prog.comment("budget %d gives 0x%04x after close 2 with 0x60, where 0xE0 would give 0x2000" % (budget, kept))
+    prog.write_slice(target >> 4, m.WORD_BUDGET, budget)
+
+    prog.comment("close 1 with 0x60")
+    send(prog, first)
+    prog.strobe(QUIET_STROBE)
+    prog.comment("PRB 0, sent right after the strobe, is taken on the next edge and so is the only vector of the "
+                 "slot that the held strobe closes")
+    prog.vector(early, after_strobe=True)
+    prog.strobe(30)
+    prog.comment("the GAIN write is issued during close 1 with the strobe held, waits through close 1 and the held "
+                 "strobe's close 2, and applies from close 3")
+    write_gain(prog, rng, target, 0xE0)
+    prog.read(m.SPINE_SLOT_COUNT)
+    prog.read(m.SPINE_STROBE_LOST)
+    show("0xE0 reads back, the window holds closes 1 and 2 at 0x60")
+
+    prog.comment("close 3 with 0xE0")
+    prog.write_slice(target >> 4, m.WORD_BUDGET, m.RESET_BUDGET)
+    slot = loaded()
+    send(prog, slot)
+    check_energy(prog.model, target)
+    prog.strobe(QUIET_STROBE)
+    show("the window grew by the slot energy times 0xE0")
+
+    # The bench waits for a write's response before the next op, so the nearest write before the strobe is the
+    # op just before it. The core side takes it 19 cycles before the edge that samples the strobe, and the slice
+    # writes its table 12 cycles before that edge. A write's response comes on an AXI edge, so the strobe's edge
+    # falls on one as well.
+    prog.comment("close 4: GAIN writes before the strobe, the target's as the op just before it, taken by the core "
+                 "side 19 cycles before the strobe's edge, apply to this close")
+    slot = loaded()
+    send(prog, slot)
+    check_energy(prog.model, target)
+    check_energy(prog.model, neighbour)
+    write_gain(prog, rng, neighbour, 0xB0)
+    write_gain(prog, rng, target, 0x30)
+    prog.strobe()
+    show("the window grew by the slot energy times 0x30 and the neighbour's by 0xB0")
+
+    # A read before the strobe puts the strobe's edge on an AXI edge. The write after it is presented with its
+    # read-back, so that address and data rise together at the next AXI edge, and the core side takes it 5 cycles
+    # after the strobe's edge, the first it can.
+    prog.comment("close 5: a GAIN write as the op just after the strobe, taken by the core side 5 cycles after "
+                 "the strobe's edge, waits for the close and applies from close 6")
+    slot = loaded()
+    send(prog, slot)
+    check_energy(prog.model, target)
+    read_gain(prog, neighbour)
+    prog.strobe()
+    address = m.slice_address(target >> 4, gain_word(target))
+    prog.write_read(address, rng.getrandbits(24) << 8 | 0xA8, address)
+    show("0xA8 reads back, the window grew by the slot energy times 0x30")
+
+    prog.comment("close 6 with 0xA8")
+    slot = loaded()
+    send(prog, slot)
+    check_energy(prog.model, target)
+    spaced_strobe(prog)
+    show("the window grew by the slot energy times 0xA8")
+
+    prog.drain()
+    read_counters(prog)
+    prog.end()
+    return prog
+
+
 def case_eco_errors():
     return case_errors(eco=True)
 
@@ -1694,10 +2112,15 @@ CASES = [
     case_reset_xfer,
     case_tie,
     case_strobe_lost,
+    case_cap_last_direction,
     case_eco_gain_values,
     case_eco_gain_writes,
     case_eco_gain_reset,
     case_eco_errors,
+    case_eco_gain_saturated,
+    case_eco_reset_close,
+    case_eco_gain_held,
+    case_eco_cap_last_direction,
 ]
 
 

@@ -64,6 +64,10 @@ HELD_WINDOW = 3000
 # the close's own strobe still finds the next one held
 LOST_WINDOW = 256
 
+# Lower-bound cycles from the last vector to a strobe after which both vector buffers are free again, so that a
+# header presented right after the strobe is taken on the next edge
+BUFFERS_FREE = 2 * VECTOR_CYCLES + 32
+
 
 class ProgramError(Exception):
     pass
@@ -108,6 +112,9 @@ class Program:
         # Strobe spacing and hang checks
         self.strobes = []
         self.vectors_since_strobe = 0
+        self.early_vectors = 0
+        self.last_vector_least = None
+        self.strobe_op = None
         self.cap_ready_level = 1
         self.caps_slowdown = 1.0
         self.blocked_closes = 0
@@ -180,6 +187,8 @@ class Program:
         self.unsent = 0
         self.strobes = []
         self.vectors_since_strobe = 0
+        self.early_vectors = 0
+        self.last_vector_least = None
         self.blocked_closes = 0
         self.clear_pending = True
         self.model.reset()
@@ -216,6 +225,10 @@ class Program:
         start = max(self.time, self.clear_end)
         if slice_access:
             start = max(start, self.close_end)
+
+            # A slice access waits for every close that runs or is held when it is issued, so none is left after it
+            for entry in self.strobes:
+                entry["ended"] = True
         self.time = start + AXI_CYCLES
         self.least += 4
         self.clear_pending = False
@@ -290,12 +303,20 @@ class Program:
 
     # Weights, strobe and caps
 
-    def vector(self, vector, idle=0):
+    def vector(self, vector, idle=0, after_strobe=False):
+        # after_strobe: the op right after a strobe, whose header the port takes on the edge after the strobe's,
+        # so that the vector belongs to the new slot even if the next strobe is held
         self._check_first_access()
         self._check_no_lost("vector")
         self._check_settled()
         if self.cap_ready_level == 0 and self.blocked_closes >= 2:
             self._fail("vector while a bank swap waits for caps that are not read")
+        if after_strobe:
+            if self.strobe_op != self.op_count or idle or self.vectors_since_strobe:
+                self._fail("vector taken after a strobe that is not the op right after it")
+            if self.last_vector_least is not None \
+                    and self.strobes[-1]["least"] - self.last_vector_least < BUFFERS_FREE:
+                self._fail("vector right after a strobe that may find no free buffer")
         self.model.vector(vector.header, vector.beats)
         self._emit(op_word(VECTOR, idle))
         self._emit(vector.header)
@@ -304,9 +325,14 @@ class Program:
         self.op_count += 1
         self.vector_count += 1
         self.vectors_since_strobe += 1
-        start = max(self.time + idle, self.clear_end, self.close_end)
-        self.time = start + VECTOR_CYCLES
+        if after_strobe:
+            self.early_vectors += 1
+            self.time += 8
+        else:
+            start = max(self.time + idle, self.clear_end, self.close_end)
+            self.time = start + VECTOR_CYCLES
         self.least += idle + 7
+        self.last_vector_least = self.least
         self.clear_pending = False
 
     def strobe(self, idle=0, ties=()):
@@ -324,6 +350,7 @@ class Program:
 
         self._emit(op_word(STROBE, idle))
         self.op_count += 1
+        self.strobe_op = self.op_count
         self.strobe_count += 1
         words = self.model.strobe()
         self._check_ties(ties)
@@ -339,11 +366,11 @@ class Program:
 
     def _check_strobe_spacing(self):
         held = False
-        if self.strobes:
+        if self.strobes and not self.strobes[-1]["ended"]:
             previous = self.strobes[-1]
             gap = self.least - previous["least"]
             if self.vectors_since_strobe < 3 and gap < CLOSE_BOUND:
-                if self.vectors_since_strobe:
+                if self.vectors_since_strobe > self.early_vectors:
                     self._fail("vectors between a strobe and one that may be held")
                 held = True
             if len(self.strobes) >= 2:
@@ -352,8 +379,9 @@ class Program:
                     self._fail("strobe may arrive while another is held")
                 if self.time - older["time"] < HELD_WINDOW:
                     self._fail("three strobes within %d cycles" % HELD_WINDOW)
-        self.strobes.append({"least": self.least, "time": self.time, "held": held})
+        self.strobes.append({"least": self.least, "time": self.time, "held": held, "ended": False})
         self.vectors_since_strobe = 0
+        self.early_vectors = 0
 
     def lost_strobe(self, idle=0):
         # A strobe while the close of one strobe runs and holds the next, so that the design counts it in
@@ -362,7 +390,8 @@ class Program:
         self._check_settled()
         self.time += idle + 1
         self.least += idle + 1
-        if len(self.strobes) < 2 or not self.strobes[-1]["held"] or self.strobes[-2]["held"]:
+        if len(self.strobes) < 2 or not self.strobes[-1]["held"] or self.strobes[-2]["held"] \
+                or self.strobes[-1]["ended"]:
             self._fail("lost strobe without a close that holds a strobe")
         if self.vectors_since_strobe or self.time - self.strobes[-2]["time"] >= LOST_WINDOW:
             self._fail("lost strobe %d cycles after its close's strobe, which may have ended"

@@ -1,5 +1,6 @@
 # Reference model self-test
 
+import copy
 import os
 import sys
 import tempfile
@@ -492,6 +493,53 @@ class ElementPatternGain(unittest.TestCase):
         self.assertEqual(unit.bins[1][3], 0xFFFFFF00)
         self.assertEqual(unit.window[3], m.MASK32 + 0xFFFFFF00)
 
+    def test_saturated_energy_stays_saturated(self):
+        for value in (0x01, 0x40, 0x7F, 0x80, 0xFF):
+            self.assertEqual(m.scaled_energy(m.MASK32, value), m.MASK32, "gain 0x%02x" % value)
+        self.assertEqual(m.scaled_energy(m.MASK32, 0x00), 0)
+        self.assertEqual(m.scaled_energy(m.MASK32 - 1, 0x40), (1 << 31) - 1)
+        self.assertEqual(m.scaled_energy(m.MASK32 - 1, 0x01), (1 << 25) - 1)
+
+        # At one slot a bin and a budget of 2^26 - 2^23, gain 0x40 caps a saturated direction to 0 and gain 0 not
+        unit = m.Slice(eco=True)
+        unit.slots_per_bin = 1
+        unit.budget = (1 << 26) - (1 << 23)
+        unit.gain[2] = 0x40
+        unit.gain[6] = 0x00
+        unit.gain[9] = 0x40
+        unit.close([0] * 2 + [m.MASK32] + [0] * 3 + [m.MASK32] + [0] * 2 + [m.MASK32 - 1] + [0] * 6)
+        self.assertEqual(unit.read(m.WORD_WINDOW + 2), (1 << 26) - 1)
+        self.assertEqual(unit.read(m.WORD_CAP + 2), 0x0000)
+        self.assertEqual(unit.read(m.WORD_WINDOW + 6), 0)
+        self.assertEqual(unit.read(m.WORD_CAP + 6), 0x8000)
+        self.assertEqual(unit.read(m.WORD_WINDOW + 9), (1 << 25) - 1)
+        self.assertEqual(unit.read(m.WORD_CAP + 9), 0x8000)
+
+    def test_full_scale_vectors_saturate_from_the_fifth(self):
+        # Full-scale weights on full-scale steering give the largest gain, 2^14, so a layer adds at most
+        # 2^14 * 0xFFFF to the slot energy, and four layers stay 2^16 short of saturation
+        model = m.ExcModel(eco=True)
+        flat_tables(model, 37, coefficient=(-128, -128))
+        model.write(gain_address(37), 0x40)
+        model.write(m.slice_address(2, m.WORD_SLOTS_PER_BIN), 1)
+        model.write(m.slice_address(2, m.WORD_BUDGET), (1 << 26) - (1 << 23))
+        for prb in range(4):
+            self.assertEqual(send(model, prb, 0xFFFF, (-2048, -2048))[37], 1 << 14)
+        self.assertEqual(model.slot_energy[37], (1 << 32) - (1 << 16))
+        trial = copy.deepcopy(model)
+        trial.strobe()
+        self.assertEqual(trial.window_of(37), (1 << 31) - (1 << 15))
+        self.assertEqual(trial.cap_of(37), 0x8000)
+
+        send(model, 4, 0xFFFF, (-2048, -2048))
+        self.assertEqual(model.slot_energy[37], m.MASK32)
+        model.strobe()
+        self.assertEqual(model.window_of(37), m.MASK32)
+        self.assertEqual(model.cap_of(37), 0x0000)
+
+        # The rule without the saturation case scales it to 2^31 - 1, whose factor is 0x8000
+        self.assertEqual(m.cap_factor(min((m.MASK32 * 0x40) >> 7, m.MASK32), (1 << 26) - (1 << 23)), 0x8000)
+
     def test_gain_zero_keeps_window_and_cap(self):
         flat_tables(self.model, 37)
         self.model.write(gain_address(37), 0x00)
@@ -546,6 +594,55 @@ class ElementPatternGain(unittest.TestCase):
         self.assertEqual(program.read(m.slice_address(2, m.WORD_WINDOW + 5)), (3 * 596000 + 3 * 298000) >> 6)
 
 
+    def test_write_waits_through_a_held_close(self):
+        # The write is issued during close 1 with strobe 2 held, so close 2 keeps 0x80 and close 3 takes 0x40
+        program = p.Program("selftest", "gain write with a held strobe", eco=True)
+        flat_tables(program, 37)
+        beam = [(1000, 0)] * m.PORTS
+        program.wait(400)
+        for prb in (7, 8, 9):
+            program.vector(p.Vector(prb, 0, 1000, beam))
+        program.strobe(300)
+        program.vector(p.Vector(10, 0, 1000, beam), after_strobe=True)
+        program.strobe(30)
+        program.write(gain_address(37), 0x40)
+        self.assertEqual(program.read(m.slice_address(2, m.WORD_WINDOW + 5)), 4 * 596000 >> 6)
+        for prb in (7, 8, 9):
+            program.vector(p.Vector(prb, 0, 1000, beam))
+        program.strobe(300)
+        self.assertEqual(program.read(m.slice_address(2, m.WORD_WINDOW + 5)), (4 * 596000 + 3 * 298000) >> 6)
+        program.drain()
+        program.end()
+        with tempfile.TemporaryDirectory() as directory:
+            self.assertEqual(p.replay(*program.save(directory)), [])
+
+    def test_vector_after_a_strobe_must_follow_it(self):
+        beam = [(1000, 0)] * m.PORTS
+        program = p.Program("selftest", "vector after a strobe", eco=True)
+        flat_tables(program.model, 37)
+        program.wait(400)
+        program.strobe()
+        program.read(m.SPINE_ID)
+        with self.assertRaises(p.ProgramError):
+            program.vector(p.Vector(10, 0, 1000, beam), after_strobe=True)
+
+        # Both buffers may still be full right after vectors, and a later vector may fall after the held close
+        program = p.Program("selftest", "vector after a strobe", eco=True)
+        flat_tables(program.model, 37)
+        program.wait(400)
+        program.vector(p.Vector(7, 0, 1000, beam))
+        program.strobe()
+        with self.assertRaises(p.ProgramError):
+            program.vector(p.Vector(10, 0, 1000, beam), after_strobe=True)
+        program = p.Program("selftest", "vector after a strobe", eco=True)
+        flat_tables(program.model, 37)
+        program.wait(400)
+        program.strobe()
+        program.vector(p.Vector(10, 0, 1000, beam), after_strobe=True)
+        program.vector(p.Vector(11, 0, 1000, beam))
+        with self.assertRaises(p.ProgramError):
+            program.strobe(30)
+
 CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 
 
@@ -597,7 +694,8 @@ class CasesOnBothDesigns(unittest.TestCase):
     def test_eco_cases_replay_and_differ_from_frozen(self):
         cases = case_files(eco=True)
         self.assertEqual(sorted(name for name, _, _ in cases),
-                         ["eco_errors", "eco_gain_reset", "eco_gain_values", "eco_gain_writes"])
+                         ["eco_cap_last_direction", "eco_errors", "eco_gain_held", "eco_gain_reset",
+                          "eco_gain_saturated", "eco_gain_values", "eco_gain_writes", "eco_reset_close"])
         for name, prog_path, caps_path in cases:
             with self.subTest(case=name):
                 self.assertTrue(p.is_eco(prog_path))
