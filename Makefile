@@ -31,7 +31,7 @@ help:
 # Reference model and its cases
 
 model-test:
-	python3 -m unittest discover -s model -v 2>&1 | tail -n 5
+	set -o pipefail; python3 -m unittest discover -s model -v 2>&1 | tail -n 5
 
 cases:
 	python3 model/gen_cases.py --out tests/cases

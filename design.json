@@ -64,7 +64,7 @@
       "+case=cap_backpressure",
       "+case=reset_core",
       "+case=reset_axi",
-      "+case=errors,tie",
+      "+case=errors,tie,cap_last_direction",
       "+case=reset_xfer",
       "+case=strobe_lost"
     ]

@@ -64,10 +64,10 @@
       "+case=cap_backpressure",
       "+case=reset_core,reset_axi",
       "+case=reset_xfer",
-      "+case=eco_gain_values",
-      "+case=eco_gain_writes",
-      "+case=eco_gain_reset",
-      "+case=eco_errors,tie"
+      "+case=eco_gain_values,eco_gain_saturated",
+      "+case=eco_gain_writes,eco_gain_held",
+      "+case=eco_gain_reset,eco_reset_close",
+      "+case=eco_errors,tie,eco_cap_last_direction"
     ]
   },
   "spec": "doc/plan.rst",

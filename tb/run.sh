@@ -2,12 +2,12 @@
 # Testbench runs in Verilator and in the simulator
 #
 # Usage: tb/run.sh [--eco] [--verilator-only | --simulator-only] [CASE ...]
-# Without cases every case of the design runs. Output goes to build/tb, or build/tb_eco with --eco.
+# Without cases every case of the design runs. Output goes to build/tb, or build/tb_eco with --eco, or TB_OUT.
 
 set -u
 cd "$(dirname "$0")/.."
 
-cases_all="workload first_slot partial budget cap_zero table_access strobe_split cap_backpressure reset_core reset_axi errors reset_xfer tie strobe_lost"
+cases_all="workload first_slot partial budget cap_zero table_access strobe_split cap_backpressure reset_core reset_axi errors reset_xfer tie strobe_lost cap_last_direction"
 run_verilator=1
 run_simulator=1
 eco=0
@@ -48,9 +48,9 @@ done
 threads=${BENCH_THREADS:-2}
 run_limit=${BENCH_RUN_LIMIT:-600}
 if [ $eco -eq 1 ]; then
-  out=build/tb_eco
+  out=${TB_OUT:-build/tb_eco}
 else
-  out=build/tb
+  out=${TB_OUT:-build/tb}
 fi
 mkdir -p "$out/logs"
 
@@ -98,6 +98,9 @@ done
 if ! grep -qs 'module ICGx1_ASAP7_75t_R\b' $(cat "$file_list"); then
   echo "$kit_verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" >> "$sources"
 fi
+
+# Bind the close checks, which look inside the design, into these runs alone
+echo tb/exc_tb_close_checks.sv >> "$sources"
 
 # Judge a log: the last line printed by the bench is BENCH PASS, and nothing failed
 judge() {
