@@ -13,18 +13,18 @@ exc_slice,synth_cells,20699
 exc_slice,timed_endpoints,16668
 exc_slice,wire_length_um,120184
 exc_slice_eco,bench_vector_cycles,128
-exc_slice_eco,cell_area_um2,3684.25
+exc_slice_eco,cell_area_um2,3684.48
 exc_slice_eco,core_area_um2,9680.19
 exc_slice_eco,die_area_um2,9680.19
 exc_slice_eco,excepted_endpoints,0
 exc_slice_eco,exceptions,2
-exc_slice_eco,hold_slack_ns,0.012903
+exc_slice_eco,hold_slack_ns,0.012902
 exc_slice_eco,period_ns,1
-exc_slice_eco,power_mw,21.5274
-exc_slice_eco,setup_slack_ns,0.046556
-exc_slice_eco,synth_cells,22228
-exc_slice_eco,timed_endpoints,17704
-exc_slice_eco,wire_length_um,137169
+exc_slice_eco,power_mw,21.5292
+exc_slice_eco,setup_slack_ns,0.037219
+exc_slice_eco,synth_cells,22094
+exc_slice_eco,timed_endpoints,17708
+exc_slice_eco,wire_length_um,137132
 exc_top,bench_vector_cycles,128
 exc_top,cell_area_um2,3003.61
 exc_top,core_area_um2,101726
