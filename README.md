@@ -35,9 +35,8 @@ drop are estimates.
 | Static IR drop | 0.75% slice, 2.25% top, 3% in all | 0.49%, 1.27% (VDD), 1.77% in all | closing run |
 | Line and branch coverage | 90% each | top 99.8% and 98.8%, slice 100% and 97.1% | closing run |
 | Mutants caught | 85% of all, 70% of control | top 28 of 30 and 17 of 20, slice 30 of 30 and 18 of 20 | closing run |
-| ECO slice, setup / hold | no negative slack | +46.6 / +12.9 ps, drop 0.49%, 21.53 mW | ECO slice's whole run on commit c0cefca (record 13) |
-| ECO top, setup / hold | no negative slack | +60.7 / +7.3 ps, drop 1.28% (VDD), 192.21 mW | ECO top's whole run on commit c0cefca (record 13) |
-| ECO flat timing, drop sum, scan flush | as for the frozen levels | +38.0 / +8.4 ps, 1.770%, every chain (1,073 and 9,630) | make own-checks-eco on the same build (record 13) |
+| ECO slice, setup / hold | no negative slack | +37.2 / +12.9 ps, drop 0.49%, 21.53 mW | ECO slice's whole run with `--record` on the build of commit bd94457 (record 13) |
+| ECO top, setup / hold | no negative slack | +60.7 / +7.3 ps, drop 1.28% (VDD), 192.21 mW | ECO top's whole run on commit c0cefca, with the first ECO slice (record 13) |
 
 ## Status
 
@@ -51,16 +50,18 @@ the drop sum, the scan flush of every chain at both levels and the four-state ru
 
 The element-pattern gain ECO (record 13): the patch, its reference model and cases, the bench in both simulators,
 the netlist change with its proof, the ECO stage of the slice, the ECO top and `make handoff` are in place. The
-ECO slice passes its whole sign-off (SIGNOFF PASS with `--record`, on the build of commit c0cefca, whose frozen
-levels are those of the closing run). The ECO top passes every check but frozen on the same build: the command
-refuses a start that equals the final layout, and the ECO top keeps the frozen top's layout byte for byte. That
-item stands in `signoff/pending` with a reason that starts with 'tool:', `make eco-top-unchanged` stands in for
-it, and the ECO top so reads SIGNOFF OPEN. In the closing run of commit aaf77ed, which still had the ECO stage
-before the strip was opened, the ECO slice failed only the run record, which had no rows for it yet, and the ECO
-top failed the record, frozen and levels. The ECO's plan was reviewed after it was built (design review, rows
-E1 to E10): one high finding (a saturated slot energy scaled down by a gain below 1.0 under-reports the
-direction) and five medium ones are open. Not done: their fixes, and release 1.0, a `make signoff` from an empty
-build folder on one commit with all four levels passing.
+ECO's plan was reviewed after it was built (design review, rows E1 to E10), and every finding is now settled in
+the specification with a case that covers it. The high one changed the function: a saturated slot energy now
+stays saturated under every gain but 0. The ECO slice was laid out again with that change and passes its whole
+sign-off (SIGNOFF PASS with `--record`, on the build of commit bd94457, whose frozen levels are those of the
+closing run). The ECO top passed every check but frozen with the first ECO slice: the command refuses a start
+that equals the final layout, and the ECO top keeps the frozen top's layout byte for byte. That item stands in
+`signoff/pending` with a reason that starts with 'tool:' (tried again with signoff 1.6d, same refusal), `make
+eco-top-unchanged` stands in for it, and the ECO top so reads SIGNOFF OPEN.
+
+Release 1.0 is the commit tagged `1.0`. Its release run is `make -j 2 signoff` from an empty build folder in a
+fresh clone of that commit; until its figures are entered here, the figures above come from the runs named in
+the table.
 
 Open: the outline ratio, 2.31:1 against about 4.5:1 (design review R9), stands in `signoff/pending`. Weaknesses
 found and left open are listed in record 12 (hold buffers on scan inputs and on the clock transfer, the long moves
