@@ -25,6 +25,11 @@ Run   Commit       Stage reached    Level       WNS (ps)  TNS (ps)  Hold      Ov
 12    aaf77ed      sign-off         top         +60.7     0         +7.3      0         0      3,004
 13    c0cefca      sign-off         ECO slice   +46.6     0         +12.9     0         0      3,684
 13    c0cefca      sign-off         ECO top     +60.7     0         +7.3      0         0      3,004
+13    bd94457      sign-off         ECO slice   +37.2     0         +12.9     0         0      3,684
+14    072a7f8      sign-off         slice       +50.7     0         +3.7      0         0      3,428
+14    072a7f8      sign-off         top         +60.7     0         +7.3      0         0      3,004
+14    072a7f8      sign-off         ECO slice   +37.2     0         +12.9     0         0      3,684
+14    072a7f8      sign-off         ECO top     +60.7     0         +7.3      0         0      3,004
 ====  ===========  ===============  ==========  ========  ========  ========  ========  =====  ===========
 
 (1) with ideal clocks and fan-out wires only; synthesis's own layout estimate met the period at both levels.
@@ -51,3 +56,4 @@ Records
 * 12-closure.rst: the top's power delivery, the run order and the run record, cells by class, clock spread, and
   both levels signed off in clean runs
 * 13-eco.rst: the element-pattern gain ECO, its netlist change, layout and sign-off
+* 14-release.rst: release 1.0, the release run of all four levels, the own checks and the hand-off

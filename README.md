@@ -14,58 +14,57 @@ interface to the east.
 
 ## Targets and results
 
-Figures come from the closing run, `make -j 2 signoff` from an empty build folder on commit aaf77ed, unless
-the last column names another run (records in `runs/`). Memory timing rests on typical-only views, so slack and
-drop are estimates.
+Figures come from the release run of release 1.0: `make -j 2 signoff` from an empty build folder in a fresh
+clone of commit 072a7f8 (tag `1.0`, record 14), unless the last column names another run (records in `runs/`).
+Memory timing rests on typical-only views, so slack and drop are estimates.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, all modes and corners, extracted | no negative slack | slice +50.7 / +3.7 ps, top +60.7 / +7.3 ps (setup / hold) | closing run |
-| Flat timing across both levels | no negative slack | +43.6 ps setup, +8.4 ps hold | closing run |
-| Throughput | at most 128.2 cycles a vector | 128.00 | closing run, bench `workload` |
-| Slice cells | about 26,000 | 20,699 synthesized, 22,566 placed | closing run |
-| Spine cells | about 14,000 | 11,094 synthesized, 19,405 placed | closing run, record 12 |
-| Slice utilization | 52% | 52.9% placed | closing run |
-| SLVT share | at most 35% | 2.5% | closing run |
-| Broadcast depth | at most 6 cycles, equal | 3 cycles to all eight slices | closing run |
-| Transfer skew, clk to axi_aclk | within 30 ps | 15.4 ps slow, 21.8 ps fast | closing run |
-| Outline | about 4.5:1 | 484.272 x 210.060 um, 2.31:1 (listed miss) | closing run |
-| Die area | at most 9,700 and 102,500 um2 | 9,680 and 101,726 um2 | closing run |
-| Channels between slices | at most 10 um | 2.16 um | closing run |
-| Static IR drop | 0.75% slice, 2.25% top, 3% in all | 0.49%, 1.27% (VDD), 1.77% in all | closing run |
-| Line and branch coverage | 90% each | top 99.8% and 98.8%, slice 100% and 97.1% | closing run |
-| Mutants caught | 85% of all, 70% of control | top 28 of 30 and 17 of 20, slice 30 of 30 and 18 of 20 | closing run |
-| ECO slice, setup / hold | no negative slack | +37.2 / +12.9 ps, drop 0.49%, 21.53 mW | ECO slice's whole run with `--record` on the build of commit bd94457 (record 13) |
-| ECO top, setup / hold | no negative slack | +60.7 / +7.3 ps, drop 1.28% (VDD), 192.21 mW | ECO top's whole run on commit c0cefca, with the first ECO slice (record 13) |
+| Core clock, all modes and corners, extracted | no negative slack | slice +50.7 / +3.7 ps, top +60.7 / +7.3 ps (setup / hold) | release run |
+| Flat timing across both levels | no negative slack | +43.6 ps setup, +8.4 ps hold | release run |
+| Throughput | at most 128.2 cycles a vector | 128.00 | release run, bench `workload` |
+| Slice cells | about 26,000 | 20,699 synthesized, 22,566 placed | release run, record 12 |
+| Spine cells | about 14,000 | 11,094 synthesized, 19,405 placed | release run, record 12 |
+| Slice utilization | 52% | 52.9% placed | release run |
+| SLVT share | at most 35% | 2.5% | closing run, record 12 |
+| Broadcast depth | at most 6 cycles, equal | 3 cycles to all eight slices | release run |
+| Transfer skew, clk to axi_aclk | within 30 ps | 15.4 ps slow, 21.8 ps fast | release run |
+| Outline | about 4.5:1 | 484.272 x 210.060 um, 2.31:1 (listed miss) | release run |
+| Die area | at most 9,700 and 102,500 um2 | 9,680 and 101,726 um2 | release run |
+| Channels between slices | at most 10 um | 2.16 um | release run |
+| Static IR drop | 0.75% slice, 2.25% top, 3% in all | 0.49%, 1.27% (VDD), 1.77% in all | release run |
+| Line and branch coverage | 90% each | top 99.8% and 98.8%, slice 100% and 97.1% | release run |
+| Mutants caught | 85% of all, 70% of control | top 28 of 30 and 17 of 20, slice 30 of 30 and 18 of 20 | release run |
+| ECO slice, setup / hold | no negative slack | +37.2 / +12.9 ps, drop 0.49%, 21.53 mW | release run |
+| ECO top, setup / hold | no negative slack | +60.7 / +7.3 ps, drop 1.28% (VDD), 192.22 mW | release run |
+| ECO flat timing, drop sum, scan flush | as for the frozen levels | +28.9 / +8.4 ps, 1.770%, every chain (1,074 and 9,638 at most) | release run |
 
 ## Status
 
+Release 1.0 (tag `1.0`, commit 072a7f8). Its release run signed off three of the four levels: `exc_slice`,
+`exc_top` and `exc_slice_eco` read SIGNOFF PASS, and `exc_top_eco` reads SIGNOFF OPEN with 30 checks passed and
+frozen open (record 14). Every own check of both databases passed in the same run: four-state, placed checks,
+flat timing in both modes at both corners, the clock report with the transfer bound, the scan flush of every
+chain at both levels and the drop sum. `make handoff` wrote GDS, LEF, Liberty, netlist, SPEF and SDC of all four
+databases with their manifests. CI passed on the same commit in 789 s.
+
 RTL freeze: the RTL of commit 4067502 is frozen. The element-pattern gain ECO is a patch on it (`eco/`), which
-make applies to a copy, so the frozen and the ECO design build from one checkout.
+make applies to a copy, so the frozen and the ECO design build from one checkout. The ECO's plan was reviewed
+after it was built (design review, rows E1 to E10), and every finding is settled in the specification with a case
+that covers it; the high one changed the function, so that a saturated slot energy stays saturated under every
+gain but 0 (record 13).
 
-Signed off: both levels of the frozen design, `exc_slice` and `exc_top`, SIGNOFF PASS in one `make -j 2 signoff`
-from an empty build folder in a fresh clone of commit aaf77ed (record 12). The project's own checks of that run
-are listed in record 12: flat timing in both modes at both corners, the clock report with the transfer bound,
-the drop sum, the scan flush of every chain at both levels and the four-state run.
+Open, in `signoff/pending`:
 
-The element-pattern gain ECO (record 13): the patch, its reference model and cases, the bench in both simulators,
-the netlist change with its proof, the ECO stage of the slice, the ECO top and `make handoff` are in place. The
-ECO's plan was reviewed after it was built (design review, rows E1 to E10), and every finding is now settled in
-the specification with a case that covers it. The high one changed the function: a saturated slot energy now
-stays saturated under every gain but 0. The ECO slice was laid out again with that change and passes its whole
-sign-off (SIGNOFF PASS with `--record`, on the build of commit bd94457, whose frozen levels are those of the
-closing run). The ECO top passed every check but frozen with the first ECO slice: the command refuses a start
-that equals the final layout, and the ECO top keeps the frozen top's layout byte for byte. That item stands in
-`signoff/pending` with a reason that starts with 'tool:' (tried again with signoff 1.6d, same refusal), `make
-eco-top-unchanged` stands in for it, and the ECO top so reads SIGNOFF OPEN.
+- `exc_top_eco:frozen:run`, a 'tool:' row. The command refuses a `[frozen]` start that equals the final layout
+  ("frozen.start is the final layout itself", again with signoff 1.6d), and the ECO top keeps the frozen top's
+  layout byte for byte because its timing held on the ECO slice's views (+60.7 / +7.3 ps). `make
+  eco-top-unchanged` stands in and passed in the release run.
+- The outline ratio, 2.31:1 against about 4.5:1 (design review R9), set by the upright 84 um history memory.
 
-Release 1.0 is the commit tagged `1.0`. Its release run is `make -j 2 signoff` from an empty build folder in a
-fresh clone of that commit; until its figures are entered here, the figures above come from the runs named in
-the table.
-
-Open: the outline ratio, 2.31:1 against about 4.5:1 (design review R9), stands in `signoff/pending`. Weaknesses
-found and left open are listed in record 12 (hold buffers on scan inputs and on the clock transfer, the long moves
-of the detailed placer) and record 13.
+Weaknesses found and left open are listed in record 12 (hold buffers on scan inputs and on the clock transfer,
+the long moves of the detailed placer) and record 13 (chains lengthened at their ends, the rtl check's partial
+proof of the gain table, the close check's start at `bc_close`).
 
 ## Building and testing
 
