@@ -1,7 +1,7 @@
 # Block synthesis
 
 set opt [dict merge {lists {} files {} blackbox {} resets {} dont_use {} threads 4 slvt_price 0.5 slvt_max 35 planned 0
-    period {}} $argv]
+    period {} gate_cell {} gate_min_bits 8 gate_max_bits 32} $argv]
 foreach key {top sdc out libs macros} {
     if {![dict exists $opt $key]} { error "synth.tcl: no $key given" }
 }
@@ -67,6 +67,13 @@ set clock_gates [get_cells -hierarchical -filter {ref_name =~ ICG*} *]
 if {[llength $clock_gates]} { set_dont_touch $clock_gates }
 puts "synth: [llength $clock_gates] clock gates held"
 
+# Gate the clock of registers that load through a shared enable
+# The gates' test enables are tied here; the layout joins them to scan_en with the scan flip-flops.
+if {[dict get $opt gate_cell] ne ""} {
+    set_clock_gating -cells [dict get $opt gate_cell] -min_bits [dict get $opt gate_min_bits] \
+        -max_bits [dict get $opt gate_max_bits]
+}
+
 set build_options [list -stages $out/stages]
 if {[dict get $opt period] ne ""} { lappend build_options -period [dict get $opt period] }
 synthesize {*}$build_options
@@ -116,6 +123,7 @@ puts $summary [format "macros, boxes   %d" [dict get $counts macro]]
 puts $summary [format "area            %.1f um2" $area]
 puts $summary [format "RVT, LVT, SLVT  %d, %d, %d" [dict get $counts R] [dict get $counts L] [dict get $counts SL]]
 puts $summary [format "SLVT share      %.1f%% (at most %s%%)" $slvt [dict get $opt slvt_max]]
+puts $summary [format "clock gates     %d" [llength [get_cells -filter {ref_name =~ ICG*} *]]]
 if {[llength $paths]} {
     puts $summary [format "worst slack     %.1f ps, by the layout estimate" [lindex $paths 0 0]]
 }

@@ -47,6 +47,12 @@ $(LIB_DIR)/%.lib: $(ASAP7_LIB_DIR)/%.lib
 # chains, and the x1p and xp cells are barred as in the platform's own flow.
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASR* DHL* DLL*
 
+# Clock gates on shared enables of at least 8 bits, at most 32 registers behind one gate (plan, Clocking)
+SYNTH_GATE_CELL ?= ICGx2_ASAP7_75t_R
+SYNTH_GATE_MIN_BITS ?= 8
+SYNTH_GATE_MAX_BITS ?= 32
+SYNTH_GATES = gate_cell "$(SYNTH_GATE_CELL)" gate_min_bits $(SYNTH_GATE_MIN_BITS) gate_max_bits $(SYNTH_GATE_MAX_BITS)
+
 # Content stamps
 # A stamp is rewritten only when the hash of its inputs changes, so a stage is redone for new content and
 # never for a new date alone.
@@ -62,7 +68,7 @@ file_list = $(shell sed -e 's@//.*@@' -e 's@\#.*@@' -e '/^[[:space:]]*$$/d' -e '
 # A period here replaces the SDC's clocks and port delays, to find the paths that can't be made shorter.
 SYNTH_PERIOD ?=
 
-SYNTH_SETTINGS = $(shell $(GATESYN) --version) | $(SYNTH_VT) | $(SYNTH_SLVT_PRICE) $(SYNTH_SLVT_MAX) | $(SYNTH_DONT_USE) | $(SYNTH_PERIOD)
+SYNTH_SETTINGS = $(shell $(GATESYN) --version) | $(SYNTH_VT) | $(SYNTH_SLVT_PRICE) $(SYNTH_SLVT_MAX) | $(SYNTH_DONT_USE) | $(SYNTH_PERIOD) | $(SYNTH_GATES)
 EQUIV_SETTINGS = $(shell $(EQCHECK) --version) | $(EQUIV_WALL)
 
 # Slice synthesis
@@ -82,7 +88,7 @@ $(SLICE_SYNTH)/synth.v: $(SLICE_SYNTH)/inputs.sha256 | $(CELL_LIBS) $(SLICE_MACR
 	@$(GATESYN) tools/synth.tcl top exc_slice lists $(SLICE_LIST) \
 	    sdc constraints/exc_slice.func.sdc out $(SLICE_SYNTH) resets rst_n \
 	    libs "$(CELL_LIBS)" macros "$(SLICE_MACRO_LIBS)" dont_use "$(SYNTH_DONT_USE)" \
-	    slvt_price $(SYNTH_SLVT_PRICE) slvt_max $(SYNTH_SLVT_MAX) planned 26000 period "$(SYNTH_PERIOD)" threads $(THREADS) \
+	    slvt_price $(SYNTH_SLVT_PRICE) slvt_max $(SYNTH_SLVT_MAX) planned 26000 period "$(SYNTH_PERIOD)" $(SYNTH_GATES) threads $(THREADS) \
 	    > $(SLICE_SYNTH)/synth.log 2>&1 || { tail -20 $(SLICE_SYNTH)/synth.log; exit 1; }
 	@cat $(SLICE_SYNTH)/summary.txt
 
@@ -104,7 +110,7 @@ $(ECO_SLICE_SYNTH)/synth.v: $(ECO_SLICE_SYNTH)/inputs.sha256 | $(CELL_LIBS) $(SL
 	@$(GATESYN) tools/synth.tcl top exc_slice lists $(ECO_SLICE_FILES) \
 	    sdc constraints/exc_slice.func.sdc out $(ECO_SLICE_SYNTH) resets rst_n \
 	    libs "$(CELL_LIBS)" macros "$(SLICE_MACRO_LIBS)" dont_use "$(SYNTH_DONT_USE)" \
-	    slvt_price $(SYNTH_SLVT_PRICE) slvt_max $(SYNTH_SLVT_MAX) planned 26000 period "$(SYNTH_PERIOD)" threads $(THREADS) \
+	    slvt_price $(SYNTH_SLVT_PRICE) slvt_max $(SYNTH_SLVT_MAX) planned 26000 period "$(SYNTH_PERIOD)" $(SYNTH_GATES) threads $(THREADS) \
 	    > $(ECO_SLICE_SYNTH)/synth.log 2>&1 || { tail -20 $(ECO_SLICE_SYNTH)/synth.log; exit 1; }
 	@cat $(ECO_SLICE_SYNTH)/summary.txt
 
@@ -154,7 +160,7 @@ $(TOP_SYNTH)/synth.v: $(TOP_SYNTH)/inputs.sha256 | $(CELL_LIBS) $(TOP_MACRO_LIBS
 	@$(GATESYN) tools/synth.tcl top exc_top lists "$(TOP_LISTS)" files $(SLICE_STUB) blackbox exc_slice \
 	    sdc constraints/exc_top.func.sdc out $(TOP_SYNTH) resets "rst_n axi_aresetn" \
 	    libs "$(CELL_LIBS)" macros "$(TOP_MACRO_LIBS)" dont_use "$(SYNTH_DONT_USE)" \
-	    slvt_price $(SYNTH_SLVT_PRICE) slvt_max $(SYNTH_SLVT_MAX) planned 14000 period "$(SYNTH_PERIOD)" threads $(THREADS) \
+	    slvt_price $(SYNTH_SLVT_PRICE) slvt_max $(SYNTH_SLVT_MAX) planned 14000 period "$(SYNTH_PERIOD)" $(SYNTH_GATES) threads $(THREADS) \
 	    > $(TOP_SYNTH)/synth.log 2>&1 || { tail -20 $(TOP_SYNTH)/synth.log; exit 1; }
 	@cat $(TOP_SYNTH)/summary.txt
 
