@@ -2,7 +2,9 @@
 # The place-and-route command is PNR, from tools/tools.mk; it takes OpenROAD's command line.
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-LAYOUT_THREADS ?= $(or $(THREADS),4)
+# The placer's and router's results depend on their thread count, so it is fixed here, where no
+# command-line setting reaches it
+override LAYOUT_THREADS := 7
 
 SLICE_NETLIST ?= build/exc_slice/synth/synth.v
 TOP_NETLIST ?= build/exc_top/synth/synth.v

@@ -29,6 +29,12 @@ set core_width [expr {ceil($core_width / $grid - 1e-9) * $grid}]
 puts [format "floorplan: cells %.1f um2 and macros %.1f um2 at %.0f%% over %.3f um height give %.3f um width" \
   $cell_area $macro_area [expr {100 * $utilization}] $core_height $core_width]
 
+# Keep the outline that the top and the integration already place
+if {$core_width > $outline_width + 1e-6} {
+  error "floorplan: the cells need $core_width um, wider than the outline of $outline_width um"
+}
+set core_width $outline_width
+
 initialize_floorplan -die_area [list 0 0 $core_width $core_height] \
   -core_area [list 0 0 $core_width $core_height] -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl

@@ -29,6 +29,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 
 # Place again around the chains
 global_placement -timing_driven -incremental -density $place_density
+place_clock_gates
 
 # Buffer every port that meets logic, and have the repairs keep the buffers
 set_opt_config -keep_port_buffers 1

@@ -42,6 +42,7 @@ set physical_cells {TAPCELL_ASAP7_75t_* FILLER*_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
 # Floorplan
 set rows 336
 set utilization 0.52
+set outline_width 106.704
 set scan_chains 4
 
 # Placement

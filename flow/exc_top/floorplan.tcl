@@ -66,6 +66,12 @@ set head_gap [expr {$slice_halo + $mouth_width}]
 set bank_area [expr {2 * ($bank_width + $slice_halo) * ($bank_height + 2 * $row_height)}]
 set head_width [expr {([dict get $area head] / $head_density + $bank_area) / $core_height + $head_gap}]
 set head_width [expr {ceil($head_width / $step) * $step}]
+
+# Keep the head, and with it every slice and the outline, where the integration has them
+if {$head_width > $held_head_width + 1e-6} {
+  error "floorplan: the head needs $head_width um, wider than the held $held_head_width um"
+}
+set head_width $held_head_width
 set tail_width [expr {max(10.8, [dict get $area tail] / $tail_density / $core_height) + $slice_halo}]
 set core_width [expr {$head_width + 3 * $slice_pitch + $slice_width + $tail_width}]
 set core_width [expr {ceil($core_width / 0.432) * 0.432}]

@@ -116,6 +116,7 @@ puts "scan: [llength $lockups] lock-up latches"
 
 # Place again around the chains
 global_placement -timing_driven -routability_driven -incremental -density $place_density
+place_clock_gates
 
 # Buffer every port that meets logic, and have the repairs keep the buffers
 set_opt_config -keep_port_buffers 1

@@ -60,6 +60,7 @@ foreach column {0 1 2 3} {
 # densely, so it is sized for 35% and the small tail for half
 set head_density 0.35
 set tail_density 0.5
+set held_head_width 38.016
 set scan_chains 4
 
 # Ports by edge

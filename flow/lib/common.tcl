@@ -514,3 +514,34 @@ proc box_minus {a b} {
 proc microns_of_tech {dbu} {
   expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}
 }
+
+# Put each clock gate at the centre of the registers that it clocks, so that the
+# gated branch stays short and the enable's setup is taken near its registers
+proc place_clock_gates {} {
+  set moved 0
+  set distance 0.0
+  foreach gate [instances_of ICG*] {
+    set net [[$gate findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {![llength $xs]} continue
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    lassign [$gate getLocation] old_x old_y
+    set distance [expr {$distance + abs($x - $old_x) + abs($y - $old_y)}]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    incr moved
+  }
+  if {$moved} {
+    puts [format "clock: %d clock gates put among their registers, moved %.1f um on average" \
+      $moved [expr {[microns $distance] / $moved}]]
+  }
+}

@@ -64,6 +64,25 @@ proc swap_scan_flops {scan_enable} {
     incr swapped
   }
   puts "scan: $swapped flip-flops swapped for scan flip-flops"
+
+  # Open the clock gates of synthesis in shift, so that every flip-flop takes the shift clock.
+  # The gates that the RTL places keep their own test enable.
+  set opened 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test_enable [$inst findITerm SE]
+    set tie [$test_enable getNet]
+    if {$tie eq "NULL" || [llength [$tie getBTerms]]} continue
+    set driver [net_driver $tie]
+    if {$driver eq "" || ![string match TIELO* [[$driver getMaster] getName]]} {
+      error "scan: the test enable of clock gate [$inst getName] is driven by neither a port nor a tie"
+    }
+    $test_enable disconnect
+    remove_idle_tie $tie
+    $test_enable connect $enable_net
+    incr opened
+  }
+  puts "scan: $opened clock gates open in shift"
   return $swapped
 }
 
