@@ -20,7 +20,8 @@ TOP_PLACE := build/exc_top/place
 TOP_CTS := build/exc_top/cts
 TOP_ROUTE := build/exc_top/route
 TOP_FINAL := build/exc_top/final
-FLOW_LIB := flow/lib/common.tcl flow/lib/scan.tcl flow/lib/fence.tcl flow/lib/gates.tcl
+FLOW_LIB := flow/lib/common.tcl flow/lib/scan.tcl flow/lib/scan_order.tcl flow/lib/port_clock.tcl \
+    flow/lib/fence.tcl flow/lib/gates.tcl
 
 .PHONY: slice-floorplan slice-place slice-cts slice-route slice-final slice-gds slice-views top-floorplan \
     top-place top-cts top-route top-final top-gds slice-eco top-eco check-placed check-gates measure layout-pictures

@@ -37,8 +37,12 @@ set ::clock_tree_built 1
 read_constraints $layout_sdc
 check_constraints
 
-# Repair the scan enable and other limits, then setup and hold at both corners
+# Order each chain by clock leaf, from late leaves to early ones, so that shift needs
+# few hold buffers
 estimate_parasitics -placement
+order_chains_by_leaf $scan_chains $scan_order_tolerance
+
+# Repair the scan enable and other limits, then setup and hold at both corners
 repair_design -case_ports
 repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement

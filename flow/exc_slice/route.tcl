@@ -18,14 +18,19 @@ check_antennas -report_file $results/reports/antenna_global.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup
 detailed_placement
 check_placement
 route_globally -end_incremental
 report_stage_timing 5_global
 
-# Route in detail and stop on what the router leaves
+# Route in detail, then repair hold on extracted wires, which the global routes read
+# worse than they are
 detailed_route -output_drc $results/reports/drc.rpt -verbose 1
+repair_routed_timing -skip_design -hold_margin $routed_hold_margin \
+  -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+
+# Stop on what the router leaves
 set markers [router_markers $results/reports/drc_left.rpt]
 set antennas [check_antennas -report_file $results/reports/antenna.rpt]
 set opens [check_wiring]

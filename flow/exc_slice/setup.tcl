@@ -3,6 +3,7 @@
 set flow_dir [file normalize [file join [file dirname [info script]] ..]]
 source $flow_dir/lib/common.tcl
 source $flow_dir/lib/scan.tcl
+source $flow_dir/lib/scan_order.tcl
 source $flow_dir/lib/gates.tcl
 
 set design exc_slice
@@ -56,5 +57,7 @@ set clock_leaf_buffer BUFx4_ASAP7_75t_L
 set clock_max_skew 20
 set clock_max_slew 50
 set hold_margin 10
+set routed_hold_margin 5
+set scan_order_tolerance 0
 set filler_cells [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 set upper_layer_resistance {}

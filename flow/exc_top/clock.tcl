@@ -43,6 +43,12 @@ read_constraints $layout_sdc
 check_constraints
 estimate_parasitics -placement
 
+# Clock the input registers that come after the mean one buffer nearer the root, so
+# that their port paths need no hold buffers. The scan controls reach every register.
+advance_input_registers clk 0 {scan_en test_mode}
+read_constraints $layout_sdc
+estimate_parasitics -placement
+
 # Delay the axi_aclk tree at its root until its registers meet the clk registers of
 # the transfer. The clk tree reaches the east tail after the trunk and the slices'
 # insertion delay, while the axi_aclk tree there is short.
@@ -50,10 +56,17 @@ balance_transfer -placement
 join_fences
 detailed_placement
 
-# Repair the scan enable and other limits, then setup and hold at both corners
+# Order each chain by clock leaf, from late leaves to early ones, so that shift needs
+# few hold buffers
 estimate_parasitics -placement
+order_chains_by_leaf $scan_chains $scan_order_tolerance
+
+# Repair the scan enable and other limits, then setup and hold at both corners. Hold
+# between the clocks waits for the last balance of the axi_aclk root after routing.
 repair_design -case_ports
+defer_transfer_hold
 repair_timing -setup -hold -hold_margin $hold_margin
+restore_transfer_hold
 join_fences
 detailed_placement
 check_placement

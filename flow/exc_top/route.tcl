@@ -19,10 +19,12 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 
 # Balance the transfer again on the routes, which make the clk trunk to the tail
-# slower than the estimate behind the tree
+# slower than the estimate behind the tree. Hold waits for the extracted wires: on the
+# global routes the band's paths from the slices read up to 50 ps worse than after the
+# tree, which would buffer paths that the extraction finds met.
 balance_transfer -global_routing
 repair_design
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup
 join_fences
 detailed_placement
 check_placement
@@ -42,8 +44,8 @@ detailed_placement
 route_globally -end_incremental
 detailed_route -output_drc $results/reports/drc.rpt -verbose 1
 
-# Repair hold, which the tree's late change and the extraction leave narrow on the
-# transfer, and stop on what the router leaves
+# Repair hold, the transfer's for the first time now that its root is balanced for the
+# last time, and stop on what the router leaves
 repair_routed_timing -skip_design -hold_margin $routed_hold_margin \
   -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 report_transfer 5_route

@@ -3,6 +3,8 @@
 set flow_dir [file normalize [file join [file dirname [info script]] ..]]
 source $flow_dir/lib/common.tcl
 source $flow_dir/lib/scan.tcl
+source $flow_dir/lib/scan_order.tcl
+source $flow_dir/lib/port_clock.tcl
 source $flow_dir/lib/fence.tcl
 source $flow_dir/lib/gates.tcl
 
@@ -83,6 +85,7 @@ set bank_clock_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 20
 set clock_max_slew 50
 set hold_margin 10
+set scan_order_tolerance 5
 set filler_cells [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 
 # Registers on both sides of the transfer between clk and axi_aclk, and the cell that

@@ -416,6 +416,18 @@ proc balance_transfer {estimate} {
   return $changes
 }
 
+# Leave hold between the two clocks out of a repair, while the axi_aclk root may still
+# change, and take it in again
+proc defer_transfer_hold {} {
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks axi_aclk]
+  set_false_path -hold -from [get_clocks axi_aclk] -to [get_clocks clk]
+}
+
+proc restore_transfer_hold {} {
+  unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks axi_aclk]
+  unset_path_exceptions -hold -from [get_clocks axi_aclk] -to [get_clocks clk]
+}
+
 proc transfer_gap {core_side axi_side} {
   expr {[lindex [clock_arrivals clk $core_side slow] 1] - [lindex [clock_arrivals axi_aclk $axi_side slow] 1]}
 }
