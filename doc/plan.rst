@@ -242,6 +242,34 @@ spare.
 The modes are ``func`` and ``shift`` (scan shift at 100 MHz on both clocks). In ``shift`` the clock gates are open
 and the memories disabled by ``test_mode``.
 
+Clock gating
+~~~~~~~~~~~~
+
+Registers that load through a shared enable take their clock through a clock gate (ICGx2) that synthesis puts on
+the enable that the RTL already has, so the RTL is unchanged. Synthesis gates an enable only where it holds at
+least 8 register bits, and puts at most 32 registers behind one gate. In the workload of release 1.0 the enables
+load new data in about 1% of cycles in the slice and 3% in the spine, and groups of 8 bits or more hold 98.5% of
+the slice's enabled flip-flops and 87.7% of the spine's (record 15). A smaller group would save less than its
+gate's own clock pin draws.
+
+=========  ======================  =================================  ==========================
+Level      Gates of synthesis      Flip-flops behind a gate           Gates of the RTL
+=========  ======================  =================================  ==========================
+Slice      88                      2,513 of 4,033                     1 (history)
+Spine      40                      2,283 of 4,184                     12 (vector buffers)
+=========  ======================  =================================  ==========================
+
+Each gate's test enable is tied by synthesis and joined to ``scan_en`` by the layout together with the scan
+flip-flops, so that shift clocks every flip-flop. The RTL's own gates keep ``test_mode``. The placer puts each gate
+at the centre of its registers, and the tree builder builds the tree through the gates, each gated branch with a
+tree of its own, balanced with the free branches.
+
+The enable is timed against the gate's clock pin, which the tree reaches ahead of the gate's registers by the
+delay of the branch behind the gate. An enable path so has the period less that lead, the gate's setup and the
+30 ps of setup uncertainty. The lead is up to about 130 ps at the slow corner, so the logic ahead of a gate must
+fit in about 800 ps at the slow corner. The clock report gives the lead and the enable's worst slack at each
+corner.
+
 Floorplan
 ---------
 
@@ -281,7 +309,13 @@ Slice 0 so takes its scan inputs straight from the ports, as in the RTL, and the
 slices' inputs unchanged. A lock-up
 latch, open in the low phase of the launching clock, stands at each change between ``clk`` and ``axi_aclk``, so
 the top has eight of them. The scan flip-flops have an inverting output, so a chain inverts once for each
-flip-flop. Clock gates are opened by ``test_mode``.
+flip-flop. The RTL's clock gates are opened by ``test_mode``, and those of synthesis by ``scan_en``.
+
+Once the tree is built, the flip-flops of each run of one clock in a chain are ordered again by clock leaf, from
+the leaves that the tree reaches last to those it reaches first, so that each shift step goes from a later clock to
+an earlier one or stays on one leaf and needs no hold buffer. Among leaves within 5 ps of the latest left, the
+nearest goes next, which keeps the chains at about 2 to 2.5 times their placed length. Each chain keeps its
+flip-flops, its ends and its lock-up latches.
 
 ECO provisions
 --------------

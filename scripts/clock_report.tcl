@@ -66,6 +66,21 @@ proc flop_clock_pins {clock {patterns {}}} {
   return $pins
 }
 
+# Register clock pins below a clock pin, through the buffers of the tree
+proc clock_sinks {driver} {
+  set sinks {}
+  set net [get_nets -quiet -of_objects $driver]
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_property $pin instance]
+    if {[string match {BUF*} [get_property $cell ref_name]]} {
+      set sinks [concat $sinks [clock_sinks [get_pins [get_full_name $cell]/Y]]]
+    } elseif {[get_property $pin is_register_clock]} {
+      lappend sinks $pin
+    }
+  }
+  return $sinks
+}
+
 set summary [open $reports/summary.txt w]
 
 set status [catch {
@@ -127,6 +142,33 @@ set status [catch {
       $corner [dict size $core_side] $core_least $core_most [dict size $axi_side] $axi_least $axi_most $skew $::env(TRANSFER_LIMIT)]
     if {$skew > $::env(TRANSFER_LIMIT)} {
       miss [format "the transfer's registers spread over %.1f ps at %s" $skew $corner]
+    }
+  }
+
+  # Clock gates: how far each leads its registers, and the enable's setup at the gate
+  set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
+  if {[llength $gates]} {
+    set leads {}
+    set gated 0
+    foreach gate $gates {
+      set gate_pin [get_pins [get_full_name $gate]/CLK]
+      set gate_arrival [dict values [latencies clk [list $gate_pin]]]
+      set found [latencies clk [clock_sinks [get_pins [get_full_name $gate]/GCLK]]]
+      if {![dict size $found] || ![llength $gate_arrival]} continue
+      incr gated [dict size $found]
+      lappend leads [expr {[lindex [spread $found] 1] - [lindex $gate_arrival 0]}]
+    }
+    set enables [get_pins -quiet -of_objects $gates -filter "name == ENA"]
+    set slacks [lmap path [find_timing_paths -to $enables -path_delay max -group_path_count 1000] {
+      get_property $path slack
+    }]
+    if {![llength $slacks]} { error "no timed path reaches the enable of a clock gate" }
+    set slack [tcl::mathfunc::min {*}$slacks]
+    figure [format "clock gates at %s: %d gates over %d flip-flops, leading their registers by %.1f to %.1f ps (mean %.1f), enable setup slack %.1f ps" \
+      $corner [llength $gates] $gated [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] \
+      [expr {[tcl::mathop::+ {*}$leads] / [llength $leads]}] $slack]
+    if {$slack < 0} {
+      miss [format "a clock gate's enable misses setup by %.1f ps at %s" [expr {-$slack}] $corner]
     }
   }
 
