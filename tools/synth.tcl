@@ -1,7 +1,7 @@
 # Block synthesis
 
 set opt [dict merge {lists {} files {} blackbox {} resets {} dont_use {} threads 4 slvt_price 0.5 slvt_max 35 planned 0
-    period {} gate_cell {} gate_min_bits 8 gate_max_bits 32} $argv]
+    period {} gate_cell {} gate_min_bits 8 gate_max_bits 32 gate_except {}} $argv]
 foreach key {top sdc out libs macros} {
     if {![dict exists $opt $key]} { error "synth.tcl: no $key given" }
 }
@@ -70,8 +70,10 @@ puts "synth: [llength $clock_gates] clock gates held"
 # Gate the clock of registers that load through a shared enable
 # The gates' test enables are tied here; the layout joins them to scan_en with the scan flip-flops.
 if {[dict get $opt gate_cell] ne ""} {
-    set_clock_gating -cells [dict get $opt gate_cell] -min_bits [dict get $opt gate_min_bits] \
-        -max_bits [dict get $opt gate_max_bits]
+    set gating [list -cells [dict get $opt gate_cell] -min_bits [dict get $opt gate_min_bits] \
+        -max_bits [dict get $opt gate_max_bits]]
+    if {[llength [dict get $opt gate_except]]} { lappend gating -except [dict get $opt gate_except] }
+    set_clock_gating {*}$gating
 }
 
 set build_options [list -stages $out/stages]

@@ -98,11 +98,15 @@ ECO_SLICE_SYNTH := build/eco_slice/synth
 ECO_RTL_STAMP ?= build/eco/rtl.sha256
 ECO_SLICE_FILES ?= build/eco/rtl/slice_files.f
 
+# The ECO's own registers keep their multiplexers, so that the patch on the routed slice adds no clock gate
+# and every gate of the frozen slice keeps its name and its registers
+ECO_GATE_EXCEPT ?= u_gain.* u_regs.gain_table*
+
 .PHONY: eco-synth-slice
 eco-synth-slice: $(ECO_SLICE_SYNTH)/synth.v
 
 $(ECO_SLICE_SYNTH)/inputs.sha256: $(ECO_SLICE_FILES) FORCE
-	$(call content_stamp,tools/synth.tcl /opt/signoff/sdc.tcl constraints/exc_slice.func.sdc $(ECO_RTL_STAMP),$(SYNTH_SETTINGS))
+	$(call content_stamp,tools/synth.tcl /opt/signoff/sdc.tcl constraints/exc_slice.func.sdc $(ECO_RTL_STAMP),$(SYNTH_SETTINGS) | $(ECO_GATE_EXCEPT))
 
 $(ECO_SLICE_SYNTH)/synth.v: $(ECO_SLICE_SYNTH)/inputs.sha256 | $(CELL_LIBS) $(SLICE_MACRO_LIBS)
 	@echo "synth: exc_slice of the ECO design, log in $(ECO_SLICE_SYNTH)/synth.log"
@@ -110,7 +114,7 @@ $(ECO_SLICE_SYNTH)/synth.v: $(ECO_SLICE_SYNTH)/inputs.sha256 | $(CELL_LIBS) $(SL
 	@$(GATESYN) tools/synth.tcl top exc_slice lists $(ECO_SLICE_FILES) \
 	    sdc constraints/exc_slice.func.sdc out $(ECO_SLICE_SYNTH) resets rst_n \
 	    libs "$(CELL_LIBS)" macros "$(SLICE_MACRO_LIBS)" dont_use "$(SYNTH_DONT_USE)" \
-	    slvt_price $(SYNTH_SLVT_PRICE) slvt_max $(SYNTH_SLVT_MAX) planned 26000 period "$(SYNTH_PERIOD)" $(SYNTH_GATES) threads $(THREADS) \
+	    slvt_price $(SYNTH_SLVT_PRICE) slvt_max $(SYNTH_SLVT_MAX) planned 26000 period "$(SYNTH_PERIOD)" $(SYNTH_GATES) gate_except "$(ECO_GATE_EXCEPT)" threads $(THREADS) \
 	    > $(ECO_SLICE_SYNTH)/synth.log 2>&1 || { tail -20 $(ECO_SLICE_SYNTH)/synth.log; exit 1; }
 	@cat $(ECO_SLICE_SYNTH)/summary.txt
 
