@@ -761,6 +761,29 @@ class Design:
     def master_of(self, name):
         return self.masters[self.netlist.cells[name].master]
 
+    def gate_registers(self):
+        # Registers behind each clock gate, through the buffers of the tree
+        behind = defaultdict(set)
+        for cell in self.netlist.cells.values():
+            master = self.masters[cell.master]
+            if master.kind != "flop":
+                continue
+            net = cell.pins[next(iter(master.clock_pins))]
+            while True:
+                source = self.driver.get(net)
+                if source is None or source[0] == "port":
+                    break
+                if source[0] == "assign":
+                    net = self.netlist.assigns[source[1]][1]
+                    continue
+                driver = self.netlist.cells[source[1]]
+                driver_master = self.masters[driver.master]
+                if driver_master.kind == "gate":
+                    behind[driver.name].add(register_base(cell.name))
+                    break
+                net = driver.pins[driver_master.inputs[0]]
+        return behind
+
     def find_clocks(self, clock_ports):
         # Trace the clock tree back from the clock pins
         self.clock_nets = set()
@@ -1295,11 +1318,11 @@ class Patch:
             driver = self.eco.netlist.cells[source[1]]
             driver_master = self.eco.masters[driver.master]
             if driver_master.kind == "gate":
-                frozen_gate = self.frozen.netlist.cells.get(driver.name)
+                frozen_gate = self.frozen.netlist.cells.get(self.eco.gate_names.get(driver.name, driver.name))
                 if frozen_gate is None or self.masters[frozen_gate.master].kind != "gate":
                     raise Refused(f"clock gate {driver.name} of {cell.name} is not in the frozen netlist")
                 output = self.masters[frozen_gate.master].gate["out"]
-                return frozen_gate.pins[output], driver.name
+                return frozen_gate.pins[output], frozen_gate.name
             if not driver_master.buffer:
                 raise Refused(f"clock of {cell.name} passes through {driver.name} ({driver.master})")
             net = driver.pins[driver_master.inputs[0]]
@@ -1437,9 +1460,41 @@ def load_designs(options):
     eco = Design(eco_netlist, masters, options, "ECO")
     if frozen.ports.get(options.scan_enable) != "input":
         raise Refused(f"scan enable {options.scan_enable} is no input port of the frozen netlist")
+    pair_clock_gates(frozen, eco)
     say(f"frozen: {len(frozen.registers)} registers, {len(frozen.sinks)} sinks, {len(frozen.order)} logic cells; "
         f"ECO: {len(eco.registers)} registers, {len(eco.sinks)} sinks, {len(eco.order)} logic cells")
     return masters, frozen, eco
+
+
+def pair_clock_gates(frozen, eco):
+    # Synthesis may number the gates of a new run in another order, so each ECO gate takes the name of the
+    # frozen gate that clocks the same registers, and its enable is compared with that gate's
+    frozen_behind = frozen.gate_registers()
+    frozen_sets = {frozenset(bases): name for name, bases in frozen_behind.items()}
+    renamed = {}
+    eco_behind = eco.gate_registers()
+
+    # A gate that clocks only other gates, such as one that the RTL places, keeps its name
+    for cell in eco.netlist.cells.values():
+        if eco.masters[cell.master].kind == "gate" and cell.name not in eco_behind:
+            frozen_cell = frozen.netlist.cells.get(cell.name)
+            if frozen_cell is None or frozen.masters[frozen_cell.master].kind != "gate" or cell.name in frozen_behind:
+                raise Refused(f"ECO clock gate {cell.name} clocks no register and has no twin in the frozen netlist")
+            renamed[cell.name] = cell.name
+    for name, bases in eco_behind.items():
+        kept = frozenset(base for base in bases if base in frozen.registers)
+        if kept != frozenset(bases):
+            raise Refused(f"ECO clock gate {name} clocks registers that the frozen netlist lacks")
+        if kept not in frozen_sets:
+            raise Refused(f"ECO clock gate {name} clocks no set of registers that a frozen gate clocks")
+        renamed[name] = frozen_sets[kept]
+    if len(set(renamed.values())) != len(renamed):
+        raise Refused("two ECO clock gates pair with one frozen gate")
+    eco.sinks = {(("gate", renamed[key[1]], key[2]) if key[0] == "gate" else key): net
+                 for key, net in eco.sinks.items()}
+    eco.gate_names = renamed
+    moved = sum(1 for name, frozen_name in renamed.items() if name != frozen_name)
+    say(f"{len(renamed)} clock gates paired by their registers, {moved} of them under another name")
 
 
 def build_patch(masters, frozen, eco, stimulus, prover, options):
@@ -2051,10 +2106,11 @@ def command_apply(options):
         f"{len(document.get('connect', []))} pins reconnected, {before} cells before and {len(netlist.cells)} after")
 
     # Check the patched netlist
-    Design(netlist, masters, options, "patched")
+    patched = Design(netlist, masters, options, "patched")
     status = 0
     if options.eco:
         eco = Design(parse_verilog(options.eco, masters), masters, options, "ECO")
+        pair_clock_gates(patched, eco)
         wrong, unstitched = check_patched(netlist, masters, eco, options, Stimulus(options.patterns, options.seed))
         say(f"{len(eco.sinks) - len(wrong)} of {len(eco.sinks)} ECO sinks equal on {options.patterns} patterns, "
             f"{len(unstitched)} scan inputs unconnected")
