@@ -9,7 +9,7 @@ include scripts/checks.mk
 include eco/eco.mk
 
 SIGNOFF ?= signoff
-SIGNOFF_CORES ?= 4
+SIGNOFF_CORES ?= 7
 CI_OUT := build/ci
 
 .PHONY: help test model-test cases-check cases bench function-top function-slice function-eco \
@@ -171,13 +171,18 @@ eco-picture: $(ECO_SLICE_FINAL)/exc_slice.def
 	    openroad -threads $(LAYOUT_THREADS) -gui -exit scripts/picture.tcl > build/eco_picture.log 2>&1
 	@grep '^picture: ' build/eco_picture.log
 
-# Pictures of the routed levels for runs/pictures, drawn by the same script as the placed ones
+# Pictures of the routed levels for runs/pictures, drawn by the same script as the placed ones, with the
+# clock gates of synthesis and of the RTL marked
+PICTURE_GATES := clockgate* *u_icg
+
 routed-pictures: $(SLICE_FINAL)/exc_slice.def $(TOP_FINAL)/exc_top.def $(SLICE_VIEWS)/exc_slice.lef
 	PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=480 \
 	    PICTURE_DEF=$(SLICE_FINAL)/exc_slice.def PICTURE_PNG=$(abspath runs/pictures/exc_slice_routed.png) \
 	    PICTURE_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef" \
+	    PICTURE_MARK="$(PICTURE_GATES)" PICTURE_HIDE="M3 M4 M5 M6 V1 V2 V3 V4 V5" \
 	    openroad -threads $(LAYOUT_THREADS) -gui -exit scripts/picture.tcl > build/routed_picture_slice.log 2>&1
 	PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=900 \
 	    PICTURE_DEF=$(TOP_FINAL)/exc_top.def PICTURE_PNG=$(abspath runs/pictures/exc_top_routed.png) \
 	    PICTURE_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(SLICE_VIEWS)/exc_slice.lef" \
+	    PICTURE_MARK="$(PICTURE_GATES)" \
 	    openroad -threads $(LAYOUT_THREADS) -gui -exit scripts/picture.tcl > build/routed_picture_top.log 2>&1

@@ -41,6 +41,9 @@ Memory timing rests on typical-only views, so slack and drop are estimates.
 
 ## Status
 
+Release 1.1 is built from this commit by its release run, whose figures replace those of release 1.0 in the
+table above once it has finished. Until then the table and the paragraphs below give release 1.0.
+
 Release 1.0 (tag `1.0`, commit 072a7f8). Its release run signed off three of the four levels: `exc_slice`,
 `exc_top` and `exc_slice_eco` read SIGNOFF PASS, and `exc_top_eco` reads SIGNOFF OPEN with 30 checks passed and
 frozen open (record 14). Every own check of both databases passed in the same run: four-state, placed checks,
@@ -77,11 +80,38 @@ make test        # what CI runs: model, bench, coverage and mutants, the ECO des
 make bench       # the testbench in both simulators (tb/run.sh --eco for the ECO design)
 make layout      # both levels to GDS and the slice's views
 make eco-slice eco-top   # the element-pattern gain ECO on the routed frozen levels
-make signoff     # every level of both databases from scratch, the sign-off command at each, the own checks and the hand-off
+make -j 2 signoff   # every level of both databases from scratch, the sign-off command at each, the own checks and the hand-off
 make handoff     # GDS, LEF, Liberty, netlist, SPEF and SDC of the frozen and the ECO databases, with hashes
 ```
 
 `build/` holds every result and is never committed. Make it a link to a folder outside the checkout if you like.
+
+The release run is `make -j 2 signoff` from an empty `build/`, which takes about two hours on 15 cores. The
+layout runs at 7 threads, fixed in `flow/flow.mk`, because the placer's and router's results depend on the thread
+count. A setting on the command line can't change it. Synthesis gives the same netlist at any thread count, and
+the sign-off command's `-j` (`SIGNOFF_CORES`, 7 by default) changes only its run time.
+
+## Releases
+
+Each release is a tag on its release commit. A release run builds that commit from an empty `build/`, and its
+record in `runs/` gives the figures.
+
+| Release | Commit | What changed | Verdicts of the release run |
+| --- | --- | --- | --- |
+| 1.0 | 072a7f8 | first sign-off, with the element-pattern gain ECO | `exc_slice` PASS, `exc_top` PASS, `exc_slice_eco` PASS, `exc_top_eco` OPEN (tool row) |
+| 1.1 | the commit tagged `1.1` | power recovery: clock gates of synthesis on shared enables, scan chains ordered by clock leaf, late input registers clocked nearer the root, hold repaired on extracted wires | given by its release run (record 16) |
+
+Release 1.1 has the function, outlines, pins, pin order and memories of release 1.0, and the same testbench and
+workload, so both measure power alike. It differs in synthesis (clock gating), in the clock and scan stages of
+the layout, and in the ECO's netlist change, which now starts from the gated slice.
+
+To rebuild release 1.0, check out its tag in a clone of its own and run its own command, which set the layout's
+threads on the command line (the Makefile of 1.0 did not fix them):
+
+```
+git clone <this repository> exc-1.0 && cd exc-1.0 && git checkout 1.0
+make -j 2 signoff SIGNOFF_CORES=7 THREADS=7
+```
 
 ## Contents
 
