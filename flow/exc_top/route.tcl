@@ -48,6 +48,20 @@ detailed_route -output_drc $results/reports/drc.rpt -verbose 1
 # last time, and stop on what the router leaves
 repair_routed_timing -skip_design -hold_margin $routed_hold_margin \
   -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+
+# Take out the transfer's hold buffers that the repair's whole steps left to spare, on
+# freshly extracted wires, and route the joined nets
+extract_parasitics -for_timing
+global_route -start_incremental
+if {[trim_transfer_hold $routed_hold_margin fast]} {
+  detailed_placement
+  route_globally -end_incremental
+  detailed_route -output_drc $results/reports/drc.rpt -verbose 1
+  extract_parasitics -for_timing
+} else {
+  route_globally -end_incremental
+}
+report_stage_timing 5_route
 report_transfer 5_route
 set markers [router_markers $results/reports/drc_left.rpt]
 set antennas [check_antennas -report_file $results/reports/antenna.rpt]

@@ -428,6 +428,58 @@ proc restore_transfer_hold {} {
   unset_path_exceptions -hold -from [get_clocks axi_aclk] -to [get_clocks clk]
 }
 
+# Take out the hold buffers between the two clocks whose worst early path would still
+# keep the margin without them, by their own delay on it, the one with the most to
+# spare first. The repair places buffers a whole delay at a time, and paths with
+# several of them can end well above the margin. Returns the count.
+proc trim_transfer_hold {margin corner} {
+  set candidates {}
+  foreach inst [instances_of BUF*] {
+    set name [$inst getName]
+    if {![string match hold* $name]} continue
+    set spare [transfer_spare $name $corner]
+    if {$spare ne "" && $spare >= $margin} { lappend candidates [list $spare $name] }
+  }
+
+  # Check each again before it goes, since taking out another on its path uses up its spare
+  set removed 0
+  foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    set name [lindex $candidate 1]
+    set spare [transfer_spare $name $corner]
+    if {$spare eq "" || $spare < $margin} continue
+    remove_buffers $name
+    incr removed
+  }
+  puts "route: $removed of [llength $candidates] hold buffers between the clocks taken out, each with $margin ps to spare without it"
+  return $removed
+}
+
+# Slack of the worst early path through a hold buffer less the buffer's own delay, for
+# a buffer whose worst early path runs between the two clocks; else nothing
+proc transfer_spare {name corner} {
+  set paths [find_timing_paths -through [get_pins $name/Y] -path_delay min -scenes $corner]
+  set worst ""
+  foreach path $paths {
+    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} { set worst $path }
+  }
+  if {$worst eq ""} { return "" }
+  set start [get_property $worst startpoint]
+  set finish [get_property $worst endpoint]
+  if {[get_property $start is_port] || [get_property $finish is_port]} { return "" }
+  set launch [get_name [get_property $worst startpoint_clock]]
+  set capture [get_name [get_property $worst endpoint_clock]]
+  if {$launch eq $capture} { return "" }
+  set before ""
+  foreach point [get_property $worst points] {
+    set pin [get_full_name [get_property $point pin]]
+    if {$pin eq "$name/A"} { set before [get_property $point arrival] }
+    if {$pin eq "$name/Y" && $before ne ""} {
+      return [expr {[get_property $worst slack] - ([get_property $point arrival] - $before)}]
+    }
+  }
+  return ""
+}
+
 proc transfer_gap {core_side axi_side} {
   expr {[lindex [clock_arrivals clk $core_side slow] 1] - [lindex [clock_arrivals axi_aclk $axi_side slow] 1]}
 }
