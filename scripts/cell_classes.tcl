@@ -133,6 +133,17 @@ foreach class $classes {
 say [format "%-18s %7d %10.2f" total $total_count $total_area]
 say "[llength $stray_clock_cells] cells of other added classes drive clock nets"
 
+# Delay of a buffer on a path, from its input to its output
+proc buffer_delay {path name} {
+  set before ""
+  foreach point [get_property $path points] {
+    set pin [get_full_name [get_property $point pin]]
+    if {$pin eq "$name/A"} { set before [get_property $point arrival] }
+    if {$pin eq "$name/Y" && $before ne ""} { return [expr {[get_property $point arrival] - $before}] }
+  }
+  error "hold buffer $name is not on its own worst early path"
+}
+
 # Hold buffers by the clocks of the worst early path through each
 say "tracing [llength $hold_buffers] hold buffers at $corner"
 set kinds {"clk to clk" "clk to axi_aclk" "axi_aclk to clk" "axi_aclk to axi_aclk" "port paths" "no timed path"}
@@ -141,6 +152,8 @@ foreach kind $kinds {
   set held_area($kind) 0.0
   set scan_ends($kind) 0
   set worst($kind) ""
+  set surplus($kind) 0
+  set most_without($kind) ""
 }
 set mixed 0
 set done 0
@@ -166,6 +179,7 @@ foreach name $hold_buffers {
       set slack $path_slack
       set kind $this
       set end [lindex [split [get_full_name $finish] /] end]
+      set delay [buffer_delay $path $name]
     }
   }
   if {[llength [lsort -unique $seen]] > 1} { incr mixed }
@@ -174,12 +188,23 @@ foreach name $hold_buffers {
   set held_area($kind) [expr {$held_area($kind) + [area_of [[$block findInst $name] getMaster]]}]
   if {$end eq "SI"} { incr scan_ends($kind) }
   if {$slack ne "" && ($worst($kind) eq "" || $slack < $worst($kind))} { set worst($kind) $slack }
+
+  # Estimate the path's slack without this buffer by its own delay on the path
+  if {$slack ne ""} {
+    set without [expr {$slack - $delay}]
+    if {$without >= 0} { incr surplus($kind) }
+    if {$most_without($kind) eq "" || $without > $most_without($kind)} { set most_without($kind) $without }
+  }
   if {[incr done] % 1000 == 0} { say "traced $done" }
 }
 
-say [format "%-22s %7s %10s %8s %12s" "launch to capture" buffers "area um2" "at SI" "least slack"]
+say [format "%-22s %7s %10s %8s %12s %9s %14s" "launch to capture" buffers "area um2" "at SI" "least slack" \
+  surplus "most without"]
 foreach kind $kinds {
   set least [expr {$worst($kind) eq "" ? "-" : [format "%.1f" $worst($kind)]}]
-  say [format "%-22s %7d %10.2f %8d %12s" $kind $held($kind) $held_area($kind) $scan_ends($kind) $least]
+  set most [expr {$most_without($kind) eq "" ? "-" : [format "%.1f" $most_without($kind)]}]
+  say [format "%-22s %7d %10.2f %8d %12s %9d %14s" $kind $held($kind) $held_area($kind) $scan_ends($kind) $least \
+    $surplus($kind) $most]
 }
+say "surplus: buffers whose worst early path would still meet hold without them, by their own delay"
 say "$mixed hold buffers carry early paths of more than one kind, counted by the worst"
