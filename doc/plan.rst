@@ -226,13 +226,20 @@ from its timing view (about 187 ps at the slow corner), reaches the slices' cloc
 every other branch to meet them, so the spine's registers have about 430 ps of insertion at the slow corner and
 265 ps at the fast one. That depth is intended, because the broadcast and the argmax cross the slice edge every
 cycle. Within the spine the registers spread over about 35 ps at the slow corner: the tail's registers of the
-transfer are about 17 ps early, where the ``axi_aclk`` tree is balanced against them, and the head's input
-registers are up to 16 ps late, at the far end of the tree from its root in the band. The eight lock-up latches
+transfer are about 17 ps early, where the ``axi_aclk`` tree is balanced against them. The port delays count
+from the registers' mean arrival, so the input registers that the tree reaches after the mean (about 70 in the
+head, at the far end of the tree from its root in the band) are clocked one buffer nearer the root, and their
+port paths need no hold buffers for the lateness. With the clock gates in, the spine's registers spread over
+about 42 ps at the slow corner (clock report). The eight lock-up latches
 are about 33 ps early, which only the shift paths see, and the cap banks are clocked with the registers (record
 12 gives the figures by region). The ``axi_aclk`` tree is short and delayed at its root to meet the transfer.
 
 The chip must deliver the two clock pins within 50 ps of each other (integration notes). The constraints add that
-skew to the setup and hold uncertainty of every path between the two clocks, at both corners.
+skew to the setup and hold uncertainty of every path between the two clocks, at both corners. Hold between the
+two clocks is repaired only after the last balance of the ``axi_aclk`` root, on extracted wires, and the hold
+buffers that a path would not need are then taken out again. All other hold is repaired after the tree with a
+10 ps margin and again after routing with 5 ps, and not on the global routes, whose estimate reads the band's
+paths from the slices up to 50 ps worse than after the tree.
 
 ``rst_n`` must stay low for 4 ``clk`` cycles, which gives the AXI side two of its edges to see it, and
 ``axi_aresetn`` for 2 ``axi_aclk`` cycles. The slices take ``rst_n`` through the broadcast's three stages. The
