@@ -890,6 +890,128 @@ def print_flops(level, graph, results, activity, sinks, power):
             f"activity {(f'{share:.4f}' if share is not None else '-')}")
 
 
+# Clock gates
+
+def behind_gate(graph, gate):
+    """Registers, tree cells, gates and other clock loads reached from one gate's GCLK, up to the next gate"""
+    registers = []
+    buffers = []
+    gates = []
+    others = []
+    stack = [graph.pins[gate]["GCLK"]]
+    seen = set()
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for name, pin in graph.loads.get(net, []):
+            if name == "<port>":
+                others.append(f"port {pin}")
+                continue
+            kind = graph.kind(name)
+            if kind == "register" and pin in CLOCK_PINS:
+                registers.append(name)
+            elif kind == "gate" and pin == "CLK":
+                gates.append(name)
+            elif kind == "logic" and graph.single_input(name) == pin:
+                buffers.append(name)
+                output = graph.cells[graph.master(name)].outputs()[0]
+                stack.append(graph.pins[name][output])
+            else:
+                others.append(f"{graph.master(name)} {name}.{pin}")
+    return sorted(registers), buffers, gates, others
+
+
+def natural_key(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
+def pin_high(name, pin, graph, activity):
+    key = f"{name}.{pin}"
+    if key in activity:
+        return activity[key][1]
+    return net_high(graph.pins[name][pin], graph, activity)
+
+
+def print_gates(level, graph, tree, activity, power):
+    gates = sorted((name for name, (master, _) in graph.netlist.instances.items() if master.startswith("ICG")),
+                   key=natural_key)
+    if not gates:
+        return
+    rows = []
+    behind_buffers = set()
+    children = {}
+    stray = []
+    for gate in gates:
+        registers, buffers, inner, others = behind_gate(graph, gate)
+        behind_buffers.update(buffers)
+        children[gate] = inner
+        stray += [(gate, other) for other in others]
+        if "." in gate:
+            unit = unit_of(gate)
+        elif registers:
+            unit = Counter(unit_of(name) for name in registers).most_common(1)[0][0]
+        else:
+            unit = "(none)"
+        enable = pin_high(gate, "ENA", graph, activity)
+        scan = pin_high(gate, "SE", graph, activity)
+        drawn = power.get(gate, 0.0) * 1e3
+        tree_drawn = sum(power.get(name, 0.0) for name in buffers) * 1e3
+        rows.append((gate, graph.master(gate), unit, len(registers), len(buffers), enable, scan, drawn, tree_drawn,
+                     len(inner)))
+
+    flops = sum(row[3] for row in rows)
+    say(f"{level}: {len(gates)} clock gates over {flops} flip-flops (final netlist; enable = share of the "
+        "workload's time ENA is high)")
+    width = max(36, max(len(gate) for gate in gates))
+    say(f"  {'gate':<{width}} {'cell':<22} {'unit':<16} {'flops':>6} {'gates':>5} {'tree':>5} {'enable':>8} "
+        f"{'gate uW':>8} {'tree uW':>8}")
+    for gate, master, unit, count, buffers, enable, _, drawn, tree_drawn, inner in rows:
+        share = f"{enable:.4f}" if enable is not None else "-"
+        say(f"  {gate:<{width}} {master:<22} {unit:<16} {count:>6} {inner:>5} {buffers:>5} {share:>8} "
+            f"{1e3 * drawn:>8.2f} {1e3 * tree_drawn:>8.2f}")
+    say("  (gates and tree: gates and clock buffers or inverters between this gate and its flip-flops)")
+
+    # Summary by unit, weighted by the flip-flops behind each gate
+    say(f"{level}: clock gates by unit (enable weighted by flip-flops; power in mW)")
+    say(f"  {'unit':<18} {'gates':>6} {'flops':>6} {'enable':>8} {'gates mW':>9} {'tree mW':>9}")
+
+    def summary(label, chosen):
+        weighted = [(row[5], row[3]) for row in chosen if row[5] is not None]
+        weight = sum(count for _, count in weighted)
+        mean = sum(share * count for share, count in weighted) / weight if weight else None
+        share = f"{mean:.4f}" if mean is not None else "-"
+        say(f"  {label:<18} {len(chosen):>6} {sum(row[3] for row in chosen):>6} {share:>8} "
+            f"{sum(row[7] for row in chosen):>9.4f} {sum(row[8] for row in chosen):>9.4f}")
+
+    for unit in sorted({row[2] for row in rows}):
+        summary(unit, [row for row in rows if row[2] == unit])
+    summary("all", rows)
+
+    # Tree behind the gates against the free tree
+    free = [name for name in tree if graph.kind(name) != "gate" and name not in behind_buffers]
+    free_drawn = sum(power.get(name, 0.0) for name in free) * 1e3
+    say(f"{level}: clock tree cells behind gates {len(behind_buffers)} "
+        f"({sum(power.get(name, 0.0) for name in behind_buffers) * 1e3:.4f} mW), free tree {len(free)} "
+        f"({free_drawn:.4f} mW)")
+
+    # Gates behind gates pass the clock only while both enables are high
+    flops_of = {row[0]: row[3] for row in rows}
+    for gate in gates:
+        if children[gate]:
+            say(f"{level}: {gate} clocks {len(children[gate])} further gates and their "
+                f"{sum(flops_of[inner] for inner in children[gate])} flip-flops, and their enable shares above "
+                "do not include its enable")
+    unknown = [row[0] for row in rows if row[5] is None]
+    scanning = [row[0] for row in rows if row[6]]
+    say(f"{level}: {len(unknown)} gates without ENA activity, {len(scanning)} with SE high in the workload"
+        + (": " + ", ".join((unknown + scanning)[:6]) if unknown or scanning else ""))
+    if stray:
+        say(f"{level}: {len(stray)} clock loads behind gates that are neither registers nor buffers: "
+            + ", ".join(f"{gate} -> {other}" for gate, other in stray[:6]) + (" ..." if len(stray) > 6 else ""))
+
+
 # Main
 
 def blocks_of(slice_signoff):
@@ -910,6 +1032,7 @@ def main():
     parser.add_argument("--synth", type=Path, help="synthesized netlist (default: the build's)")
     parser.add_argument("--limits", type=Path, help="limits file with power.macro_mw (default: the level's)")
     parser.add_argument("--no-flops", action="store_true", help="skip the flip-flop analysis")
+    parser.add_argument("--gates-only", action="store_true", help="print only the clock gates")
     options = parser.parse_args()
 
     signoff = options.signoff
@@ -924,7 +1047,7 @@ def main():
     blocks = blocks_of(options.slice)
     final = Netlist(signoff / "layout" / "final.v")
     synth_path = options.synth or signoff.parent.parent / level / "synth" / "synth.v"
-    synth = None if options.no_flops else Netlist(synth_path)
+    synth = None if options.no_flops or options.gates_only else Netlist(synth_path)
     wanted = {master for master, _ in final.instances.values()}
     if synth:
         wanted |= {master for master, _ in synth.instances.values()}
@@ -938,14 +1061,23 @@ def main():
     macro_cells = {name for name, cell in cells.items()
                    if not cell.compiled and not cell.register and not cell.gate and cell.outputs()}
 
-    # Power by class
     graph = Graph(final, cells, blocks)
     tree, sinks = clock_tree(graph)
+    rows = power_rows(signoff)
+    power = {name: total for name, _, _, _, _, total in rows}
+    activity_path = signoff / "activity" / "activity.tcl"
+    activity = read_activity(activity_path) if activity_path.exists() else {}
+    if options.gates_only:
+        if not activity:
+            say(f"{level}: no {activity_path}, so enable shares are unknown")
+        print_gates(level, graph, tree, activity, power)
+        return 0
+
+    # Power by class
     roots = Counter(root for root in sinks.values())
     say(f"{level}: {len(tree)} cells on clock nets; clock pins by root: "
         + ", ".join(f"{root} {count}" for root, count in roots.most_common()))
     limits = options.limits or ROOT / "signoff" / f"{level}.limits.toml"
-    rows = power_rows(signoff)
     present = Counter(master for _, master, *_ in rows)
     adders = macro_adders(limits, present)
     extra = sum(mw * present[cell] for cell, mw in adders.items())
@@ -959,16 +1091,18 @@ def main():
         say(f"  {group:<36} {count:>6}")
     say(f"  {'total':<36} {sum(counts.values()):>6}")
 
+    if not activity:
+        say(f"{level}: no {activity_path}, so enable shares are unknown")
+    print_gates(level, graph, tree, activity, power)
+
     if synth is None:
         return 0
 
     # Enabled flip-flops
     say(f"{level}: tracing flip-flops of {synth_path}")
-    activity = read_activity(signoff / "activity" / "activity.tcl")
     synth_graph = Graph(synth, cells, blocks)
     _, synth_sinks = clock_tree(synth_graph)
     results = enabled_flops(synth_graph, activity)
-    power = {name: total for name, _, _, _, _, total in rows}
     print_flops(level, synth_graph, results, activity, synth_sinks, power)
     return 0
 
