@@ -10,6 +10,8 @@ include eco/eco.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 7
+# --record here writes each level's main figures into runs/signoff.csv, as the release run does
+SIGNOFF_RECORD ?=
 CI_OUT := build/ci
 
 .PHONY: help test model-test cases-check cases bench function-top function-slice function-eco \
@@ -91,23 +93,23 @@ layout: slice-gds slice-views top-gds
 signoff-slice: slice-gds slice-views
 	@mkdir -p build/checks
 	sha256sum $(SLICE_FINAL)/exc_slice.def > build/checks/exc_slice.def.sha256
-	-$(SIGNOFF) run signoff/exc_slice.toml -j $(SIGNOFF_CORES)
+	-$(SIGNOFF) run signoff/exc_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 
 signoff-top: top-gds | signoff-slice
 	@mkdir -p build/checks
 	sha256sum $(TOP_FINAL)/exc_top.def > build/checks/exc_top.def.sha256
-	-$(SIGNOFF) run signoff/exc_top.toml -j $(SIGNOFF_CORES)
+	-$(SIGNOFF) run signoff/exc_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 
 # The ECO databases start from the frozen ones, and the ECO top's check of levels reads the ECO slice's report
 signoff-slice-eco: eco-slice | signoff-slice
 	@mkdir -p build/checks
 	sha256sum $(ECO_SLICE_FINAL)/exc_slice.def > build/checks/exc_slice_eco.def.sha256
-	-$(SIGNOFF) run signoff/exc_slice_eco.toml -j $(SIGNOFF_CORES)
+	-$(SIGNOFF) run signoff/exc_slice_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 
 signoff-top-eco: eco-top | signoff-slice-eco signoff-top
 	@mkdir -p build/checks
 	sha256sum $(ECO_TOP_FINAL)/exc_top.def > build/checks/exc_top_eco.def.sha256
-	-$(SIGNOFF) run signoff/exc_top_eco.toml -j $(SIGNOFF_CORES)
+	-$(SIGNOFF) run signoff/exc_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 
 fourstate:
 	scripts/sim/fourstate.sh rtl synth place

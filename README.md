@@ -86,7 +86,9 @@ make handoff     # GDS, LEF, Liberty, netlist, SPEF and SDC of the frozen and th
 
 `build/` holds every result and is never committed. Make it a link to a folder outside the checkout if you like.
 
-The release run is `make -j 2 signoff` from an empty `build/`, which takes about two hours on 15 cores. The
+The release run is `make -j 2 signoff SIGNOFF_RECORD=--record` from an empty `build/`, which takes about two
+hours on 15 cores and writes each level's main figures into `runs/signoff.csv`. Without `SIGNOFF_RECORD` each
+level's record check compares the run with that file instead. The
 layout runs at 7 threads, fixed in `flow/flow.mk`, because the placer's and router's results depend on the thread
 count. A setting on the command line can't change it. Synthesis gives the same netlist at any thread count, and
 the sign-off command's `-j` (`SIGNOFF_CORES`, 7 by default) changes only its run time.
