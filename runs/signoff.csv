@@ -1,30 +1,30 @@
 name,figure,value
 exc_slice,bench_vector_cycles,128
-exc_slice,cell_area_um2,3427.61
+exc_slice,cell_area_um2,3141.6
 exc_slice,core_area_um2,9680.19
 exc_slice,die_area_um2,9680.19
 exc_slice,excepted_endpoints,0
 exc_slice,exceptions,2
-exc_slice,hold_slack_ns,0.003749
+exc_slice,hold_slack_ns,0.006044
 exc_slice,period_ns,1
-exc_slice,power_mw,20.9897
-exc_slice,setup_slack_ns,0.050704
-exc_slice,synth_cells,20699
-exc_slice,timed_endpoints,16668
-exc_slice,wire_length_um,120184
+exc_slice,power_mw,18.9992
+exc_slice,setup_slack_ns,0.046612
+exc_slice,synth_cells,16531
+exc_slice,timed_endpoints,16844
+exc_slice,wire_length_um,120840
 exc_slice_eco,bench_vector_cycles,128
-exc_slice_eco,cell_area_um2,3684.48
+exc_slice_eco,cell_area_um2,3397.31
 exc_slice_eco,core_area_um2,9680.19
 exc_slice_eco,die_area_um2,9680.19
 exc_slice_eco,excepted_endpoints,0
 exc_slice_eco,exceptions,2
-exc_slice_eco,hold_slack_ns,0.012902
+exc_slice_eco,hold_slack_ns,0.012055
 exc_slice_eco,period_ns,1
-exc_slice_eco,power_mw,21.5292
-exc_slice_eco,setup_slack_ns,0.037219
-exc_slice_eco,synth_cells,22094
-exc_slice_eco,timed_endpoints,17708
-exc_slice_eco,wire_length_um,137132
+exc_slice_eco,power_mw,19.5308
+exc_slice_eco,setup_slack_ns,0.045063
+exc_slice_eco,synth_cells,18216
+exc_slice_eco,timed_endpoints,17884
+exc_slice_eco,wire_length_um,136593
 exc_top,bench_vector_cycles,128
 exc_top,cell_area_um2,3003.61
 exc_top,core_area_um2,101726
