@@ -53,10 +53,15 @@ repair_routed_timing -skip_design -hold_margin $routed_hold_margin \
 # freshly extracted wires, and route the joined nets
 extract_parasitics -for_timing
 global_route -start_incremental
-if {[trim_transfer_hold $routed_hold_margin fast]} {
+if {[trim_transfer_hold $transfer_trim_margin fast]} {
   detailed_placement
   route_globally -end_incremental
   detailed_route -output_drc $results/reports/drc.rpt -verbose 1
+
+  # Repair again what the routes of the joined nets leave short, to the sign-off's zero
+  # with the smaller margin
+  repair_routed_timing -skip_design -hold_margin $last_hold_margin \
+    -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
   extract_parasitics -for_timing
 } else {
   route_globally -end_incremental
