@@ -138,7 +138,7 @@ $(SLICE_VIEWS)/exc_slice.lef: $(SLICE_VIEWS)/views.sha256
 # Top stages
 
 $(TOP_PLACE)/floorplan.sha256: $(TOP_NETLIST) $(TOP_SDC) $(SLICE_VIEWS)/exc_slice.lef flow/exc_top/setup.tcl \
-    flow/exc_top/floorplan.tcl $(FLOW_LIB) FORCE
+    flow/exc_top/floorplan.tcl flow/exc_top/pins.tcl $(FLOW_LIB) FORCE
 	$(layout_stamp)
 
 $(TOP_PLACE)/2_floorplan.odb: $(TOP_PLACE)/floorplan.sha256

@@ -212,9 +212,28 @@ set signal_ports [llength [ports_matching *]]
 if {[llength $west] + [llength $east] != $signal_ports} {
   error "floorplan: [expr {$signal_ports - [llength $west] - [llength $east]}] ports have no edge"
 }
-set_io_pin_constraint -pin_names $west -region left:*
-set_io_pin_constraint -pin_names $east -region right:*
-place_pins -hor_layers {M4 M6} -ver_layers {M5} -corner_avoidance 2
+
+# Put every signal pin where release 1.0 has it, so that the integration's pin plan holds.
+# The placer of pins would follow the new netlist's cells and move them.
+source [file join [file dirname [info script]] pins.tcl]
+set tech [ord::get_db_tech]
+set held 0
+foreach pin $held_pins {
+  lassign $pin name layer x1 y1 x2 y2
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} { error "floorplan: the held pin $name is no port of the design" }
+  set side [expr {$x1 == 0 ? "west" : ($x2 == [dbu $core_width] ? "east" : "")}]
+  if {($side eq "west" && $name ni $west) || ($side eq "east" && $name ni $east) || $side eq ""} {
+    error "floorplan: the held pin $name is not on its planned edge"
+  }
+  foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [$tech findLayer $layer] $x1 $y1 $x2 $y2
+  $bpin setPlacementStatus PLACED
+  incr held
+}
+if {$held != $signal_ports} { error "floorplan: $held pins held of $signal_ports signal ports" }
+puts "floorplan: $held pins where release 1.0 has them"
 
 # Swap in scan flip-flops and tie their supplies, then fill the fences
 swap_scan_flops scan_en
