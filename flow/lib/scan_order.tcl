@@ -32,7 +32,7 @@ proc scan_source {net} {
     if {[$master isBlock]} { return [list slice $driver $path] }
     if {[is_scan_flop $inst]} { return [list flop $inst $path] }
     if {[regexp {^DLL} [$master getName]]} { return [list latch $inst $path] }
-    if {![regexp {^(BUF|HB|INV)} [$master getName]]} {
+    if {![regexp {^(BUF|HB|INV|CKINV)} [$master getName]]} {
       error "scan: net [$net getName] on a chain is driven by [$master getName] [$inst getName]"
     }
     set input [$inst findITerm A]
@@ -43,7 +43,7 @@ proc scan_source {net} {
 
 # Count the inverters among the cells of the given inputs
 proc inversions {inputs} {
-  llength [lsearch -all -regexp [lmap input $inputs { [[$input getInst] getMaster] getName }] {^INV}]
+  llength [lsearch -all -regexp [lmap input $inputs { [[$input getInst] getMaster] getName }] {^(INV|CKINV)}]
 }
 
 # Pin at which a run of flip-flops hands over to the next stop: the input furthest
@@ -205,7 +205,7 @@ proc drop_idle_net {name} {
     set driver [net_driver $net]
     set name ""
     if {$driver ne ""} {
-      if {![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} break
+      if {![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName]]} break
       set input [[$driver findITerm A] getNet]
       if {$input ne "NULL"} { set name [$input getName] }
       odb::dbInst_destroy $driver
