@@ -46,8 +46,11 @@ detailed_route -output_drc $results/reports/drc.rpt -verbose 1
 
 # Repair hold, the transfer's for the first time now that its root is balanced for the
 # last time, and stop on what the router leaves
+set west_inputs [get_ports -filter "direction == input" {wgt_* slot_strobe cap_* rst_n scan_* test_mode}]
+set_input_delay {*}[at_mean_arrival clk] -min -$port_hold_extra $west_inputs
 repair_routed_timing -skip_design -hold_margin $routed_hold_margin \
   -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+set_input_delay {*}[at_mean_arrival clk] -min 0 $west_inputs
 
 # Take out the transfer's hold buffers that the repair's whole steps left to spare, on
 # freshly extracted wires, and route the joined nets

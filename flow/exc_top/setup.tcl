@@ -94,9 +94,10 @@ set transfer_core_units {u_reg_master.*}
 set transfer_axi_units {u_axi_slave.*}
 set root_delay_cell BUFx4_ASAP7_75t_L
 set root_step 20
-# The routed repair keeps 10 ps, since flat timing counts the port delays from the mean of
-# all registers, the slices' too, and so reads the port paths about 10 ps worse
+# The routed repair keeps 10 ps, and 5 ps more on the west edge's input paths, since flat
+# timing counts their port delays from the mean of all registers, the slices' too
 set routed_hold_margin 10
+set port_hold_extra 5
 set last_hold_margin 5
 
 # A transfer hold buffer goes only with 20 ps to spare without it: the sign-off's extraction
