@@ -30,6 +30,9 @@ Run   Commit       Stage reached    Level       WNS (ps)  TNS (ps)  Hold      Ov
 14    072a7f8      sign-off         top         +60.7     0         +7.3      0         0      3,004
 14    072a7f8      sign-off         ECO slice   +37.2     0         +12.9     0         0      3,684
 14    072a7f8      sign-off         ECO top     +60.7     0         +7.3      0         0      3,004
+16    fec8992      sign-off         slice       +46.6     0         +6.0      0         0      3,142
+16    fec8992      sign-off         top         +100.5    0         +0.4      0         2 (6)  2,687
+16    fec8992      sign-off         ECO slice   +45.1     0         +12.1     0         0      3,397
 ====  ===========  ===============  ==========  ========  ========  ========  ========  =====  ===========
 
 (1) with ideal clocks and fan-out wires only; synthesis's own layout estimate met the period at both levels.
@@ -38,6 +41,7 @@ Run   Commit       Stage reached    Level       WNS (ps)  TNS (ps)  Hold      Ov
 (4) drc did not judge the rules: the south slices stood at the wrong place in the GDS (record 11).
 (5) its drop and power were measured with every slice at 0 mW, because the slice's report was being rewritten
     (record 12).
+(6) two M5 spacing markers at the south-west corner of slice 0, and port skew 52.5 ps against 50 (record 16).
 
 Records
 -------
@@ -57,3 +61,5 @@ Records
   both levels signed off in clean runs
 * 13-eco.rst: the element-pattern gain ECO, its netlist change, layout and sign-off
 * 14-release.rst: release 1.0, the release run of all four levels, the own checks and the hand-off
+* 15-power-baseline.rst: release 1.0's power by class, its flip-flops and their enables, and its hold buffers
+* 16-release-1.1-run.rst: the power recovery of 1.1 and its first release run, with the top's two failures

@@ -26,18 +26,18 @@ exc_slice_eco,synth_cells,18216
 exc_slice_eco,timed_endpoints,17884
 exc_slice_eco,wire_length_um,136593
 exc_top,bench_vector_cycles,128
-exc_top,cell_area_um2,3003.61
+exc_top,cell_area_um2,2686.64
 exc_top,core_area_um2,101726
 exc_top,die_area_um2,101726
 exc_top,excepted_endpoints,0
 exc_top,exceptions,2
-exc_top,hold_slack_ns,0.007287
+exc_top,hold_slack_ns,0.00036
 exc_top,period_ns,1
-exc_top,power_mw,187.909
-exc_top,setup_slack_ns,0.060693
-exc_top,synth_cells,11094
-exc_top,timed_endpoints,19542
-exc_top,wire_length_um,351548
+exc_top,power_mw,171.085
+exc_top,setup_slack_ns,0.10048
+exc_top,synth_cells,10038
+exc_top,timed_endpoints,19586
+exc_top,wire_length_um,388195
 exc_top_eco,bench_vector_cycles,128
 exc_top_eco,cell_area_um2,3003.61
 exc_top_eco,core_area_um2,101726

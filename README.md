@@ -41,8 +41,12 @@ Memory timing rests on typical-only views, so slack and drop are estimates.
 
 ## Status
 
-Release 1.1 is built from this commit by its release run, whose figures replace those of release 1.0 in the
-table above once it has finished. Until then the table and the paragraphs below give release 1.0.
+Release 1.1 is not released. Its release run on commit fec8992 (record 16) signed off both slices, with the
+slice at 19.00 mW and the top with its slices at 171.08 mW on the workload against 20.99 and 187.91 mW, and the
+spine's hold buffers down from 4,602 to 1,292. The top failed two checks: port skew, where 11 input registers
+clocked one tree buffer nearer the root now come up to 52.5 ps before the registers' mean (at most 50), and two
+M5 spacing markers at the south-west corner of slice 0. Both are open. The table above and the paragraphs below
+give release 1.0.
 
 Release 1.0 (tag `1.0`, commit 072a7f8). Its release run signed off three of the four levels: `exc_slice`,
 `exc_top` and `exc_slice_eco` read SIGNOFF PASS, and `exc_top_eco` reads SIGNOFF OPEN with 30 checks passed and
@@ -96,12 +100,12 @@ the sign-off command's `-j` (`SIGNOFF_CORES`, 7 by default) changes only its run
 ## Releases
 
 Each release is a tag on its release commit. A release run builds that commit from an empty `build/`, and its
-record in `runs/` gives the figures.
+record in `runs/` gives the figures. Tag `1.0` is on commit 072a7f8.
 
 | Release | Commit | What changed | Verdicts of the release run |
 | --- | --- | --- | --- |
 | 1.0 | 072a7f8 | first sign-off, with the element-pattern gain ECO | `exc_slice` PASS, `exc_top` PASS, `exc_slice_eco` PASS, `exc_top_eco` OPEN (tool row) |
-| 1.1 | the commit tagged `1.1` | power recovery: clock gates of synthesis on shared enables, scan chains ordered by clock leaf, late input registers clocked nearer the root, hold repaired on extracted wires | given by its release run (record 16) |
+| 1.1 (not released) | fec8992, its first release run | power recovery: clock gates of synthesis on shared enables, scan chains ordered by clock leaf, late input registers clocked nearer the root, hold repaired on extracted wires | `exc_slice` PASS, `exc_slice_eco` PASS, `exc_top` FAIL (clocks, drc), `exc_top_eco` not finished (record 16) |
 
 Release 1.1 has the function, outlines, pins, pin order and memories of release 1.0, and the same testbench and
 workload, so both measure power alike. It differs in synthesis (clock gating), in the clock and scan stages of
