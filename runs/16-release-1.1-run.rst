@@ -4,8 +4,7 @@ Release run of 1.1
 Release 1.1 recovers power at both levels with the function, outlines, pins, pin order, memories, testbench and
 workload of release 1.0. Its release run, ``make -j 2 signoff SIGNOFF_RECORD=--record`` from an empty build
 folder in a fresh clone of commit fec8992, signed off both slices and failed the top on two checks, so 1.1 is
-not released and has no tag. The ECO top's sign-off, the own checks and the hand-off of that run had not finished
-when this record was written. The 1.0 figures come from record 14's release run (commit 072a7f8).
+not released and has no tag. The ECO top failed the same two checks, and the run stopped in the own checks. The 1.0 figures come from record 14's release run (commit 072a7f8).
 
 Verdicts of the run::
 
@@ -158,8 +157,12 @@ Checks seen failing on bad input
 Not run or open
 ---------------
 
-* The top's two failures above, and the ECO top's run, the own checks and the hand-off of the release run, which
-  had not finished. CI (``.ci/run``) passed on fec8992 in 910 s.
+* The top's two failures above. The ECO top's run failed the same two checks, with frozen open on its tool row.
+  The run then stopped in the own checks after 7,076 s: the four-state run, the clock reports (transfer within
+  bound) and flat timing at both corners and modes passed, but ``check-placed`` failed on the placed top with
+  "chain 3 forks or stops after 761 flip-flops", most likely at a clock inverter that placement repair put on the
+  chain, which the check's tracer does not pass (the scan order got that fix in commit e027e43). The
+  scan flush, the drop sum and the hand-off did not run. CI (``.ci/run``) passed on fec8992 in 910 s.
 * The four-state run and the scan flush passed on an earlier 1.1 layout, before the top's pins were held and its
   routed hold changed; they were not run on fec8992's layout.
 * The slice's 8 hold buffers on scan inputs against at most 5, the transfer's hold buffers not all shown needed,
