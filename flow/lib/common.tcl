@@ -488,28 +488,44 @@ proc transfer_gap {core_side axi_side} {
 # the given access layers, by the given reach beyond its ends and margins beside it.
 # The writer blocks every shape of a layer in use, the pins and the block's own wires
 # onto them too, so the top's router finds no legal way in.
+#
+# The pieces left inside the strip that the floorplan keeps free (its obstructions on
+# the layer) are spaced as plain wires, so that the top's vias fit beside the pins.
+# Everywhere else the obstruction keeps its real width, and with it the wide-metal
+# spacing, since the block's straps reach the outline there and the deck's tip-to-side
+# spacing is wider than the router's end-of-line rule. Every shape of the block on the
+# layer within the widest spacing of an opening or inside the strip is written as an
+# obstruction of its own, at its real size, and one of another net inside an opening
+# is an error.
 proc open_pins_in_abstract {lef layer access_layers reach margin access_margin} {
   set lines [split [read_text $lef] \n]
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
 
-  # Signal pin shapes on the layer
+  # Signal pin shapes on the layer, and the openings around them
   set cuts {}
+  set cut_nets {}
   set section ""
   set current ""
+  set pin ""
   foreach line $lines {
     set words [regexp -all -inline {\S+} $line]
     switch -- [lindex $words 0] {
-      PIN { set section pin }
+      PIN { set section pin; set pin [lindex $words 1] }
       OBS { set section obs }
       END { if {[lindex $words 1] ne "" && $section eq "pin"} { set section "" } }
       LAYER { set current [lindex $words 1] }
       RECT {
         if {$section eq "pin" && $current eq $layer} {
           lassign [lrange $words 1 4] x1 y1 x2 y2
+          set net [[$block findBTerm $pin] getNet]
           dict lappend cuts $layer [list [expr {$x1 - $margin}] [expr {$y1 - $reach}] \
             [expr {$x2 + $margin}] [expr {$y2 + $reach}]]
+          dict lappend cut_nets $layer [$net getName]
           foreach access $access_layers {
             dict lappend cuts $access [list [expr {$x1 - $access_margin}] [expr {$y1 - $reach}] \
               [expr {$x2 + $access_margin}] [expr {$y2 + $reach}]]
+            dict lappend cut_nets $access [$net getName]
           }
         }
       }
@@ -517,47 +533,194 @@ proc open_pins_in_abstract {lef layer access_layers reach margin access_margin} 
   }
   if {![dict exists $cuts $layer]} { error "abstract: no pins on $layer in $lef" }
 
-  # Obstructions on the layer less the cuts
+  # The strip of each layer: the bounding box of the floorplan's obstructions on it
+  set strips {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set name [[$box getTechLayer] getName]
+    if {![dict exists $cuts $name]} continue
+    set rect [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+    if {[dict exists $strips $name]} { set rect [box_hull [dict get $strips $name] $rect] }
+    dict set strips $name $rect
+  }
+  foreach name [dict keys $cuts] {
+    if {![dict exists $strips $name]} { error "abstract: the floorplan keeps no strip free on $name" }
+  }
+
+  # The block's shapes on the layers near the strips: straps and vias of the supplies,
+  # and the signal wires, each with its net
+  set shapes [block_shapes_near $block $strips 0.2]
+
+  # Obstructions on each layer: wide outside the strip, thin inside it less the openings,
+  # and the block's own shapes near an opening or in the strip at their real size
   set output {}
   set section ""
-  set opened 0
+  set rects {}
+  set done {}
+  set kept 0
   foreach line $lines {
     set words [regexp -all -inline {\S+} $line]
     set keyword [lindex $words 0]
     if {$keyword eq "OBS"} { set section obs }
-    if {$keyword eq "END" && [llength $words] == 1} { set section "" }
-    if {$keyword eq "LAYER"} {
-      set current [lindex $words 1]
-
-      # Have the pieces left beside the pins spaced as plain wires, not as the wide
-      # metal that the whole obstruction would count as
-      if {$section eq "obs" && [dict exists $cuts $current]} {
-        set width [[[ord::get_db_tech] findLayer $current] getWidth]
-        lappend output [format "    LAYER %s DESIGNRULEWIDTH %s ;" $current [microns_of_tech $width]]
-        continue
+    if {$section eq "obs" && $keyword eq "END" && [llength $words] == 1} {
+      # Write the opened layers before the end of the obstructions
+      dict for {name boxes} $rects {
+        set strip [dict get $strips $name]
+        set bottom [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 1 }]]
+        set strip [lreplace $strip 1 1 [expr {min([lindex $strip 1], $bottom)}]]
+        set wide {}
+        set thin {}
+        foreach box $boxes {
+          set wide [concat $wide [box_minus $box $strip]]
+          set inside [box_and $box $strip]
+          if {$inside ne ""} { lappend thin $inside }
+        }
+        foreach cut [dict get $cuts $name] {
+          set remaining {}
+          foreach piece $thin { set remaining [concat $remaining [box_minus $piece $cut]] }
+          set thin $remaining
+        }
+        set spacing [widest_spacing [$tech findLayer $name]]
+        set own {}
+        foreach shape [dict get $shapes $name] {
+          lassign $shape net box
+          set near [box_and $box [box_grow $strip $spacing]]
+          foreach cut [dict get $cuts $name] cut_net [dict get $cut_nets $name] {
+            if {[box_and $box $cut] ne "" && $net ne $cut_net} {
+              error "abstract: a shape of $net at {$box} on $name lies in the opening of $cut_net"
+            }
+            if {[box_and $box [box_grow $cut $spacing]] ne ""} { set near 1 }
+          }
+          if {$near ne "" && [lsearch -exact $own $box] < 0} {
+            set inside 0
+            foreach cut [dict get $cuts $name] cut_net [dict get $cut_nets $name] {
+              if {$net eq $cut_net && [box_and $box $cut] ne ""} { set inside 1 }
+            }
+            if {!$inside} { lappend own $box }
+          }
+        }
+        lappend output "    LAYER $name ;"
+        foreach piece [concat $wide $own] { lappend output [format "      RECT  %s %s %s %s ;" {*}$piece] }
+        set width [microns_of_tech [[$tech findLayer $name] getWidth]]
+        lappend output "    LAYER $name DESIGNRULEWIDTH $width ;"
+        foreach piece $thin { lappend output [format "      RECT  %s %s %s %s ;" {*}$piece] }
+        incr kept [llength $own]
+        puts [format "abstract: %s %d wide pieces, %d thin pieces in the strip, %d of the block's shapes kept" \
+          $name [llength $wide] [llength $thin] [llength $own]]
       }
-    }
-    if {$section ne "obs" || ![dict exists $cuts $current] || $keyword ne "RECT"} {
+      set section ""
       lappend output $line
       continue
     }
-    set pieces [list [lrange $words 1 4]]
-    foreach cut [dict get $cuts $current] {
-      set remaining {}
-      foreach piece $pieces {
-        set remaining [concat $remaining [box_minus $piece $cut]]
-      }
-      set pieces $remaining
+    if {$keyword eq "LAYER"} { set current [lindex $words 1] }
+    if {$section eq "obs" && [dict exists $cuts $current]} {
+      if {$keyword eq "RECT"} { dict lappend rects $current [lrange $words 1 4] }
+      continue
     }
-    if {[llength $pieces] != 1 || [lindex $pieces 0] ne [lrange $words 1 4]} { incr opened }
-    foreach piece $pieces {
-      lappend output [format "     RECT  %s %s %s %s ;" {*}$piece]
-    }
+    lappend output $line
   }
   set channel [open $lef w]
   puts -nonewline $channel [join $output \n]
   close $channel
-  puts "abstract: [llength [dict get $cuts $layer]] pins on $layer opened through $opened obstructions"
+  puts "abstract: [llength [dict get $cuts $layer]] pins on $layer opened, $kept shapes of the block kept beside the openings"
+}
+
+# Shapes of every net on the layers that have a strip, near a strip, as {net {x1 y1 x2 y2}}
+# by layer
+proc block_shapes_near {block strips reach} {
+  set shapes {}
+  foreach name [dict keys $strips] { dict set shapes $name {} }
+  set area [box_grow [box_hull {*}[dict values $strips]] $reach]
+  foreach net [$block getNets] {
+    set boxes {}
+    if {[$net isSpecial]} {
+      foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] { set boxes [concat $boxes [shape_boxes $shape]] }
+      }
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set bbox [$wire getBBox]
+      if {$bbox ne "NULL" && $bbox ne ""} {
+        set rect [list [microns [$bbox xMin]] [microns [$bbox yMin]] [microns [$bbox xMax]] [microns [$bbox yMax]]]
+        if {[box_and $rect $area] ne ""} {
+          set iterator [odb::dbWireShapeItr]
+          set shape [odb::dbShape]
+          $iterator begin $wire
+          while {[$iterator next $shape]} { set boxes [concat $boxes [shape_boxes $shape]] }
+        }
+      }
+    }
+    foreach box $boxes {
+      lassign $box name x1 y1 x2 y2
+      if {![dict exists $shapes $name]} continue
+      set rect [list $x1 $y1 $x2 $y2]
+      if {[box_and $rect $area] eq ""} continue
+      dict lappend shapes $name [list [$net getName] $rect]
+    }
+  }
+  return $shapes
+}
+
+# Boxes of a wire shape or a via, each as {layer x1 y1 x2 y2} in microns
+proc shape_boxes {shape} {
+  if {![$shape isVia]} {
+    set layer [$shape getTechLayer]
+    if {$layer eq "NULL"} { return {} }
+    return [list [list [$layer getName] [microns [$shape xMin]] [microns [$shape yMin]] \
+      [microns [$shape xMax]] [microns [$shape yMax]]]]
+  }
+  set via [$shape getTechVia]
+  if {$via eq "NULL" && [catch {$shape getBlockVia} via]} { set via [$shape getVia] }
+  lassign [$shape getViaXY] x y
+  set boxes {}
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL"} continue
+    lappend boxes [list [$layer getName] [microns [expr {$x + [$box xMin]}]] [microns [expr {$y + [$box yMin]}]] \
+      [microns [expr {$x + [$box xMax]}]] [microns [expr {$y + [$box yMax]}]]]
+  }
+  return $boxes
+}
+
+# Widest spacing of a routing layer's spacing table, or its plain spacing
+proc widest_spacing {layer} {
+  set widest [microns_of_tech [$layer getSpacing]]
+  if {[$layer hasV55SpacingRules]} {
+    foreach row [$layer getV55SpacingTable] {
+      foreach value $row { set widest [expr {max($widest, [microns_of_tech $value])}] }
+    }
+  }
+  return $widest
+}
+
+# Overlap of two boxes, or nothing
+proc box_and {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  set x1 [expr {max($ax1, $bx1)}]
+  set y1 [expr {max($ay1, $by1)}]
+  set x2 [expr {min($ax2, $bx2)}]
+  set y2 [expr {min($ay2, $by2)}]
+  if {$x1 >= $x2 || $y1 >= $y2} { return "" }
+  list $x1 $y1 $x2 $y2
+}
+
+proc box_grow {box by} {
+  lassign $box x1 y1 x2 y2
+  list [expr {$x1 - $by}] [expr {$y1 - $by}] [expr {$x2 + $by}] [expr {$y2 + $by}]
+}
+
+proc box_hull {args} {
+  set x1 inf; set y1 inf; set x2 -inf; set y2 -inf
+  foreach box $args {
+    lassign $box bx1 by1 bx2 by2
+    set x1 [expr {min($x1, $bx1)}]
+    set y1 [expr {min($y1, $by1)}]
+    set x2 [expr {max($x2, $bx2)}]
+    set y2 [expr {max($y2, $by2)}]
+  }
+  list $x1 $y1 $x2 $y2
 }
 
 # Parts of box a outside box b, as boxes
