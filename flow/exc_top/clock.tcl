@@ -45,9 +45,10 @@ estimate_parasitics -placement
 
 # Clock the input registers that come after the mean one buffer nearer the root, so
 # that their port paths need no hold buffers. The scan controls reach every register.
-advance_input_registers clk 0 {scan_en test_mode}
+advance_input_registers clk 0 {scan_en test_mode} 12 $port_move_bound
 read_constraints $layout_sdc
 estimate_parasitics -placement
+report_port_spread clock clk {scan_en test_mode} $port_move_bound
 
 # Delay the axi_aclk tree at its root until its registers meet the clk registers of
 # the transfer. The clk tree reaches the east tail after the trunk and the slices'

@@ -71,6 +71,7 @@ if {[trim_transfer_hold $transfer_trim_margin fast]} {
 }
 report_stage_timing 5_route
 report_transfer 5_route
+report_port_spread route clk {scan_en test_mode} $port_spread_bound
 set markers [router_markers $results/reports/drc_left.rpt]
 set antennas [check_antennas -report_file $results/reports/antenna.rpt]
 set opens [check_wiring]

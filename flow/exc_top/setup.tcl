@@ -86,6 +86,12 @@ set clock_max_skew 20
 set clock_max_slew 50
 set hold_margin 10
 set scan_order_tolerance 5
+
+# Sign-off holds the registers on port paths within 50 ps of the mean. An input register
+# moves nearer the root only where it lands within 35 ps of the mean, and the routed
+# spread is marked beyond 40, leaving 10 ps for the gap between the two extractions.
+set port_move_bound 35
+set port_spread_bound 40
 set filler_cells [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 
 # Registers on both sides of the transfer between clk and axi_aclk, and the cell that
