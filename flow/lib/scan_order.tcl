@@ -146,9 +146,11 @@ proc distance {a b} {
 # flip-flop comes next. No hop then climbs by more than the tolerance, and the chain
 # does not cross the block at every leaf. Each leaf is walked along a serpentine from
 # its end nearer the previous flip-flop. Built backward, the order grows from the
-# origin toward the first flip-flop, earliest leaf first. Returns the order and the
-# number of leaves.
-proc order_run_by_leaf {flops origin backward tolerance slab} {
+# origin toward the first flip-flop, earliest leaf first. The leaf nearest the run's
+# exit, where given, ends the run whatever its arrival, so that the hop to the next
+# stop stays short: that hop carries the half period to a lock-up latch or the output
+# delay of a scan output. Returns the order and the number of leaves.
+proc order_run_by_leaf {flops origin backward tolerance slab {exit ""}} {
   set leaves [dict create]
   foreach flop $flops {
     dict lappend leaves [[$flop findITerm CLK] getNet] $flop
@@ -160,26 +162,26 @@ proc order_run_by_leaf {flops origin backward tolerance slab} {
     set arrival [lindex [clock_arrivals $clock [get_pins "[$first getName]/CLK"] slow] 1]
     lappend keyed [list $arrival [serpentine $members x 1 $slab]]
   }
+  set closing {}
+  if {$exit ne "" && [llength $keyed] > 1} {
+    set best [nearest_walk $keyed $exit]
+    set closing [lindex $keyed $best 1]
+    set keyed [lreplace $keyed $best $best]
+    if {[distance $exit [[lindex $closing 0] getLocation]] > [distance $exit [[lindex $closing end] getLocation]]} {
+      set closing [lreverse $closing]
+    }
+  }
   set remaining [lsort -real [expr {$backward ? "-increasing" : "-decreasing"}] -index 0 $keyed]
 
+  # Built backward, the run starts at its exit; built forward, it ends there
   set order {}
   set here $origin
+  if {[llength $closing] && $backward} {
+    set order [lreverse $closing]
+    set here [[lindex $closing end] getLocation]
+  }
   while {[llength $remaining]} {
-    set bound [lindex $remaining 0 0]
-    set best 0
-    set best_distance inf
-    set index 0
-    foreach item $remaining {
-      if {abs([lindex $item 0] - $bound) > $tolerance} break
-      set walk [lindex $item 1]
-      set near [expr {min([distance $here [[lindex $walk 0] getLocation]],
-                          [distance $here [[lindex $walk end] getLocation]])}]
-      if {$near < $best_distance} {
-        set best $index
-        set best_distance $near
-      }
-      incr index
-    }
+    set best [nearest_walk $remaining $here $tolerance]
     set walk [lindex $remaining $best 1]
     if {[distance $here [[lindex $walk end] getLocation]] < [distance $here [[lindex $walk 0] getLocation]]} {
       set walk [lreverse $walk]
@@ -192,7 +194,31 @@ proc order_run_by_leaf {flops origin backward tolerance slab} {
     set here [[lindex $walk end] getLocation]
     set remaining [lreplace $remaining $best $best]
   }
+  if {[llength $closing] && !$backward} {
+    set order [concat $order [lreverse $closing]]
+  }
   list $order [dict size $leaves]
+}
+
+# Index of the walk with an end nearest a location, among the {arrival walk} items, in
+# order, whose arrival lies within the tolerance of the first one's
+proc nearest_walk {items here {tolerance inf}} {
+  set bound [lindex $items 0 0]
+  set best 0
+  set best_distance inf
+  set index 0
+  foreach item $items {
+    if {abs([lindex $item 0] - $bound) > $tolerance} break
+    set walk [lindex $item 1]
+    set near [expr {min([distance $here [[lindex $walk 0] getLocation]],
+                        [distance $here [[lindex $walk end] getLocation]])}]
+    if {$near < $best_distance} {
+      set best $index
+      set best_distance $near
+    }
+    incr index
+  }
+  return $best
 }
 
 # Remove a net that drives nothing, with the buffers and inverters that fed only it
@@ -285,9 +311,9 @@ proc order_chains_by_leaf {chains {tolerance 5.0} {slab 2.16}} {
       # Build the last run back from its end, so that it ends beside the scan output,
       # whose output delay leaves half a period
       if {$index == $last} {
-        lassign [order_run_by_leaf $flops [pin_location $tail] 1 $tolerance $slab] order leaves
+        lassign [order_run_by_leaf $flops [pin_location $tail] 1 $tolerance $slab [pin_location $tail]] order leaves
       } else {
-        lassign [order_run_by_leaf $flops [net_origin $head] 0 $tolerance $slab] order leaves
+        lassign [order_run_by_leaf $flops [net_origin $head] 0 $tolerance $slab [pin_location $tail]] order leaves
       }
       incr groups $leaves
       if {$lost % 2} { incr inverters }
