@@ -311,7 +311,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   while {$net ne "NULL"} {
     set next [chain_successors $net]
     if {[llength $next] != 1} {
-      lappend broken "chain $chain forks or stops after $count flip-flops ([llength $next] successors)"
+      set loads [lmap iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        string cat [[$iterm getInst] getName] " (" [[[$iterm getInst] getMaster] getName] " " [[$iterm getMTerm] getName] ")"
+      }]
+      lappend broken "chain $chain forks or stops after $count flip-flops ([llength $next] successors) on net [$net getName] to {[join [lrange $loads 0 3] {, }]}"
       break
     }
     lassign [lindex $next 0] kind object

@@ -42,8 +42,9 @@ set bump_pitch 50.0
 set bump_pad 16.0
 set bump_origin {VSS {12.5 17.5} VDD {37.5 42.5}}
 
-# Cells kept out of placement repairs
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL*}
+# Cells kept out of placement repairs. The clock inverters serve the trees alone, whose
+# builder takes its own buffer list: a repair put a 20x one into a scan chain.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* CKINVDC*}
 set tap_master TAPCELL_ASAP7_75t_R
 set port_buffer BUFx2_ASAP7_75t_R
 set physical_cells {TAPCELL_ASAP7_75t_* FILLER*_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
