@@ -44,7 +44,7 @@ order_chains_by_leaf $scan_chains $scan_order_tolerance
 
 # Repair the scan enable and other limits, then setup and hold at both corners
 repair_design -case_ports
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_setup_margin_then $setup_margin -setup -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 global_connect

@@ -7,7 +7,7 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
 # Place once to find where the flip-flops want to be
-global_placement -timing_driven -density $place_density
+place_without_slvt -timing_driven -density $place_density
 
 # Stitch four chains of equal length, each in its own strip from west to east,
 # running north on the strip's west half and back on its east half
@@ -28,7 +28,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 
 # Place again around the chains
-global_placement -timing_driven -incremental -density $place_density
+place_without_slvt -timing_driven -incremental -density $place_density
 place_clock_gates
 
 # Buffer every port that meets logic, and have the repairs keep the buffers

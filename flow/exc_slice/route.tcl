@@ -18,7 +18,7 @@ check_antennas -report_file $results/reports/antenna_global.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_setup_margin_then $setup_margin -setup
 detailed_placement
 check_placement
 route_globally -end_incremental

@@ -59,6 +59,9 @@ set clock_max_skew 20
 set clock_max_slew 50
 set hold_margin 10
 set routed_hold_margin 5
+# Setup repair after the tree aims this far past zero without SLVT cells, and then to zero
+# with them, since placement takes none and the tree and the routes take their share
+set setup_margin 30
 set scan_order_tolerance 0
 set filler_cells [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 set upper_layer_resistance {}

@@ -11,7 +11,7 @@ set_signoff_parts -noise_cures 0 -block_copies 0
 set block [ord::get_db_block]
 
 # Place once to find where the flip-flops want to be
-global_placement -timing_driven -routability_driven -density $place_density
+place_without_slvt -timing_driven -routability_driven -density $place_density
 
 # Order the spine's core flip-flops east along the south half of the strip and back
 # west along the north half, so that the chains end beside slice 0. The flip-flops of
@@ -115,7 +115,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 puts "scan: [llength $lockups] lock-up latches"
 
 # Place again around the chains
-global_placement -timing_driven -routability_driven -incremental -density $place_density
+place_without_slvt -timing_driven -routability_driven -incremental -density $place_density
 place_clock_gates
 
 # Buffer every port that meets logic, and have the repairs keep the buffers

@@ -30,6 +30,29 @@ proc read_libraries {corners} {
   }
 }
 
+# Run a command with the SLVT cells barred
+proc without_slvt {args} {
+  set_dont_use *_ASAP7_75t_SL
+  set status [catch {uplevel 1 $args} result options]
+  unset_dont_use *_ASAP7_75t_SL
+  set_dont_use $::dont_use_cells
+  return -options $options $result
+}
+
+# Place globally with the SLVT cells barred, since the placer's timing repair sizes
+# cells before the clock tree exists, when the gates' enables read far too late. The
+# repairs after the tree take SLVT where a path needs it.
+proc place_without_slvt {args} {
+  without_slvt global_placement {*}$args
+}
+
+# Repair setup to the margin with the SLVT cells barred, then with them to zero and with
+# the given options, so that SLVT goes only where a path needs it to meet the clock
+proc repair_setup_margin_then {margin args} {
+  without_slvt repair_timing -setup -setup_margin $margin
+  repair_timing {*}$args
+}
+
 # Open a saved stage with its constraints and wire model
 proc open_stage {odb corners sdc} {
   read_libraries $corners
