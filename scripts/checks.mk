@@ -17,21 +17,33 @@ DROP_TOTAL_PCT ?= 3.0
 
 .PHONY: flat-timing clock-report drop-sum
 
-# Flat timing, each mode and corner in a session of its own
+# Flat timing, each mode and corner in a session of its own. The slice alone runs first, and the top's run
+# sets its copies beside it.
+FLAT_FIGURES := ^(flat: (totals|boundary|clocks|untimed|unit|u_slice_|top |ports |slice alone|  its ports|  no port path|MISS)|PASS |FAIL )
+
 flat-timing:
 	@mkdir -p $(CHECKS)
 	@failed=0; \
 	for mode in func shift; do \
 	  for corner in slow fast; do \
+	    alone=$(CHECKS)/flat_slice_$${mode}_$$corner; \
+	    mkdir -p $$alone; \
+	    echo "checks: flat timing of exc_slice alone, $$mode mode at the $$corner corner, log in $$alone/run.log"; \
+	    PLATFORM_DIR=$(CHECK_PLATFORM) DESIGN=exc_slice MODE=$$mode CORNER=$$corner REPORTS=$$alone \
+	      SLICE_NETLIST=$(CHECK_SLICE_FINAL)/exc_slice.v SLICE_SPEF=$(CHECK_SLICE_FINAL)/exc_slice_$$corner.spef \
+	      SDC=constraints/exc_slice.$$mode.sdc SLICE_SDC=constraints/exc_slice.$$mode.sdc \
+	      $(PNR) -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl > $$alone/run.log 2>&1 || failed=1; \
+	    grep -E '^(flat: (totals|clocks|untimed|without|MISS)|PASS |FAIL )' $$alone/run.log \
+	      || { echo "FAIL flat timing exc_slice $$mode $$corner: no verdict"; failed=1; }; \
 	    out=$(CHECKS)/flat_$${mode}_$$corner; \
 	    mkdir -p $$out; \
 	    echo "checks: flat timing, $$mode mode at the $$corner corner, log in $$out/run.log"; \
 	    PLATFORM_DIR=$(CHECK_PLATFORM) DESIGN=exc_top MODE=$$mode CORNER=$$corner REPORTS=$$out SLICE_COUNT=8 \
 	      TOP_NETLIST=$(CHECK_TOP_FINAL)/exc_top.v TOP_SPEF=$(CHECK_TOP_FINAL)/exc_top_$$corner.spef \
 	      SLICE_NETLIST=$(CHECK_SLICE_FINAL)/exc_slice.v SLICE_SPEF=$(CHECK_SLICE_FINAL)/exc_slice_$$corner.spef \
-	      SDC=constraints/exc_top.$$mode.sdc SLICE_SDC=constraints/exc_slice.$$mode.sdc \
+	      SDC=constraints/exc_top.$$mode.sdc SLICE_SDC=constraints/exc_slice.$$mode.sdc SLICE_ALONE=$$alone/summary.txt \
 	      $(PNR) -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl > $$out/run.log 2>&1 || failed=1; \
-	    grep -E '^(flat: (totals|boundary|MISS)|PASS |FAIL )' $$out/run.log || { echo "FAIL flat timing $$mode $$corner: no verdict"; failed=1; }; \
+	    grep -E '$(FLAT_FIGURES)' $$out/run.log || { echo "FAIL flat timing $$mode $$corner: no verdict"; failed=1; }; \
 	  done; \
 	done; \
 	exit $$failed

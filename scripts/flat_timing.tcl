@@ -26,6 +26,10 @@ proc must_exist {path} {
   return $path
 }
 
+proc finite {slack} {
+  expr {[string is double -strict $slack] && abs($slack) < 1e20}
+}
+
 proc figure {text} {
   puts "flat: $text"
   puts $::summary $text
@@ -34,7 +38,7 @@ proc figure {text} {
 set summary [open $reports/summary.txt w]
 
 set status [catch {
-  puts "flat: $design, mode $mode, corner $corner"
+  figure "run: $design, mode $mode, corner $corner"
 
   # Load the cells of one corner in every threshold voltage
   set tag [dict get {slow SS fast FF typ TT} $corner]
@@ -169,26 +173,156 @@ set status [catch {
     }
   }
 
-  # Worst slack at the endpoints in each slice and in the top's own logic
-  set groups [concat $slices [list $design]]
-  foreach group $groups {
-    set worst($group,max) inf
-    set worst($group,min) inf
+  # Registers and clock gates that no clock reaches
+  set clock_pins [all_registers -clock_pins]
+  set gates [get_cells -quiet -hierarchical -filter is_clock_gate]
+  set unclocked {}
+  foreach pin $clock_pins {
+    if {![llength [get_property $pin clocks]]} { lappend unclocked [get_full_name $pin] }
   }
-  foreach pin [all_registers -data_pins] {
-    set name [get_full_name $pin]
-    set group $design
-    if {[regexp {^(u_slice_\d+)/} $name -> owner] && $owner in $slices} { set group $owner }
-    foreach side {max min} {
-      set slack [get_property $pin slack_$side]
-      if {[string is double -strict $slack] && $slack < $worst($group,$side)} { set worst($group,$side) $slack }
+  foreach cell $gates {
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+      if {![llength [get_property $pin clocks]]} { lappend unclocked [get_full_name $pin] }
     }
   }
-  figure [format "%-10s %10s %10s" unit "setup ps" "hold ps"]
-  foreach group $groups {
-    figure [format "%-10s %10.1f %10.1f" [expr {$group eq $design && $design ne "exc_slice" ? "top" : $group}] \
-      $worst($group,max) $worst($group,min)]
-    if {$worst($group,max) == inf || $worst($group,min) == inf} { miss "$group has no timed register" }
+  figure "clocks: [llength $clock_pins] register clock pins and [llength $gates] clock gates, [llength $unclocked] of them without a clock"
+  if {[llength $unclocked]} {
+    miss "[llength $unclocked] register clock pins or clock gate outputs carry no clock, such as [lrange $unclocked 0 4]"
+  }
+
+  # Timing checks: data pins of registers and memories, clock gate enables and output ports
+  set checks [all_registers -data_pins]
+  foreach cell $gates {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {![get_property $pin is_clock]} { lappend checks $pin }
+    }
+  }
+  foreach port [all_outputs] { lappend checks [sta::get_port_pin $port] }
+
+  # Sort each unit's checks into timed, held constant and unconstrained
+  set units [concat $slices [list $design ports]]
+  foreach unit $units {
+    set timed($unit) 0
+    set held($unit) {}
+    set worst($unit,max) inf
+    set worst($unit,min) inf
+  }
+  set stopped {}
+  set loose {}
+  foreach {source pins} [list check $checks end [sta::endpoints]] {
+    foreach pin $pins {
+      set name [get_full_name $pin]
+      if {[info exists seen($name)]} continue
+      set seen($name) 1
+      set unit $design
+      if {[get_property $pin is_port]} {
+        set unit ports
+      } elseif {[regexp {^(u_slice_\d+)/} $name -> owner] && $owner in $slices} {
+        set unit $owner
+      }
+      if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+        lappend held($unit) $pin
+        continue
+      }
+      set setup [get_property $pin slack_max]
+      set hold [get_property $pin slack_min]
+      if {[finite $setup] && [finite $hold]} {
+        incr timed($unit)
+        set worst($unit,max) [expr {min($worst($unit,max), $setup)}]
+        set worst($unit,min) [expr {min($worst($unit,min), $hold)}]
+        continue
+      }
+
+      # A path may end at the input of a gate that a constant holds, with no check beyond it
+      set values [lmap out [get_pins -of_objects [get_property $pin instance] -filter "direction == output"] {
+        sta::pin_sim_logic_value $out
+      }]
+      if {$source eq "end" && [llength $values] && "X" ni $values} {
+        lappend stopped $pin
+      } else {
+        lappend loose $name
+      }
+    }
+  }
+  if {[llength $loose]} { miss "[llength $loose] endpoints are unconstrained, such as [lrange $loose 0 4]" }
+
+  # Cross-check with the timer's own search for unclocked registers and unconstrained endpoints
+  set text [string trim [captured {check_setup -verbose -no_clock -unconstrained_endpoints}]]
+  if {$text ne ""} { miss "check_setup: [join [lrange [split $text \n] 0 5] { / }]" }
+
+  # Worst slack of each unit
+  figure [format "%-14s %7s %8s %9s %9s" unit timed constant "setup ps" "hold ps"]
+  foreach unit $units {
+    if {$unit eq "ports" && !$timed(ports)} continue
+    set label [expr {$unit eq $design && $design ne "exc_slice" ? "top" : $unit}]
+    figure [format "%-14s %7d %8d %9.1f %9.1f" $label $timed($unit) [llength $held($unit)] $worst($unit,max) $worst($unit,min)]
+    if {!$timed($unit)} { miss "$label has no timed endpoint" }
+  }
+
+  if {$design ne "exc_slice"} {
+    # The slice alone at the same mode and corner, from its own run of this script
+    set channel [open [must_exist $::env(SLICE_ALONE)]]
+    set text [read $channel]
+    close $channel
+    if {![regexp -line "^run: exc_slice, mode $mode, corner $corner\$" $text]} {
+      error "$::env(SLICE_ALONE) is not the slice alone in mode $mode at the $corner corner"
+    }
+    if {![regexp -line {^exc_slice\s+(\d+)\s+(\d+)\s+(\S+)\s+(\S+)$} $text -> alone_timed alone_held alone_setup alone_hold]
+        || ![regexp -line {^ports\s+(\d+)\s+(\d+)\s+(\S+)\s+(\S+)$} $text -> port_timed port_held port_setup port_hold]
+        || ![regexp -line {^without port paths: setup (\S+) ps, hold (\S+) ps$} $text -> inner_setup inner_hold]} {
+      error "no figures of the slice alone in $::env(SLICE_ALONE)"
+    }
+    figure [format "%-14s %7d %8d %9.1f %9.1f" "slice alone" $alone_timed $alone_held $alone_setup $alone_hold]
+    figure [format "%-14s %7d %8d %9.1f %9.1f" "  its ports" $port_timed $port_held $port_setup $port_hold]
+    figure [format "%-14s %7s %8s %9.1f %9.1f" "  no port path" "" "" $inner_setup $inner_hold]
+
+    # A copy times the slice's inner paths as the slice alone does, and paths from the top can only be worse.
+    # The tolerance covers the clock slew at the slice's pin, which differs between the two runs.
+    set copy_tolerance 1.0
+    foreach slice $slices {
+      foreach {side label limit} [list max setup $inner_setup min hold $inner_hold] {
+        if {$worst($slice,$side) > $limit + $copy_tolerance} {
+          miss [format "%s reads %s %.1f ps, above the slice alone's %.1f ps without port paths, so the flat run misses paths inside it" \
+            $slice $label $worst($slice,$side) $limit]
+        }
+      }
+    }
+  }
+
+  # Name the source of each constant: the mode's case analysis or the netlist's tie cells
+  set channel [open $::env(SDC)]
+  set cases [lsearch -all -inline -regexp [split [read $channel] \n] {^\s*set_case_analysis\s}]
+  close $channel
+  set constants [concat {*}[lmap unit $units { set held($unit) }]]
+  foreach line $cases {
+    if {![regexp {^\s*set_case_analysis\s+\S+\s+(.*)$} $line -> objects]} { error "unparsed case analysis: $line" }
+    eval unset_case_analysis $objects
+  }
+  set by_case [llength [lsearch -all [lmap pin $constants { sta::pin_sim_logic_value $pin }] X]]
+  set by_case_stopped 0
+  foreach pin $stopped {
+    set cell [get_property $pin instance]
+    set values [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::pin_sim_logic_value $out }]
+    if {"X" in $values} { incr by_case_stopped }
+  }
+  foreach line $cases { eval $line }
+  set cause [expr {[llength $cases] ? "[join [lmap line $cases { string trim $line }] { and }] in $::env(SDC)" : "no case analysis"}]
+  figure "untimed: [expr {[llength $constants] - $by_case}] checks held constant by tie cells, $by_case by $cause"
+  figure "untimed: [llength $stopped] gate inputs end paths at gates held constant, $by_case_stopped of them by the case analysis"
+  if {$by_case_stopped < [llength $stopped]} {
+    miss "[expr {[llength $stopped] - $by_case_stopped}] gate inputs end paths at gates that tie cells hold constant, such as [lrange [lmap pin $stopped { get_full_name $pin }] 0 4]"
+  }
+
+  if {$design eq "exc_slice"} {
+    # The slice's inner paths alone, for the comparison with its copies in the top
+    set_false_path -from [all_inputs -no_clocks]
+    set_false_path -to [all_outputs]
+    set text [captured {report_worst_slack -max -digits 3}]
+    append text [captured {report_worst_slack -min -digits 3}]
+    if {![regexp {worst slack max ([-0-9.]+)} $text -> inner_setup] || ![regexp {worst slack min ([-0-9.]+)} $text -> inner_hold]} {
+      error "no worst slack without port paths"
+    }
+    figure [format "without port paths: setup %.1f ps, hold %.1f ps" $inner_setup $inner_hold]
   }
 } message]
 
