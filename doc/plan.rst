@@ -227,9 +227,16 @@ every other branch to meet them, so the spine's registers have about 430 ps of i
 265 ps at the fast one. That depth is intended, because the broadcast and the argmax cross the slice edge every
 cycle. Within the spine the registers spread over about 35 ps at the slow corner: the tail's registers of the
 transfer are about 17 ps early, where the ``axi_aclk`` tree is balanced against them. The port delays count
-from the registers' mean arrival, so the input registers that the tree reaches after the mean (about 70 in the
-head, at the far end of the tree from its root in the band) are clocked one buffer nearer the root, and their
-port paths need no hold buffers for the lateness. With the clock gates in, the spine's registers spread over
+from the registers' mean arrival, and sign-off holds every register on a port path within 50 ps of that mean at
+each corner. An input register that the tree reaches after the mean needs hold buffers on its port path for the
+lateness. Such a register is hung on the tree node whose arrival lies nearest the mean: the net that feeds its
+leaf, or a buffer of its own on the net above that, whichever is predicted to land nearer, and only where that is
+nearer than its own leaf and within 35 ps of the mean at both corners. After the move each register is measured
+again, and one that lands beyond 35 ps goes back to its leaf and keeps its hold buffers. The flow prints the
+spread of the port registers about the mean at both corners after the tree and after routing, and marks it beyond
+40 ps, leaving 10 ps for the gap between the flow's extraction and the sign-off's. The earlier rule, one whole
+buffer nearer the root for every late register, moved some of them about 70 ps and left them 52.5 ps before the
+mean at sign-off (record 16). With the clock gates in, the spine's registers spread over
 about 42 ps at the slow corner (clock report). The eight lock-up latches
 are about 33 ps early, which only the shift paths see, and the cap banks are clocked with the registers (record
 12 gives the figures by region). The ``axi_aclk`` tree is short and delayed at its root to meet the transfer.
@@ -248,6 +255,14 @@ spare.
 
 The modes are ``func`` and ``shift`` (scan shift at 100 MHz on both clocks). In ``shift`` the clock gates are open
 and the memories disabled by ``test_mode``.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+Synthesis takes all three thresholds and gives SLVT to very few cells (0.2% of the slice's). Global placement runs with the SLVT cells
+barred, since its timing repair sizes cells before the tree exists, when the gates' enables read far too late. In
+the slice, setup repair after the tree and on the global routes first aims 30 ps past zero without SLVT and then
+to zero with it. The top repairs to zero after the tree and on the global routes.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -299,6 +314,16 @@ history macro, and the outline comes out near 3:1. Turning the macro by 90 degre
 process, and filling the strip would halve the slices' utilization, so the ratio is measured at the first
 floorplan and listed as a miss with this cause.
 
+The slice's abstract (LEF) blocks every layer that the slice uses over its whole outline, its straps' ends 23 nm
+beyond it included. The strip along the pins is opened for the top's vias: M5 around each pin, M4 and M6 beside
+it, within the obstructions that the slice's floorplan keeps free of its own wires. Only the obstruction pieces
+inside that strip are written with the rule width of a plain wire, so that the top's vias fit beside the pins.
+Everywhere else the obstruction keeps its real width, and with it the wide-metal spacing, and every shape of the
+slice within the widest spacing of an opening or inside the strip (straps, their vias and signal wires) is
+written as an obstruction of its own at its real size; a shape of another net inside an opening stops the flow.
+Before this, the whole of each opened layer carried the plain-wire rule, so the top's router ended an M5 wire
+27 nm below a slice strap at slice 0's south-west corner, where the deck asks for 40 nm (record 17).
+
 The static drop limit of 3% is shared as 0.75% in the slice and 2.25% in the top. The top is fed from the chip's
 bump array (integration notes, Power): each rail's bumps lie on a 50 um grid, the two rails 25 um apart both ways,
 with a VSS column over the head. The top's M9 straps are drawn under the bump columns, three of a rail across each
@@ -321,8 +346,15 @@ flip-flop. The RTL's clock gates are opened by ``test_mode``, and those of synth
 Once the tree is built, the flip-flops of each run of one clock in a chain are ordered again by clock leaf, from
 the leaves that the tree reaches last to those it reaches first, so that each shift step goes from a later clock to
 an earlier one or stays on one leaf and needs no hold buffer. Among leaves within 5 ps of the latest left, the
-nearest goes next, which keeps the chains at about 2 to 2.5 times their placed length. Each chain keeps its
-flip-flops, its ends and its lock-up latches.
+nearest goes next, which keeps the chains at about 2 to 2.5 times their placed length. The leaf nearest a run's
+exit (a lock-up latch, the next slice or the scan output) ends the run whatever its arrival, since that hop
+carries half a period to a latch or the output delay of a scan output; one hop may then climb, which costs at most
+a hold buffer. Each chain keeps its flip-flops, its ends and its lock-up latches.
+
+Clock cells serve the trees alone. The repairs may not use the clock inverters (``CKINVDC*``), which the tree
+builder does not need either, since it takes its own buffer list: one repair had put a 20x clock inverter on a
+chain net of the placed top, where it only cost area and power. The placed check follows a chain through
+buffers, inverters and lock-up latches, so a clock inverter on a chain now stops it as a fault of the flow.
 
 ECO provisions
 --------------

@@ -111,11 +111,12 @@ Release 1.1 has the function, outlines, pins, pin order and memories of release 
 workload, so both measure power alike. It differs in synthesis (clock gating), in the clock and scan stages of
 the layout, and in the ECO's netlist change, which now starts from the gated slice.
 
-To rebuild release 1.0, check out its tag in a clone of its own and run its own command, which set the layout's
+To rebuild release 1.0, check out its commit, 072a7f8, in a clone of its own (a clone may hold no tags, so the
+commit is named rather than the tag) and run its own command, which set the layout's
 threads on the command line (the Makefile of 1.0 did not fix them):
 
 ```
-git clone <this repository> exc-1.0 && cd exc-1.0 && git checkout 1.0
+git clone <this repository> exc-1.0 && cd exc-1.0 && git checkout 072a7f8
 make -j 2 signoff SIGNOFF_CORES=7 THREADS=7
 ```
 
