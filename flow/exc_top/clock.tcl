@@ -64,9 +64,11 @@ order_chains_by_leaf $scan_chains $scan_order_tolerance
 
 # Repair the scan enable and other limits, then setup and hold at both corners. Hold
 # between the clocks waits for the last balance of the axi_aclk root after routing.
+# No SLVT cells here: the estimate reads the band's paths up to 130 ps worse than the routes
+# do, and its repair had swapped about 400 cells that the routed top did not need.
 repair_design -case_ports
 defer_transfer_hold
-repair_timing -setup -hold -hold_margin $hold_margin
+without_slvt repair_timing -setup -hold -hold_margin $hold_margin
 restore_transfer_hold
 join_fences
 detailed_placement

@@ -24,7 +24,7 @@ global_route -start_incremental
 # tree, which would buffer paths that the extraction finds met.
 balance_transfer -global_routing
 repair_design
-repair_timing -setup
+repair_setup_margin_then 0 -setup
 join_fences
 detailed_placement
 check_placement
@@ -48,6 +48,7 @@ detailed_route -output_drc $results/reports/drc.rpt -verbose 1
 # last time, and stop on what the router leaves
 set west_inputs [get_ports -filter "direction == input" {wgt_* slot_strobe cap_* rst_n scan_* test_mode}]
 set_input_delay {*}[at_mean_arrival clk] -min -$port_hold_extra $west_inputs
+widen_transfer_hold $transfer_extraction_gap
 repair_routed_timing -skip_design -hold_margin $routed_hold_margin \
   -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 set_input_delay {*}[at_mean_arrival clk] -min 0 $west_inputs
@@ -69,6 +70,7 @@ if {[trim_transfer_hold $transfer_trim_margin fast]} {
 } else {
   route_globally -end_incremental
 }
+narrow_transfer_hold
 report_stage_timing 5_route
 report_transfer 5_route
 report_port_spread route clk {scan_en test_mode} $port_spread_bound

@@ -107,6 +107,12 @@ set routed_hold_margin 10
 set port_hold_extra 5
 set last_hold_margin 5
 
-# A transfer hold buffer goes only with 20 ps to spare without it: the sign-off's extraction
-# read these paths up to 15 ps worse than the router's after a trim at 5 ps
-set transfer_trim_margin 20
+# The constraints' hold uncertainty between the clocks. The sign-off's extraction reads the
+# clk trunk's long M6 wires with more capacitance, its coupling at their far ends, than the
+# flow's: the tail's clk registers come up to 19.1 ps later there (record 17), which only
+# hold from axi_aclk to clk loses. The routed repair and the trim time that direction with
+# 20 ps more uncertainty, and a transfer hold buffer goes with 5 ps to spare without it,
+# for the load that it takes with it.
+set transfer_hold_uncertainty 58
+set transfer_extraction_gap 20
+set transfer_trim_margin 5

@@ -451,6 +451,18 @@ proc restore_transfer_hold {} {
   unset_path_exceptions -hold -from [get_clocks axi_aclk] -to [get_clocks clk]
 }
 
+# Hold from axi_aclk to clk with the extraction gap added to the constraints' uncertainty
+# between the clocks, and back to the constraints' own. The sign-off's extraction reads
+# the long M6 wires of the clk trunk later than the flow's, by up to the gap at the tail.
+proc widen_transfer_hold {gap} {
+  set_clock_uncertainty -from [get_clocks axi_aclk] -to [get_clocks clk] -hold \
+    [expr {$::transfer_hold_uncertainty + $gap}]
+}
+
+proc narrow_transfer_hold {} {
+  set_clock_uncertainty -from [get_clocks axi_aclk] -to [get_clocks clk] -hold $::transfer_hold_uncertainty
+}
+
 # Take out the hold buffers between the two clocks whose worst early path would still
 # keep the margin without them, by their own delay on it, the one with the most to
 # spare first. The repair places buffers a whole delay at a time, and paths with
