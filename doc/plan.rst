@@ -244,7 +244,10 @@ are about 33 ps early, which only the shift paths see, and the cap banks are clo
 The chip must deliver the two clock pins within 50 ps of each other (integration notes). The constraints add that
 skew to the setup and hold uncertainty of every path between the two clocks, at both corners. Hold between the
 two clocks is repaired only after the last balance of the ``axi_aclk`` root, on extracted wires, and the hold
-buffers that a path would not need are then taken out again. All other hold is repaired after the tree with a
+buffers that a path would not need are then taken out again with 5 ps to spare. The sign-off's extraction reads
+the ``clk`` trunk's long M6 wires with more capacitance than the flow's, its coupling at their far ends, so the
+tail's ``clk`` registers come up to 19.1 ps later there (record 17). Only hold from ``axi_aclk`` to ``clk`` loses
+by it, and the flow's repair and trim time that direction with 20 ps more uncertainty than the constraints give. All other hold is repaired after the tree with a
 10 ps margin and again after routing with 5 ps, and not on the global routes, whose estimate reads the band's
 paths from the slices up to 50 ps worse than after the tree.
 
