@@ -26,6 +26,14 @@ proc must_exist {path} {
   return $path
 }
 
+# Tell whether a cell's output pin reaches an input pin or a port
+proc drives_anything {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {![llength $net]} { return 0 }
+  expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+        || [llength [get_ports -quiet -of_objects $net]]}
+}
+
 proc finite {slack} {
   expr {[string is double -strict $slack] && abs($slack) < 1e20}
 }
@@ -209,6 +217,7 @@ set status [catch {
   }
   set stopped {}
   set loose {}
+  set dangling {}
   foreach {source pins} [list check $checks end [sta::endpoints]] {
     foreach pin $pins {
       set name [get_full_name $pin]
@@ -233,6 +242,13 @@ set status [catch {
         continue
       }
 
+      # A cell output that drives nothing ends a path but carries no check
+      if {$source eq "end" && ![get_property $pin is_port] && [get_property $pin direction] eq "output"
+          && ![drives_anything $pin]} {
+        lappend dangling $name
+        continue
+      }
+
       # A path may end at the input of a gate that a constant holds, with no check beyond it
       set values [lmap out [get_pins -of_objects [get_property $pin instance] -filter "direction == output"] {
         sta::pin_sim_logic_value $out
@@ -245,6 +261,7 @@ set status [catch {
     }
   }
   if {[llength $loose]} { miss "[llength $loose] endpoints are unconstrained, such as [lrange $loose 0 4]" }
+  figure "untimed: [llength $dangling] cell outputs drive nothing[expr {[llength $dangling] ? [format {, such as %s} [lrange $dangling 0 4]] : {}}]"
 
   # Cross-check with the timer's own search for unclocked registers and unconstrained endpoints
   set text [string trim [captured {check_setup -verbose -no_clock -unconstrained_endpoints}]]
