@@ -33,6 +33,12 @@ Run   Commit       Stage reached    Level       WNS (ps)  TNS (ps)  Hold      Ov
 16    fec8992      sign-off         slice       +46.6     0         +6.0      0         0      3,142
 16    fec8992      sign-off         top         +100.5    0         +0.4      0         2 (6)  2,687
 16    fec8992      sign-off         ECO slice   +45.1     0         +12.1     0         0      3,397
+17    d177bec      sign-off (7)     top         +100.8    0         -7.1 (8)  0         0      \-
+17    9f4eb26      sign-off (7)     top         +96.7     0         +8.8      0         \-     \-
+17    d66e0aa      sign-off         slice       +70.4     0         +4.2      0         0      3,126
+17    d66e0aa      sign-off         top         +96.7     0         +8.8      0         0      2,662
+17    d66e0aa      sign-off         ECO slice   +51.4     0         +13.3     0         0      3,397
+17    d66e0aa      sign-off         ECO top     +96.7     0         +8.8      0         0      2,662
 ====  ===========  ===============  ==========  ========  ========  ========  ========  =====  ===========
 
 (1) with ideal clocks and fan-out wires only; synthesis's own layout estimate met the period at both levels.
@@ -42,6 +48,10 @@ Run   Commit       Stage reached    Level       WNS (ps)  TNS (ps)  Hold      Ov
 (5) its drop and power were measured with every slice at 0 mW, because the slice's report was being rewritten
     (record 12).
 (6) two M5 spacing markers at the south-west corner of slice 0, and port skew 52.5 ps against 50 (record 16).
+(7) the top alone on the working build, with ``--only``: clocks, slack, electrical and drc for d177bec; clocks,
+    slack and electrical for 9f4eb26 (record 17).
+(8) at the fast corner, on 6 hold paths from ``axi_aclk`` to ``clk`` that the sign-off's extraction reads later
+    than the flow's (record 17).
 
 Records
 -------
@@ -63,3 +73,5 @@ Records
 * 14-release.rst: release 1.0, the release run of all four levels, the own checks and the hand-off
 * 15-power-baseline.rst: release 1.0's power by class, its flip-flops and their enables, and its hold buffers
 * 16-release-1.1-run.rst: the power recovery of 1.1 and its first release run, with the top's two failures
+* 17-release-1.1.rst: the fixes of the top's port skew, the slice abstract, the placed chain check, SLVT and the
+  transfer's extraction gap, and the release run of 1.1

@@ -14,46 +14,46 @@ interface to the east.
 
 ## Targets and results
 
-Figures come from the release run of release 1.0: `make -j 2 signoff` from an empty build folder in a fresh
-clone of commit 072a7f8 (tag `1.0`, record 14), unless the last column names another run (records in `runs/`).
-Memory timing rests on typical-only views, so slack and drop are estimates.
+Figures come from the release run of release 1.1: `make -j 2 signoff SIGNOFF_RECORD=--record` from an empty build
+folder in a fresh clone of commit d66e0aa (tag `1.1`, record 17), unless the last column names another run
+(records in `runs/`). Memory timing rests on typical-only views, so slack and drop are estimates.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, all modes and corners, extracted | no negative slack | slice +50.7 / +3.7 ps, top +60.7 / +7.3 ps (setup / hold) | release run |
-| Flat timing across both levels | no negative slack | +43.6 ps setup, +8.4 ps hold | release run |
+| Core clock, all modes and corners, extracted | no negative slack | slice +70.4 / +4.2 ps, top +96.7 / +8.8 ps (setup / hold) | release run |
+| Flat timing across both levels | no negative slack | +66.2 ps setup (slow corner), +2.4 ps hold (fast corner) | release run |
 | Throughput | at most 128.2 cycles a vector | 128.00 | release run, bench `workload` |
-| Slice cells | about 26,000 | 20,699 synthesized, 22,566 placed | release run, record 12 |
-| Spine cells | about 14,000 | 11,094 synthesized, 19,405 placed | release run, record 12 |
-| Slice utilization | 52% | 52.9% placed | release run |
-| SLVT share | at most 35% | 2.5% | closing run, record 12 |
+| Slice cells | about 26,000 | 16,531 synthesized, 18,228 placed | release run |
+| Spine cells | about 14,000 | 10,038 synthesized, 14,849 placed | release run |
+| Slice utilization | 52% | 49.3% placed (listed miss) | release run |
+| SLVT share | at most 35% | slice 0.6%, spine 0.8% | release run, final DEFs |
 | Broadcast depth | at most 6 cycles, equal | 3 cycles to all eight slices | release run |
-| Transfer skew, clk to axi_aclk | within 30 ps | 15.4 ps slow, 21.8 ps fast | release run |
+| Transfer skew, clk to axi_aclk | within 30 ps | 16.6 ps slow, 5.6 ps fast | release run |
+| Port skew | within 50 ps of the mean | 22.1 ps | release run |
 | Outline | about 4.5:1 | 484.272 x 210.060 um, 2.31:1 (listed miss) | release run |
 | Die area | at most 9,700 and 102,500 um2 | 9,680 and 101,726 um2 | release run |
 | Channels between slices | at most 10 um | 2.16 um | release run |
-| Static IR drop | 0.75% slice, 2.25% top, 3% in all | 0.49%, 1.27% (VDD), 1.77% in all | release run |
+| Static IR drop | 0.75% slice, 2.25% top, 3% in all | 0.49%, 1.26% (VDD), 1.76% in all | release run |
+| Power on the workload | slice at most 19.8 mW, top at most 178 mW (release 1.1) | 19.10 mW, 171.86 mW with the slices | release run |
 | Line and branch coverage | 90% each | top 99.8% and 98.8%, slice 100% and 97.1% | release run |
 | Mutants caught | 85% of all, 70% of control | top 28 of 30 and 17 of 20, slice 30 of 30 and 18 of 20 | release run |
-| ECO slice, setup / hold | no negative slack | +37.2 / +12.9 ps, drop 0.49%, 21.53 mW | release run |
-| ECO top, setup / hold | no negative slack | +60.7 / +7.3 ps, drop 1.28% (VDD), 192.22 mW | release run |
-| ECO flat timing, drop sum, scan flush | as for the frozen levels | +28.9 / +8.4 ps, 1.770%, every chain (1,074 and 9,638 at most) | release run |
+| ECO slice, setup / hold | no negative slack | +51.4 / +13.3 ps, drop 0.49%, 19.64 mW | release run |
+| ECO top, setup / hold | no negative slack | +96.7 / +8.8 ps, drop 1.27% (VDD), 176.21 mW | release run |
+| ECO flat timing, drop sum, scan flush | as for the frozen levels | +42.8 / +2.3 ps, 1.761%, every chain (1,074 and 9,638 flip-flops at most) | release run |
 
 ## Status
 
-Release 1.1 is not released. Its release run on commit fec8992 (record 16) signed off both slices, with the
-slice at 19.00 mW and the top with its slices at 171.08 mW on the workload against 20.99 and 187.91 mW, and the
-spine's hold buffers down from 4,602 to 1,292. The top failed two checks: port skew, where 11 input registers
-clocked one tree buffer nearer the root now come up to 52.5 ps before the registers' mean (at most 50), and two
-M5 spacing markers at the south-west corner of slice 0. Both are open. The table above and the paragraphs below
-give release 1.0.
+Release 1.1 (tag `1.1`, commit d66e0aa) recovers power with the function, outlines, pins, pin order and memories
+of release 1.0. Its release run signed off three of the four levels: `exc_slice`, `exc_top` and `exc_slice_eco`
+read SIGNOFF PASS, and `exc_top_eco` reads SIGNOFF OPEN with frozen open on its 'tool:' row alone (record 17).
+The slice draws 19.10 mW and the top with its slices 171.86 mW on the workload, against 20.99 and 187.91 mW at
+1.0, and the spine keeps 1,439 hold buffers against 4,602. Every own check of both databases passed in the same
+run: four-state, placed checks, flat timing in both modes at both corners, the clock report with the transfer
+bound and the gates, the scan flush of every chain at both levels and the drop sum. `make handoff` wrote both
+databases. CI (`.ci/run`) passed on the same commit in 493 s.
 
-Release 1.0 (tag `1.0`, commit 072a7f8). Its release run signed off three of the four levels: `exc_slice`,
-`exc_top` and `exc_slice_eco` read SIGNOFF PASS, and `exc_top_eco` reads SIGNOFF OPEN with 30 checks passed and
-frozen open (record 14). Every own check of both databases passed in the same run: four-state, placed checks,
-flat timing in both modes at both corners, the clock report with the transfer bound, the scan flush of every
-chain at both levels and the drop sum. `make handoff` wrote GDS, LEF, Liberty, netlist, SPEF and SDC of all four
-databases with their manifests. CI passed on the same commit in 789 s.
+Release 1.0 (commit 072a7f8, tag `1.0`) signed off the same three levels, with `exc_top_eco` OPEN on the same
+tool row (record 14).
 
 RTL freeze: the RTL of commit 4067502 is frozen. The element-pattern gain ECO is a patch on it (`eco/`), which
 make applies to a copy, so the frozen and the ECO design build from one checkout. The ECO's plan was reviewed
@@ -63,15 +63,21 @@ gain but 0 (record 13).
 
 Open, in `signoff/pending`:
 
-- `exc_top_eco:frozen:run`, a 'tool:' row. The command refuses a `[frozen]` start that equals the final layout
-  ("frozen.start is the final layout itself", again with signoff 1.6d), and the ECO top keeps the frozen top's
-  layout byte for byte because its timing held on the ECO slice's views (+60.7 / +7.3 ps). `make
-  eco-top-unchanged` stands in and passed in the release run.
+- `exc_top_eco:frozen:run`, a 'tool:' row, tried again in the release run of 1.1. The command refuses a `[frozen]`
+  start that equals the final layout ("frozen.start is the final layout itself", with signoff 1.6d), and the ECO
+  top keeps the frozen top's layout byte for byte because its timing held on the ECO slice's views (+96.7 /
+  +8.8 ps). `make eco-top-unchanged` stands in and passed in the release run.
 - The outline ratio, 2.31:1 against about 4.5:1 (design review R9), set by the upright 84 um history memory.
+- The slice's utilization, 49.3% in the outline held from 1.0, since clock gating took out about 4,100
+  multiplexer cells.
+- Hold buffers on scan inputs: 6 in the slice against at most 5, and 278 in the spine against at most 213 (167 in
+  record 16); the count moved between 186 and 340 over the layouts tried (record 17).
+- The transfer's 228 hold buffers, not all shown needed: the sign-off's extraction reads the `clk` trunk later
+  than the flow's, so the flow keeps a margin derived from the measured gap (record 17).
 
-Weaknesses found and left open are listed in record 12 (hold buffers on scan inputs and on the clock transfer,
-the long moves of the detailed placer) and record 13 (chains lengthened at their ends, the rtl check's partial
-proof of the gain table, the close check's start at `bc_close`).
+Weaknesses found and left open are listed in record 12 (the long moves of the detailed placer), record 13
+(chains lengthened at their ends, the rtl check's partial proof of the gain table, the close check's start at
+`bc_close`) and record 17 (a single sign-off DRC run samples 216 of the top's 1,078 windows).
 
 ## Building and testing
 
@@ -90,8 +96,8 @@ make handoff     # GDS, LEF, Liberty, netlist, SPEF and SDC of the frozen and th
 
 `build/` holds every result and is never committed. Make it a link to a folder outside the checkout if you like.
 
-The release run is `make -j 2 signoff SIGNOFF_RECORD=--record` from an empty `build/`, which takes about two
-hours on 15 cores and writes each level's main figures into `runs/signoff.csv`. Without `SIGNOFF_RECORD` each
+The release run is `make -j 2 signoff SIGNOFF_RECORD=--record` from an empty `build/`, which took about
+76 minutes on 15 cores in the release run of 1.1 and writes each level's main figures into `runs/signoff.csv`. Without `SIGNOFF_RECORD` each
 level's record check compares the run with that file instead. The
 layout runs at 7 threads, fixed in `flow/flow.mk`, because the placer's and router's results depend on the thread
 count. A setting on the command line can't change it. Synthesis gives the same netlist at any thread count, and
@@ -99,13 +105,15 @@ the sign-off command's `-j` (`SIGNOFF_CORES`, 7 by default) changes only its run
 
 ## Releases
 
-Each release is a tag on its release commit. A release run builds that commit from an empty `build/`, and its
-record in `runs/` gives the figures. Tag `1.0` is on commit 072a7f8.
+Each release is a commit, named in the table, with a tag beside it. A release run builds that commit from an
+empty `build/`, and its record in `runs/` gives the figures. Tag `1.0` is on commit 072a7f8 and tag `1.1` on
+d66e0aa; a clone may hold no tags, so the commits are named.
 
 | Release | Commit | What changed | Verdicts of the release run |
 | --- | --- | --- | --- |
 | 1.0 | 072a7f8 | first sign-off, with the element-pattern gain ECO | `exc_slice` PASS, `exc_top` PASS, `exc_slice_eco` PASS, `exc_top_eco` OPEN (tool row) |
-| 1.1 (not released) | fec8992, its first release run | power recovery: clock gates of synthesis on shared enables, scan chains ordered by clock leaf, late input registers clocked nearer the root, hold repaired on extracted wires | `exc_slice` PASS, `exc_slice_eco` PASS, `exc_top` FAIL (clocks, drc), `exc_top_eco` FAIL (clocks, drc; frozen open); own checks stopped at check-placed (record 16) |
+| 1.1, first run (not released) | fec8992 | power recovery: clock gates of synthesis on shared enables, scan chains ordered by clock leaf, late input registers clocked nearer the root, hold repaired on extracted wires | `exc_slice` PASS, `exc_slice_eco` PASS, `exc_top` FAIL (clocks, drc), `exc_top_eco` FAIL (clocks, drc; frozen open); own checks stopped at check-placed (record 16) |
+| 1.1 | d66e0aa | as above, with input registers moved only within 35 ps of the mean, the slice abstract's straps at their real width, clock inverters kept out of the repairs, SLVT kept out of placement, and the transfer's hold timed with the extraction gap | `exc_slice` PASS, `exc_top` PASS, `exc_slice_eco` PASS, `exc_top_eco` OPEN (tool row); every own check passed (record 17) |
 
 Release 1.1 has the function, outlines, pins, pin order and memories of release 1.0, and the same testbench and
 workload, so both measure power alike. It differs in synthesis (clock gating), in the clock and scan stages of
@@ -118,6 +126,13 @@ threads on the command line (the Makefile of 1.0 did not fix them):
 ```
 git clone <this repository> exc-1.0 && cd exc-1.0 && git checkout 072a7f8
 make -j 2 signoff SIGNOFF_CORES=7 THREADS=7
+```
+
+Release 1.1 rebuilds with the release command in a clone of commit d66e0aa:
+
+```
+git clone <this repository> exc-1.1 && cd exc-1.1 && git checkout d66e0aa
+make -j 2 signoff SIGNOFF_RECORD=--record
 ```
 
 ## Contents
