@@ -92,7 +92,8 @@ figure = "bench_vector_cycles"
 max = 128.2
 
 # Outline: four columns of two slices at their 52% outline, channels within 10 um, and the
-# spine's head, band and tail; 484.3 x 210.1 um (101,726 um2) at the first full pass
+# spine's head, band and tail. With release 1.1's slices it was 484.3 x 210.1 um
+# (101,726 um2); with slices of 319 rows by 106.272 um about 483.8 x 200.9 um (97,200 um2)
 [[goal]]
 figure = "die_area_um2"
-max = 102500
+max = 97500
