@@ -44,8 +44,8 @@ foreach inst [$block getInsts] {
 }
 report_check placed [expr {$unplaced == 0}] "$unplaced instances unplaced"
 
-# Check utilization of the slice, which may not grow above the plan's 52% and its margin. The
-# outline stays that of release 1.0, sized at 52%, so fewer cells leave it lower.
+# Check utilization of the slice from both sides: the outline is sized for the plan's 52%,
+# and the area goal alone would pass an outline a little too large
 if {$level eq "exc_slice"} {
   set area 0.0
   foreach inst [$block getInsts] {
@@ -53,8 +53,8 @@ if {$level eq "exc_slice"} {
     set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
   set used [expr {100 * $area / $core_area}]
-  report_check utilization [expr {$used <= 54}] \
-    [format "%.1f%% of the core (cells, taps and macros), at most 52 + 2" $used]
+  report_check utilization [expr {$used >= 52.0 && $used <= 54}] \
+    [format "%.2f%% of the core (cells, taps and macros), from 52 to 52 + 2" $used]
 }
 
 # Check every supply pin is on its net and each supply net is one piece

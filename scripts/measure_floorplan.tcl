@@ -58,7 +58,7 @@ if {$level eq "exc_top"} {
   set height [microns [$die dy]]
   set ratio [expr {$width / $height}]
   figure top_outline_um [format "%.3f x %.3f" $width $height] "" ""
-  figure top_aspect_ratio [format %.2f $ratio] "about 4.5" \
+  figure top_aspect_ratio [format %.3f $ratio] "about 4.5" \
     [expr {abs($ratio - 4.5) <= 0.45 ? "met" : "missed, listed in the plan"}]
 
   # SLVT share of all cells, each slice counted eight times

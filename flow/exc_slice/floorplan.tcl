@@ -39,13 +39,19 @@ initialize_floorplan -die_area [list 0 0 $core_width $core_height] \
   -core_area [list 0 0 $core_width $core_height] -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 
-# Place the history memory as a column at the west edge, centred in height, which
-# leaves 3.36 um of rows with taps above and below it
+# Place the history memory as a column at the west edge, as near the centre in height as
+# the 48 nm M4 track step allows, so that its M4 pins stay on tracks
 set history [lindex [instances_of $history_master] 0]
 set steering [lindex [instances_of $steering_master] 0]
 set history_width [microns [[$history getMaster] getWidth]]
 set history_height [microns [[$history getMaster] getHeight]]
-set history_margin [expr {($core_height - $history_height) / 2}]
+set m4_step 0.048
+set history_margin [expr {round(($core_height - $history_height) / 2 / $m4_step) * $m4_step}]
+if {$history_margin < 2 * $row_height} {
+  error "floorplan: [format %.3f $history_margin] um below the history memory leaves no row beside its halo"
+}
+puts [format "floorplan: history memory at y %.3f um, %.3f um below and %.3f um above it" \
+  $history_margin $history_margin [expr {$core_height - $history_height - $history_margin}]]
 
 # Mirror the history memory so that its pins, all on one edge, face the logic to the east
 place_macro -macro_name [$history getName] -location [list 0 $history_margin] \
@@ -82,16 +88,26 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the grid with M6 straps symmetric about the centre line, so that R0 and MX copies
-# present the same straps to the top
+# present the same straps to the top. Straps alternate VDD and VSS every half pitch, one of
+# them on the centre line, from the lowest step clear of the pin strip up to its mirror. Each
+# net gets its own count, since the last pair of a plain pitch would overhang the mirror.
 set strap_pitch 5.4
 set m6_width 0.288
-set m6_offset [expr {fmod($core_height / 2, $strap_pitch)}]
+set strap_step [expr {$strap_pitch / 2}]
+set m6_offset [expr {fmod($core_height / 2, $strap_step)}]
+if {$m6_offset < $pin_access_depth + $m6_width} { set m6_offset [expr {$m6_offset + $strap_step}] }
+set m6_steps [expr {round(($core_height - 2 * $m6_offset) / $strap_step)}]
+if {$m6_steps % 2} { error "floorplan: M6 straps at $m6_offset um take an odd $m6_steps steps" }
+puts [format "floorplan: %d M6 straps from %.3f to %.3f um" \
+  [expr {$m6_steps + 1}] $m6_offset [expr {$core_height - $m6_offset}]]
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.8
-add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing [expr {$strap_pitch / 2 - $m6_width}] \
-  -pitch $strap_pitch -offset $m6_offset
+add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $strap_pitch -offset $m6_offset \
+  -number_of_straps [expr {$m6_steps / 2 + 1}] -nets VDD
+add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $strap_pitch \
+  -offset [expr {$m6_offset + $strap_step}] -number_of_straps [expr {$m6_steps / 2}] -nets VSS
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -115,14 +131,17 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
     }
   }
 }
-set tracks {}
-for {set x [expr {0.012 + ceil(($pin_left - 0.012) / 0.048) * 0.048}]} {$x <= $pin_right} {set x [expr {$x + 0.048}]} {
+set reference_right [expr {$pin_reference_width - $steering_width - $pin_channel}]
+set reference_tracks {}
+for {set x [expr {0.012 + ceil(($pin_left - 0.012) / 0.048) * 0.048}]} {$x <= max($pin_right, $reference_right)} {set x [expr {$x + 0.048}]} {
   set free 1
   foreach span $blocked {
     if {$x > [lindex $span 0] - 0.12 && $x < [lindex $span 1] + 0.12} { set free 0 }
   }
-  if {$free} { lappend tracks $x }
+  if {$free} { lappend reference_tracks $x }
 }
+set tracks [lmap x $reference_tracks { expr {$x <= $pin_right ? $x : [continue]} }]
+set reference_tracks [lmap x $reference_tracks { expr {$x <= $reference_right ? $x : [continue]} }]
 
 # Order the pins west to east as the column registers feed them
 set pin_groups {
@@ -158,18 +177,30 @@ if {[llength $missing]} {
   error "floorplan: ports missing from the pin order: $missing"
 }
 
-# Spread the pins evenly over the free tracks
+# Spread the pins evenly over the free tracks of the reference outline. Pins past the
+# narrower edge move west, each at least two tracks from the next.
 set count [llength $ordered]
-set spacing [expr {double([llength $tracks] - 1) / ($count - 1)}]
-if {$spacing < 2} { error "floorplan: $count pins need more than [llength $tracks] free tracks" }
+set spacing [expr {double([llength $reference_tracks] - 1) / ($count - 1)}]
+if {$spacing < 2} { error "floorplan: $count pins need more than [llength $reference_tracks] free tracks" }
+set slots {}
+for {set i 0} {$i < $count} {incr i} { lappend slots [expr {round($i * $spacing)}] }
+set limit [expr {[llength $tracks] - 1}]
+for {set i [expr {$count - 1}]} {$i >= 0} {incr i -1} {
+  set slot [expr {min([lindex $slots $i], $limit)}]
+  lset slots $i $slot
+  set limit [expr {$slot - 2}]
+}
+if {[lindex $slots 0] < 0} { error "floorplan: $count pins need more than [llength $tracks] free tracks" }
 set pin_length 0.24
+set moved 0
 for {set i 0} {$i < $count} {incr i} {
-  set x [lindex $tracks [expr {round($i * $spacing)}]]
+  set x [lindex $tracks [lindex $slots $i]]
+  if {$x != [lindex $reference_tracks [expr {round($i * $spacing)}]]} { incr moved }
   place_pin -pin_name [lindex $ordered $i] -layer $pin_layer -location [list $x [expr {$pin_length / 2}]] \
     -pin_size [list 0.024 $pin_length]
 }
-puts [format "floorplan: %d pins on %s from %.2f to %.2f um, one in %.1f tracks" \
-  $count $pin_layer $pin_left $pin_right $spacing]
+puts [format "floorplan: %d pins on %s from %.2f to %.2f um, one in %.1f tracks, %d moved west of their place on a %.3f um outline" \
+  $count $pin_layer $pin_left $pin_right $spacing $moved $pin_reference_width]
 
 # Keep the slice's own wires out of a strip along the pins, on the pin layer between
 # the pins and on the layers beside it throughout, so that the top's router may land

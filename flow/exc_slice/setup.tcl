@@ -42,9 +42,15 @@ set port_buffer BUFx2_ASAP7_75t_R
 set physical_cells {TAPCELL_ASAP7_75t_* FILLER*_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
 
 # Floorplan
-set rows 336
+# The history memory (84.0 um) and a row of halo above and below it need 314 rows, and the top
+# keeps its highest bump row only with slices of 319 rows or more. At 319 rows, release 1.1's
+# 4,772 um2 of placed cells, taps and memories fill 52.1% of a 106.272 um width.
+set rows 319
 set utilization 0.52
-set outline_width 106.704
+set outline_width 106.272
+
+# Pins keep the places that release 1.1's 106.704 um outline gave them, where the edge allows
+set pin_reference_width 106.704
 set scan_chains 4
 
 # Placement

@@ -40,9 +40,12 @@ dict for {region value} $area {
 # which are kept for the slices' pin escapes and the grid, so the band needs 22 um.
 # Routed with its repair and hold buffers, about 1,000 nets cross the band beside
 # column 0, where 80 rows gave the global router 1,082 tracks and it overflowed. At
-# 104 rows the band holds 1,400 tracks, so the crossing fills 71% of them.
+# 104 rows the band holds 1,400 tracks, so the crossing fills 71% of them. The band takes
+# 106 rows, since the M6 pins of release 1.1 hold the M6 straps on 2.7 um steps from 1.0 um:
+# at 104 rows one strap crossed the north slices' edge and left 80 V6 spacing faults, and at
+# 106 that edge lies 0.62 um above the strap's centre.
 set row_height 0.27
-set band_height [expr {104 * $row_height}]
+set band_height [expr {106 * $row_height}]
 
 # Keep one row clear above and below the slices, whose rails and strap vias reach
 # 23 nm past their outline
@@ -80,6 +83,19 @@ puts [format "floorplan: head %.3f um, slice pitch %.3f um (channel %.3f um), ba
 
 initialize_floorplan -die_area [list 0 0 $core_width $core_height] \
   -core_area [list 0 0 $core_width $core_height] -site asap7sc7p5t
+
+# Count the bumps whose whole pad lies on the die, since a lower top loses a bump row
+foreach {net origin} $bump_origin {
+  lassign $origin first_x first_y
+  set bumps 0
+  for {set y $first_y} {$y + $bump_pad / 2 <= $core_height} {set y [expr {$y + $bump_pitch}]} {
+    for {set x $first_x} {$x + $bump_pad / 2 <= $core_width} {set x [expr {$x + $bump_pitch}]} { incr bumps }
+  }
+  puts "floorplan: $bumps $net bumps on the die, [dict get $bump_counts $net] planned"
+  if {$bumps < [dict get $bump_counts $net]} {
+    error "floorplan: $bumps $net bumps fit the die, fewer than the [dict get $bump_counts $net] planned"
+  }
+}
 source $platform/openRoad/make_tracks.tcl
 
 # Place slice 2c north of the band in R0 and slice 2c+1 south of it in MX, so that
@@ -213,8 +229,9 @@ if {[llength $west] + [llength $east] != $signal_ports} {
   error "floorplan: [expr {$signal_ports - [llength $west] - [llength $east]}] ports have no edge"
 }
 
-# Put every signal pin where release 1.0 has it, so that the integration's pin plan holds.
-# The placer of pins would follow the new netlist's cells and move them.
+# Put every signal pin where release 1.1 has it, so that the integration's pin plan holds,
+# the east pins moved onto the narrower outline's edge. The placer of pins would follow the
+# new netlist's cells and move them.
 source [file join [file dirname [info script]] pins.tcl]
 set tech [ord::get_db_tech]
 set held 0
@@ -233,7 +250,7 @@ foreach pin $held_pins {
   incr held
 }
 if {$held != $signal_ports} { error "floorplan: $held pins held of $signal_ports signal ports" }
-puts "floorplan: $held pins where release 1.0 has them"
+puts "floorplan: $held pins where release 1.1 has them, the east ones on the new east edge"
 
 # Swap in scan flip-flops and tie their supplies, then fill the fences
 swap_scan_flops scan_en

@@ -41,6 +41,7 @@ set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 set bump_pitch 50.0
 set bump_pad 16.0
 set bump_origin {VSS {12.5 17.5} VDD {37.5 42.5}}
+set bump_counts {VSS 40 VDD 36}
 
 # Cells kept out of placement repairs. The clock inverters serve the trees alone, whose
 # builder takes its own buffer list: a repair put a 20x one into a scan chain.
