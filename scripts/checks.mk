@@ -103,3 +103,20 @@ clock-spread:
 	  grep -E '^spread: ' $$out/run.log || { echo "clock spread $$corner: no figures"; failed=1; }; \
 	done; \
 	exit $$failed
+
+# Placement and global-route estimates of the routed top against its extraction, on the worst clk
+# endpoints at the slow corner
+CORRELATION := build/exc_top/correlation
+CORRELATION_ENDPOINTS ?= 200
+CORRELATION_LIMIT ?= 25
+CORRELATION_DB ?= build/exc_top/final/exc_top.odb
+CORRELATION_SDC ?= build/exc_top/cts/exc_top.layout.sdc
+CORRELATION_SPEF ?= build/exc_top/final/exc_top_slow.spef
+
+.PHONY: estimate-correlation
+
+estimate-correlation:
+	$(call run_layout,exc_top,scripts/estimate_correlation.tcl,$(CORRELATION),correlation,$(TOP_ENV) \
+	    ROUTED_DB=$(CORRELATION_DB) LAYOUT_SDC=$(CORRELATION_SDC) SPEF=$(CORRELATION_SPEF) \
+	    ENDPOINT_COUNT=$(CORRELATION_ENDPOINTS) CORRELATION_LIMIT=$(CORRELATION_LIMIT))
+	@grep -E '^(summary|beyond|mix): ' $(CORRELATION)/logs/correlation.log
