@@ -28,14 +28,15 @@ proc progress {text} {
   puts [format "correlation: \[%4d s\] %s" [expr {[clock seconds] - $::started}] $text]
 }
 
-# Wire model of the tree stage: the platform's, as open_stage sets it, and the
-# clock wires on M5
+# Wire model of the tree stage: the platform's layers, as open_stage sets them, the
+# clock wires on M5 and the signal wires of the top's own model
 proc use_tree_stage_estimate {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   foreach {layer resistance} $::upper_layer_resistance {
     set_layer_rc -layer $layer -resistance $resistance
   }
   set_wire_rc -clock -layer M5
+  set_wire_rc -signal {*}$::signal_wire_rc
 }
 
 # Worst late slack into each endpoint, on the clk group, in the order given, and the

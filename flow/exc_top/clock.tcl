@@ -11,8 +11,10 @@ set_dont_use $dont_use_cells
 check_constraints
 set block [ord::get_db_block]
 
-# Estimate clock wires on M5, where the trees run, not at the platform's mean of all layers
+# Estimate clock wires on M5, where the trees run, and signal wires by the top's own mix
+# of layers, not at the platform's mean of all layers
 set_wire_rc -clock -layer M5
+set_wire_rc -signal {*}$signal_wire_rc
 
 # Take the banks' clock pins off the clock before the trees are built, since the
 # builder would give them a tree of their own, well ahead of the registers. The
@@ -64,8 +66,9 @@ order_chains_by_leaf $scan_chains $scan_order_tolerance
 
 # Repair the scan enable and other limits, then setup and hold at both corners. Hold
 # between the clocks waits for the last balance of the axi_aclk root after routing.
-# No SLVT cells here: the estimate reads the band's paths up to 130 ps worse than the routes
-# do, and its repair had swapped about 400 cells that the routed top did not need.
+# No SLVT cells here: the estimate still misses the extracted band paths by up to 60 ps
+# either way, and with SLVT its repair swaps some 260 cells. The routed repairs take SLVT
+# where the routes need it.
 repair_design -case_ports
 defer_transfer_hold
 without_slvt repair_timing -setup -hold -hold_margin $hold_margin

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 open_stage $results/2_floorplan.odb slow $sdc_func
+set_wire_rc -signal {*}$signal_wire_rc
 set_dont_use $dont_use_cells
 
 # Leave out the cures of crosstalk on wires over and into the slices, which no limit

@@ -35,6 +35,14 @@ set clock_layers M4-M7
 # extraction rules' values
 set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 
+# Signal wires of the placement estimates, in kohm/um and fF/um. The platform's mean of
+# 32.3 ohm/um and 0.173 fF/um fits blocks that route low, while the top's long nets run
+# on M4 to M7. On the routed top of release 1.1, the 155 nets of 20 um and more on the
+# 200 worst clk paths (M6 49%, M4 17%, M7 14%, M3 9%, M5 7%, M2 4% of their length)
+# extract to 20.7 ohm/um and 0.138 fF/um of routed wire, vias included, as make
+# estimate-correlation reports them.
+set signal_wire_rc {-resistance 0.0207 -capacitance 0.138}
+
 # Bump array of the chip over the block (integration notes, Power): each rail's bumps on a
 # 50 um grid, the two rails 25 um apart both ways, given as the first bump's centre from
 # the die's origin
