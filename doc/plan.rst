@@ -298,22 +298,53 @@ corner.
 Floorplan
 ---------
 
-The slice is 90.72 um high (336 rows): the history macro is 84.0 um, and 3.36 um of halo above and below it keep
-rows with taps there. The history macro stands as a full-height column at the west edge, with a region of lower
-placement density beside it for the ECO. The steering macro sits at the south (spine-facing) edge next to the MAC
-lanes, which read it every cycle. All signal pins are on the south edge. The width follows from 52% utilization
-(standard cells and macros over the core) at the first synthesis's area. The slice grid has M1 rails and M5 and
-M6 straps, placed symmetrically about the slice's horizontal centre line so that the R0 copies to the north and
-the MX copies to the south meet the top's M7 straps alike.
+The history macro stands as a full-height column at the west edge, with a region of lower placement density
+beside it for the ECO. The steering macro sits at the south (spine-facing) edge next to the MAC lanes, which read
+it every cycle. All signal pins are on the south edge. The slice grid has M1 rails and M5 and M6 straps, placed
+symmetrically about the slice's horizontal centre line so that the R0 copies to the north and the MX copies to
+the south meet the top's M7 straps alike.
+
+The slice is 106.272 x 86.130 um (319 rows), sized so that its cells, taps and macros fill 52% of the core at
+placement. Releases 1.0 and 1.1 had 106.704 x 90.720 um (336 rows), which release 1.1's clock gating left at 49.3%.
+The height is set as follows:
+
+========================================  ========  =====================================================
+Need                                      Rows      Reason
+========================================  ========  =====================================================
+History macro                             311.1     84.0 um
+Halo above and below it                   2         one row each, so that no rail runs along its edge
+Macro on the 48 nm M4 track step          0 to 1    its pins must lie on tracks, so it can't sit on a row
+Top's highest VDD bump row                319       the top (two slices, the band and two margin rows)
+                                                    must reach 200.50 um for the pads at y = 192.5 um
+========================================  ========  =====================================================
+
+The bumps bind, so the slice takes 319 rows, the fewest that keep every bump row of release 1.1. At that height,
+release 1.1's 4,772 um2 of placed cells, taps and macros need a width of 106.55 um for 52.0%, and the 0.432 um
+width step (8 sites, 9 M5 tracks) gives 106.272 um and 52.1%. The history macro stands 1.056 um above the south
+edge, the 48 nm step nearest the centre, which leaves two rows with taps below it and two above.
+
+The M6 straps alternate between VDD and VSS every 2.7 um. One strap lies on the centre line, and the rest are
+counted from it down to the lowest step whose strap clears the pin strip (0.6 um) by a strap's width, and up to
+that step's mirror, each net with its own count. At 319 rows the 31 straps run from 2.565 to 83.565 um. The
+offset of release 1.0, ``fmod(H/2, 5.4)``, is mirrored only where it is below 2.7 um; from 312 to 319 rows it
+leaves one strap without a mirror, and at 320 rows it puts a strap on the south edge, in the pin strip.
+
+The pins keep the places that release 1.1's outline gave them. The free M5 tracks end 0.432 um sooner, so the last
+two pins move west, each at least two tracks from the next.
 
 Column ``c`` (0 to 3, west to east) of the top holds slice ``2c`` to the north (R0) and ``2c+1`` to the south
 (MX), so every slice faces the band between the rows with the same pin order. Channels between slices are at most
-10 um. The west head holds the ingest, both cap banks, the last argmax stage and the caps port next to the
+10 um. Columns stand on a 1.728 um step with a channel of at least 2 um, so the narrower slice keeps the pitch of
+108.864 um and widens the channel from 2.160 to 2.592 um. The band takes 106 rows (28.62 um), two more than
+release 1.1. The M6 pins, which stay where release 1.1 has them, fix the top's M6 straps on 2.7 um steps from
+1.0 um, and at 104 rows one strap crossed the north slices' edge, where the router left 80 V6 spacing faults. At
+106 rows that edge lies 0.62 um above the strap's centre. The top is 483.840 x 201.420 um (97,456 um2, 2.402:1),
+against 484.272 x 210.060 um (101,726 um2, 2.305:1) at release 1.1. It keeps all 40 VSS and 36 VDD bumps. The west head holds the ingest, both cap banks, the last argmax stage and the caps port next to the
 west-edge pins. The east tail holds the AXI4-Lite slave and the register bus master next to the east-edge pins.
 Slices route to M6 and the top to M7. M8 and M9 carry power, with the top's pins on M9.
 
 The requirements ask for an outline of about 4.5:1. With upright memories at 52% the slice is set by the 84 um
-history macro, and the outline comes out near 3:1. Turning the macro by 90 degrees is not allowed in a FinFET
+history macro, and the outline comes out near 2.4:1. Turning the macro by 90 degrees is not allowed in a FinFET
 process, and filling the strip would halve the slices' utilization, so the ratio is measured at the first
 floorplan and listed as a miss with this cause.
 

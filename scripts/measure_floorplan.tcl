@@ -32,9 +32,8 @@ set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 
 if {$level eq "exc_slice"} {
   set used [expr {100 * $area / $core_area}]
-  # The outline is held at release 1.0's, so fewer cells leave the core emptier, an open item
-  figure slice_utilization_pct [format %.1f $used] "52 +/- 2" \
-    [expr {abs($used - 52) <= 2 ? "met" : ($used < 50 ? "missed, listed as open" : "missed")}]
+  figure slice_utilization_pct [format %.2f $used] "52.0 to 54" \
+    [expr {$used >= 52.0 && $used <= 54 ? "met" : "missed"}]
   figure slice_cells $cells "" ""
   figure slice_slvt_cells $slvt "" ""
   set channel [open $table w]

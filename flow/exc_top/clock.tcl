@@ -71,7 +71,7 @@ order_chains_by_leaf $scan_chains $scan_order_tolerance
 # where the routes need it.
 repair_design -case_ports
 defer_transfer_hold
-without_slvt repair_timing -setup -hold -hold_margin $hold_margin
+without_slvt repair_timing -setup -hold -setup_margin $tree_setup_margin -hold_margin $hold_margin
 restore_transfer_hold
 join_fences
 detailed_placement

@@ -95,6 +95,10 @@ set bank_clock_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 20
 set clock_max_slew 50
 set hold_margin 10
+# Setup repair after the tree aims 60 ps past zero. With the wire model above and no
+# margin the routed top met setup by 25 ps, since the routed repairs only mend misses,
+# and the estimate still misses single endpoints by up to 43 ps either way.
+set tree_setup_margin 60
 set scan_order_tolerance 5
 
 # Sign-off holds the registers on port paths within 50 ps of the mean. An input register
