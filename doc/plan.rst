@@ -131,12 +131,23 @@ Three lanes would take 384 us, which fits the 0.5 ms slot but misses the 280 us 
 needs a realignment buffer, so 3 lanes stay the fallback.
 
 The requirements estimate about 222,000 cells as placed, 26,000 a slice and 14,000 in the spine. The placed design
-has about 200,000: about 22,600 a slice and 19,400 in the spine, taps and fill not counted (runs/, record 12).
-The slice is about 13% under its estimate. ``LANES`` is its only sizing parameter, and 4 lanes are the most that
+of each release has fewer, counted over the final layouts' logic cells with taps and fill left out:
+
+=========  ===========  ===========  ============================  ==================================
+Release    Slice        Spine        Eight slices and the spine    Run
+=========  ===========  ===========  ============================  ==================================
+1.0        22,566       19,405       199,933                       closing run (record 12)
+1.1        18,228       14,849       160,673                       release run (record 17)
+1.2        18,528       14,456       162,680                       release run (record 18)
+=========  ===========  ===========  ============================  ==================================
+
+Release 1.1's clock gating took out about 4,100 multiplexer cells a slice. At release 1.0 the slice was about 13%
+under its estimate. ``LANES`` is its only sizing parameter, and 4 lanes are the most that
 the 64-bit steering word feeds (5 or 6 lanes need 80 or 96 bits a read), so the slice cannot be brought nearer
 without padding the design or cutting its function, and neither is done. The spine synthesizes to about 11,100
 cells, and the clock trees, hold and repair buffers, port buffers and lock-up latches of the layout make up the
-rest; record 12 breaks them down. The planned size is so about 200,000 cells.
+rest; record 12 breaks them down. The planned size is so about 200,000 cells, and about 163,000 with the clock
+gates of release 1.1.
 
 The lanes form four complex products a cycle. The slice registers every broadcast input, reads the steering
 entry {``bc_dir``, ``bc_group``} from that register, and registers the memory's output before the products,
