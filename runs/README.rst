@@ -39,6 +39,14 @@ Run   Commit       Stage reached    Level       WNS (ps)  TNS (ps)  Hold      Ov
 17    d66e0aa      sign-off         top         +96.7     0         +8.8      0         0      2,662
 17    d66e0aa      sign-off         ECO slice   +51.4     0         +13.3     0         0      3,397
 17    d66e0aa      sign-off         ECO top     +96.7     0         +8.8      0         0      2,662
+18    f79ff0d      sign-off (9)     slice       +72.4     0         +8.7      0         0      3,142
+18    f79ff0d      sign-off (10)    top         +70.5     0         +8.9      0         \-     2,651
+18    b20a5a9      sign-off (9)     top         +53.7     0         +9.2      0         0      2,567
+18    b20a5a9      sign-off (9)     ECO slice   +47.2     0         +12.8     0         0      3,413
+18    8e0435d      sign-off         slice       +72.4     0         +8.7      0         0      3,142
+18    8e0435d      sign-off         top         +53.7     0         +9.2      0         0      2,567
+18    8e0435d      sign-off         ECO slice   +47.2     0         +12.8     0         0      3,413
+18    8e0435d      sign-off         ECO top     +53.7     0         +9.2      0         0      2,567
 ====  ===========  ===============  ==========  ========  ========  ========  ========  =====  ===========
 
 (1) with ideal clocks and fan-out wires only; synthesis's own layout estimate met the period at both levels.
@@ -52,6 +60,9 @@ Run   Commit       Stage reached    Level       WNS (ps)  TNS (ps)  Hold      Ov
     slack and electrical for 9f4eb26 (record 17).
 (8) at the fast corner, on 6 hold paths from ``axi_aclk`` to ``clk`` that the sign-off's extraction reads later
     than the flow's (record 17).
+(9) a whole run on the working build, which failed only the record check (the outlines and figures are new
+    against ``runs/signoff.csv`` of 1.1) and, at the top, the check of levels, which reads that slice run.
+(10) the top alone on the working build, with ``--only`` and without drc (record 18).
 
 Records
 -------
@@ -75,3 +86,5 @@ Records
 * 16-release-1.1-run.rst: the power recovery of 1.1 and its first release run, with the top's two failures
 * 17-release-1.1.rst: the fixes of the top's port skew, the slice abstract, the placed chain check, SLVT and the
   transfer's extraction gap, and the release run of 1.1
+* 18-release-1.2.rst: the smaller outlines of 1.2 and their review cases, the top's layouts, its placement
+  estimate against its routes, and the release run of 1.2
