@@ -238,6 +238,8 @@ The DEF of each database equals the working build's byte for byte (sha256, first
   eco_slice/final/exc_slice.def  193b3c4d5b590d75    eco_slice/final/exc_slice.gds  950a535906f02c48
   eco_top/final/exc_top.def      60e2e021536a44e1    eco_top/final/exc_top.gds      8f2c876d61d956a1
 
+CI (``.ci/run``) passed on 9bc3052, the commit of this record, in 510 s.
+
 
 Not run or open
 ---------------

@@ -52,7 +52,8 @@ SIGNOFF PASS, and `exc_top_eco` reads SIGNOFF OPEN with frozen open on its 'tool
 draws 18.87 mW and the top with its slices 169.96 mW on the workload (19.10 and 171.86 mW at 1.1), and the spine
 keeps 1,527 hold buffers (`make cell-classes` on the working build, whose final DEF equals the release run's). Every own check of both databases passed in the same run: four-state, placed checks,
 flat timing in both modes at both corners, the clock report with the transfer bound and the gates, the scan
-flush of every chain at both levels and the drop sum. `make handoff` wrote both databases. The floorplan's
+flush of every chain at both levels and the drop sum. `make handoff` wrote both databases. CI (`.ci/run`)
+passed in 510 s on 9bc3052, which adds only the record and this file's figures. The floorplan's
 review cases (design review, rows A1 to A5) each have their run in record 18.
 
 The top's tree stage now estimates signal wires at the values of its long nets on the upper layers, and
