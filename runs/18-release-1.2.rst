@@ -246,8 +246,12 @@ Not run or open
 
 * The placement estimate misses the extracted slack by more than 25 ps on 20 of the 200 worst endpoints (42.9 ps
   at most), for the cause above.
-* The slice's hold buffers on scan inputs: 23 against at most 5 (6 at 1.1). Why the count rose with the smaller
-  outline was not traced.
+* The slice's hold buffers on scan inputs: 23 against at most 5 (6 at 1.1). A probe outside the repository
+  traced each SI pin of the final slice back through its hold buffers: 20 pins have them (5 at 1.1). 3 are fed
+  from the scan-input ports' buffers. The other 17 are hops between flip-flops 0.1 to 19 um apart on different
+  clock nets, 15 of them on branches of two different clock gates (10 in ``u_energy``'s ``prb_energy`` and
+  ``slot_energy``, the rest in ``u_history`` and ``u_regs``). Why the smaller outline gives more such hops than
+  1.1 was not traced.
 * The outline ratio, 2.402:1 against about 4.5:1, and the transfer's 215 hold buffers, kept for the extraction
   gap of record 17.
 * ``exc_top_eco:frozen:run``, the 'tool:' row, tried again in the release run.

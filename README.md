@@ -77,8 +77,9 @@ Open, in `signoff/pending`:
   top keeps the frozen top's layout byte for byte because its timing held on the ECO slice's views. `make
   eco-top-unchanged` stands in and passed in the release run.
 - The outline ratio, 2.402:1 against about 4.5:1 (design review R9), set by the upright 84 um history memory.
-- Hold buffers on the slice's scan inputs: 23 against at most 5 (6 at 1.1). Why the count rose with the smaller
-  outline was not traced. The spine's count, 144, now meets its bound of 213 (278 at 1.1).
+- Hold buffers on the slice's scan inputs: 23 against at most 5 (6 at 1.1). Most sit on chain hops between
+  flip-flops of different clock-gate branches a few microns apart (record 18); why the smaller outline gives more
+  of them was not traced. The spine's count, 144, now meets its bound of 213 (278 at 1.1).
 - The transfer's 215 hold buffers, not all shown needed: the sign-off's extraction reads the `clk` trunk later
   than the flow's, so the flow keeps a margin derived from the measured gap (record 17).
 
