@@ -3,18 +3,23 @@
 .DEFAULT_GOAL := help
 SHELL := /bin/bash
 
+# The released design builds into build/, and the derivative for the 4.5:1 strip with VARIANT=strip into build/strip
+VARIANT ?=
+include strip/variant.mk
+
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include eco/eco.mk
+include strip/strip.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 7
 # --record here writes each level's main figures into runs/signoff.csv, as the release run does
 SIGNOFF_RECORD ?=
-CI_OUT := build/ci
+CI_OUT := $(B)/ci
 
-.PHONY: help test model-test cases-check cases bench function-top function-slice function-eco \
+.PHONY: help test model-test cases-check cases bench bench-eco function-top function-slice function-eco \
     early-slice early-top ci-slice-flow ci-equiv ci-placed-check layout signoff signoff-slice signoff-top \
     signoff-slice-eco signoff-top-eco own-checks-eco \
     own-checks fourstate scan-shift routed-pictures eco-picture
@@ -39,38 +44,41 @@ cases:
 	python3 model/gen_cases.py --out tests/cases
 
 cases-check:
-	python3 model/gen_cases.py --out build/model/cases --check tests/cases
+	python3 model/gen_cases.py --out $(B)/model/cases --check tests/cases
 
-bench:
-	tb/run.sh
+bench: $(BENCH_DEPS)
+	$(BENCH_RUN)
+
+bench-eco: $(BENCH_DEPS)
+	$(BENCH_RUN) --eco
 
 # Function checks of the sign-off command: design, bench and mutants
 # Each run gets its own folder, because a run empties the folder that it writes.
 
 function-top:
-	$(SIGNOFF) run signoff/exc_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/function_top
+	$(SIGNOFF) run signoff/exc_top$(SUFFIX).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/function_top
 
 function-slice:
-	$(SIGNOFF) run signoff/exc_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/function_slice
+	$(SIGNOFF) run signoff/exc_slice$(SUFFIX).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/function_slice
 
 # The ECO design's bench at the top, which runs the ECO slice in all eight positions
 function-eco: eco-rtl
-	$(SIGNOFF) run signoff/exc_top_eco.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI_OUT)/function_top_eco
+	$(SIGNOFF) run signoff/exc_top$(SUFFIX)_eco.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI_OUT)/function_top_eco
 
 # Early sign-off of both levels on their placed DEF
 
 early-slice: $(SLICE_PLACE)/3_place.odb
-	$(SIGNOFF) run signoff/exc_slice.toml --early $(SLICE_PLACE)/3_place.def -j $(SIGNOFF_CORES) --out $(CI_OUT)/early_slice
+	$(SIGNOFF) run signoff/exc_slice$(SUFFIX).toml --early $(SLICE_PLACE)/3_place.def -j $(SIGNOFF_CORES) --out $(CI_OUT)/early_slice
 
 early-top: $(TOP_PLACE)/3_place.odb
-	$(SIGNOFF) run signoff/exc_top.toml --early $(TOP_PLACE)/3_place.def -j $(SIGNOFF_CORES) --out $(CI_OUT)/early_top
+	$(SIGNOFF) run signoff/exc_top$(SUFFIX).toml --early $(TOP_PLACE)/3_place.def -j $(SIGNOFF_CORES) --out $(CI_OUT)/early_top
 
 # Flow of the main partition through placement, its checks and its equivalence
 
 ci-slice-flow: $(SLICE_PLACE)/3_place.odb
 
 ci-placed-check: $(SLICE_PLACE)/3_place.odb
-	$(call run_layout,exc_slice,scripts/check_placed.tcl,$(SLICE_PLACE),check_placed,$(SLICE_ENV) LEVEL=exc_slice PLACED_DB=$(SLICE_PLACE)/3_place.odb)
+	$(call run_layout,exc_slice,scripts/check_placed.tcl,$(SLICE_PLACE),check_placed,$(SLICE_ENV) LEVEL=exc_slice PLACED_DB=$(SLICE_PLACE)/3_place.odb LIMITS=signoff/exc_slice$(SUFFIX).limits.toml)
 	@grep -E '^(PASS|FAIL) ' $(SLICE_PLACE)/logs/check_placed.log
 
 ci-equiv: equiv-slice-placed
@@ -91,46 +99,46 @@ layout: slice-gds slice-views top-gds
 # run's own record of its inputs. The top's run starts only once the slice's has finished, because its check of
 # levels and its drop read the slice's report.
 signoff-slice: slice-gds slice-views
-	@mkdir -p build/checks
-	sha256sum $(SLICE_FINAL)/exc_slice.def > build/checks/exc_slice.def.sha256
-	-$(SIGNOFF) run signoff/exc_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
+	@mkdir -p $(B)/checks
+	sha256sum $(SLICE_FINAL)/exc_slice.def > $(B)/checks/exc_slice.def.sha256
+	-$(SIGNOFF) run signoff/exc_slice$(SUFFIX).toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 
 signoff-top: top-gds | signoff-slice
-	@mkdir -p build/checks
-	sha256sum $(TOP_FINAL)/exc_top.def > build/checks/exc_top.def.sha256
-	-$(SIGNOFF) run signoff/exc_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
+	@mkdir -p $(B)/checks
+	sha256sum $(TOP_FINAL)/exc_top.def > $(B)/checks/exc_top.def.sha256
+	-$(SIGNOFF) run signoff/exc_top$(SUFFIX).toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 
 # The ECO databases start from the frozen ones, and the ECO top's check of levels reads the ECO slice's report
 signoff-slice-eco: eco-slice | signoff-slice
-	@mkdir -p build/checks
-	sha256sum $(ECO_SLICE_FINAL)/exc_slice.def > build/checks/exc_slice_eco.def.sha256
-	-$(SIGNOFF) run signoff/exc_slice_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
+	@mkdir -p $(B)/checks
+	sha256sum $(ECO_SLICE_FINAL)/exc_slice.def > $(B)/checks/exc_slice_eco.def.sha256
+	-$(SIGNOFF) run signoff/exc_slice$(SUFFIX)_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 
 signoff-top-eco: eco-top | signoff-slice-eco signoff-top
-	@mkdir -p build/checks
-	sha256sum $(ECO_TOP_FINAL)/exc_top.def > build/checks/exc_top_eco.def.sha256
-	-$(SIGNOFF) run signoff/exc_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
+	@mkdir -p $(B)/checks
+	sha256sum $(ECO_TOP_FINAL)/exc_top.def > $(B)/checks/exc_top_eco.def.sha256
+	-$(SIGNOFF) run signoff/exc_top$(SUFFIX)_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 
 fourstate:
-	scripts/sim/fourstate.sh rtl synth place
+	BUILD_ROOT=$(B) DESIGN_JSON=$(TOP_DESIGN_JSON) SIM_OUT=$(B)/sim scripts/sim/fourstate.sh rtl synth place
 
 scan-shift: $(SLICE_FINAL)/exc_slice.def $(TOP_FINAL)/exc_top.def
-	SCAN_SLICE_NETLIST=$(SLICE_FINAL)/exc_slice.v SCAN_TOP_NETLIST=$(TOP_FINAL)/exc_top.v scripts/sim/scan_shift.sh slice top
+	SIM_OUT=$(B)/sim SCAN_SLICE_NETLIST=$(SLICE_FINAL)/exc_slice.v SCAN_TOP_NETLIST=$(TOP_FINAL)/exc_top.v scripts/sim/scan_shift.sh slice top
 
 own-checks: layout fourstate scan-shift check-placed measure flat-timing clock-report cell-classes clock-spread
 	$(MAKE) drop-sum
 
 # The same checks on the ECO databases, with the ECO slice in all eight positions of the top
-ECO_CHECKS := CHECKS=build/checks_eco CHECK_SLICE_FINAL=$(ECO_SLICE_FINAL) CHECK_TOP_FINAL=$(ECO_TOP_FINAL) \
+ECO_CHECKS := CHECKS=$(B)/checks_eco CHECK_SLICE_FINAL=$(ECO_SLICE_FINAL) CHECK_TOP_FINAL=$(ECO_TOP_FINAL) \
     CHECK_SLICE_VIEWS=$(ECO_SLICE_VIEWS)
 
 own-checks-eco: eco-slice eco-top eco-top-unchanged
 	$(MAKE) flat-timing clock-report $(ECO_CHECKS)
-	SIM_OUT=build/sim_eco SCAN_SLICE_NETLIST=$(ECO_SLICE_FINAL)/exc_slice.v SCAN_TOP_NETLIST=$(ECO_TOP_FINAL)/exc_top.v \
+	SIM_OUT=$(B)/sim_eco SCAN_SLICE_NETLIST=$(ECO_SLICE_FINAL)/exc_slice.v SCAN_TOP_NETLIST=$(ECO_TOP_FINAL)/exc_top.v \
 	    scripts/sim/scan_shift.sh slice top
-	$(MAKE) drop-sum $(ECO_CHECKS) DROP_ARGS="--slice-report build/signoff/exc_slice_eco/report.json \
-	    --top-report build/signoff/exc_top_eco/report.json --slice-stamp build/checks/exc_slice_eco.def.sha256 \
-	    --top-stamp build/checks/exc_top_eco.def.sha256"
+	$(MAKE) drop-sum $(ECO_CHECKS) DROP_ARGS="--slice-report build/signoff/exc_slice$(SUFFIX)_eco/report.json \
+	    --top-report build/signoff/exc_top$(SUFFIX)_eco/report.json --slice-stamp $(B)/checks/exc_slice_eco.def.sha256 \
+	    --top-stamp $(B)/checks/exc_top_eco.def.sha256"
 
 # Every sign-off run ends with its verdict; the own checks and the hand-off follow whatever it was, and each
 # miss is listed in signoff/pending.
@@ -138,7 +146,7 @@ signoff: signoff-top signoff-top-eco
 	$(MAKE) own-checks
 	$(MAKE) own-checks-eco
 	$(MAKE) handoff
-	@for level in exc_slice exc_top exc_slice_eco exc_top_eco; do \
+	@for level in exc_slice$(SUFFIX) exc_top$(SUFFIX) exc_slice$(SUFFIX)_eco exc_top$(SUFFIX)_eco; do \
 	  python3 -c 'import json, sys; print(sys.argv[2] + ": " + json.load(open(sys.argv[1]))["verdict"])' \
 	    build/signoff/$$level/report.json $$level || exit 1; \
 	done
@@ -147,31 +155,33 @@ signoff: signoff-top signoff-top-eco
 HANDOFF ?= build/handoff
 HANDOFF_COMMIT = $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)
 
-# $(1): folder, $(2): final folder, $(3): level, $(4): views folder of a slice, or nothing for the top
+# The derivative's folders stand beside the released design's, named by its levels
+# $(1): folder, $(2): final folder, $(3): level, $(4): views folder of a slice, or nothing for the top,
+# $(5): constraints without their mode
 define handoff_views
 	python3 scripts/handoff.py --out $(HANDOFF)/$(1) --commit $(HANDOFF_COMMIT) \
 	    gds=$(2)/$(3).gds netlist=$(2)/$(3).v \
 	    $(foreach corner,slow typ fast,spef=$(2)/$(3)_$(corner).spef) \
-	    $(foreach mode,func shift,sdc=constraints/$(3).$(mode).sdc) \
+	    $(foreach mode,func shift,sdc=$(5).$(mode).sdc) \
 	    $(if $(4),lef=$(4)/$(3).lef $(foreach corner,slow typ fast,liberty=$(4)/$(3)_$(corner).lib))
 endef
 
 .PHONY: handoff
 handoff: slice-gds slice-views top-gds eco-slice eco-top
-	$(call handoff_views,exc_slice,$(SLICE_FINAL),exc_slice,$(SLICE_VIEWS))
-	$(call handoff_views,exc_top,$(TOP_FINAL),exc_top,)
-	$(call handoff_views,exc_slice_eco,$(ECO_SLICE_FINAL),exc_slice,$(ECO_SLICE_VIEWS))
-	$(call handoff_views,exc_top_eco,$(ECO_TOP_FINAL),exc_top,)
+	$(call handoff_views,exc_slice$(SUFFIX),$(SLICE_FINAL),exc_slice,$(SLICE_VIEWS),$(SLICE_CONSTRAINTS))
+	$(call handoff_views,exc_top$(SUFFIX),$(TOP_FINAL),exc_top,,constraints/exc_top)
+	$(call handoff_views,exc_slice$(SUFFIX)_eco,$(ECO_SLICE_FINAL),exc_slice,$(ECO_SLICE_VIEWS),$(SLICE_CONSTRAINTS))
+	$(call handoff_views,exc_top$(SUFFIX)_eco,$(ECO_TOP_FINAL),exc_top,,constraints/exc_top)
 
 # Picture of the routed ECO slice with the ECO's own cells marked: the new logic, clock buffers and ties, the gain
 # pass and the gain table
 eco-picture: $(ECO_SLICE_FINAL)/exc_slice.def
 	PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=480 \
 	    PICTURE_DEF=$(ECO_SLICE_FINAL)/exc_slice.def PICTURE_PNG=$(abspath runs/pictures/exc_slice_eco_routed.png) \
-	    PICTURE_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef" \
+	    PICTURE_LEFS="$(PLATFORM_DIR)/lef/$(HISTORY_MACRO).lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef" \
 	    PICTURE_MARK="eco_* u_gain.* u_regs.gain_table*" PICTURE_HIDE="M3 M4 M5 M6 V1 V2 V3 V4 V5" \
-	    openroad -threads $(LAYOUT_THREADS) -gui -exit scripts/picture.tcl > build/eco_picture.log 2>&1
-	@grep '^picture: ' build/eco_picture.log
+	    openroad -threads $(LAYOUT_THREADS) -gui -exit scripts/picture.tcl > $(B)/eco_picture.log 2>&1
+	@grep '^picture: ' $(B)/eco_picture.log
 
 # Pictures of the routed levels for runs/pictures, drawn by the same script as the placed ones, with the
 # clock gates of synthesis and of the RTL marked
@@ -180,11 +190,11 @@ PICTURE_GATES := clockgate* *u_icg
 routed-pictures: $(SLICE_FINAL)/exc_slice.def $(TOP_FINAL)/exc_top.def $(SLICE_VIEWS)/exc_slice.lef
 	PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=480 \
 	    PICTURE_DEF=$(SLICE_FINAL)/exc_slice.def PICTURE_PNG=$(abspath runs/pictures/exc_slice_routed.png) \
-	    PICTURE_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef" \
+	    PICTURE_LEFS="$(PLATFORM_DIR)/lef/$(HISTORY_MACRO).lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef" \
 	    PICTURE_MARK="$(PICTURE_GATES)" PICTURE_HIDE="M3 M4 M5 M6 V1 V2 V3 V4 V5" \
-	    openroad -threads $(LAYOUT_THREADS) -gui -exit scripts/picture.tcl > build/routed_picture_slice.log 2>&1
+	    openroad -threads $(LAYOUT_THREADS) -gui -exit scripts/picture.tcl > $(B)/routed_picture_slice.log 2>&1
 	PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=900 \
 	    PICTURE_DEF=$(TOP_FINAL)/exc_top.def PICTURE_PNG=$(abspath runs/pictures/exc_top_routed.png) \
 	    PICTURE_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(SLICE_VIEWS)/exc_slice.lef" \
 	    PICTURE_MARK="$(PICTURE_GATES)" \
-	    openroad -threads $(LAYOUT_THREADS) -gui -exit scripts/picture.tcl > build/routed_picture_top.log 2>&1
+	    openroad -threads $(LAYOUT_THREADS) -gui -exit scripts/picture.tcl > $(B)/routed_picture_top.log 2>&1

@@ -1,9 +1,10 @@
 # Element-pattern gain ECO
 
-ECO_OUT ?= build/eco
+ECO_OUT ?= $(B)/eco
 ECO_RTL := $(ECO_OUT)/rtl
-ECO_STAGE := $(ECO_OUT)/stage
 ECO_PATCH := eco/gain.patch
+# The derivative's ECO design takes its own patch first
+ECO_PATCHES ?= $(ECO_PATCH)
 ECO_PATCH_OPTIONS := -p1 -F 0 -N --no-backup-if-mismatch
 
 # File lists of the patched copy
@@ -14,33 +15,40 @@ ECO_TOP_LISTS := $(ECO_RTL)/spine_files.f $(ECO_RTL)/regif_files.f
 
 eco-rtl: $(ECO_SLICE_LIST) $(ECO_TOP_LISTS)
 
-# Redo the copy when the frozen RTL or the patch changes
+# Redo the copy when the frozen RTL or a patch changes
 $(ECO_OUT)/rtl.sha256: FORCE
-	$(call content_stamp,$(sort $(wildcard rtl/*)) $(ECO_PATCH),patch $(ECO_PATCH_OPTIONS) | $(ECO_RTL))
+	$(call content_stamp,$(sort $(wildcard rtl/*)) $(ECO_PATCHES),patch $(ECO_PATCH_OPTIONS) | $(ECO_RTL))
 
 # Patch a copy of rtl/ and point its file lists at the copy
 # The copy is built in a stage folder and moved into place whole, so a failed patch leaves no half-patched RTL.
 # An offset hunk fails as well, because it means that the patch was made against other RTL.
+# $(1): patches in order, $(2): the copy, $(3): its log
+define patched_rtl
+	@rm -rf $(2) $(2).stage
+	@mkdir -p $(2).stage
+	@cp -R rtl $(2).stage/rtl
+	@: > $(3)
+	@for patch in $(1); do \
+	  echo "== $$patch" >> $(3); \
+	  patch $(ECO_PATCH_OPTIONS) -d $(2).stage < $$patch >> $(3) 2>&1 \
+	    || { cat $(3); echo "rtl: $$patch does not apply, rejects in $(2).stage"; exit 1; }; \
+	done
+	@if grep -q '(offset ' $(3); then cat $(3); echo "rtl: a patch applies only with offsets"; exit 1; fi
+	@for list in $(2).stage/rtl/*.f; do sed -i 's@^rtl/@$(2)/@' $$list; done
+	@mv $(2).stage/rtl $(2)
+	@rmdir $(2).stage
+	@echo "rtl: $(1) on a copy of rtl/, $$(grep -c '^patching file' $(3)) files patched, lists in $(2)"
+endef
+
 $(ECO_SLICE_LIST): $(ECO_OUT)/rtl.sha256
-	@echo "eco: $(ECO_PATCH) on a copy of rtl/ in $(ECO_RTL)"
-	@rm -rf $(ECO_RTL) $(ECO_STAGE)
-	@mkdir -p $(ECO_STAGE)
-	@cp -R rtl $(ECO_STAGE)/rtl
-	@patch $(ECO_PATCH_OPTIONS) -d $(ECO_STAGE) < $(ECO_PATCH) > $(ECO_OUT)/patch.log 2>&1 \
-	    || { cat $(ECO_OUT)/patch.log; echo "eco: $(ECO_PATCH) does not apply, rejects in $(ECO_STAGE)"; exit 1; }
-	@if grep -q '(offset ' $(ECO_OUT)/patch.log; then \
-	    cat $(ECO_OUT)/patch.log; echo "eco: $(ECO_PATCH) applies only with offsets"; exit 1; fi
-	@for list in $(ECO_STAGE)/rtl/*.f; do sed -i 's@^rtl/@$(ECO_RTL)/@' $$list; done
-	@mv $(ECO_STAGE)/rtl $(ECO_RTL)
-	@rmdir $(ECO_STAGE)
-	@echo "eco: $$(grep -c '^patching file' $(ECO_OUT)/patch.log) files patched, lists in $(ECO_RTL)"
+	$(call patched_rtl,$(ECO_PATCHES),$(ECO_RTL),$(ECO_OUT)/patch.log)
 
 $(ECO_TOP_LISTS): $(ECO_SLICE_LIST) ;
 
 # Layout of the ECO slice on the routed frozen slice
 # The netlist change comes from the frozen routed netlist and the synthesized ECO netlist. Every reused net is
 # proved equal by the SMT solver, and make eco-patch-equiv proves the patched netlist against the patched RTL.
-ECO_SLICE := build/eco_slice
+ECO_SLICE := $(B)/eco_slice
 ECO_DIFF := $(ECO_SLICE)/diff
 ECO_SLICE_FINAL := $(ECO_SLICE)/final
 ECO_SLICE_VIEWS := $(ECO_SLICE)/views
@@ -66,14 +74,14 @@ $(ECO_DIFF)/patch.json: $(ECO_DIFF)/inputs.sha256 | $(CELL_LIBS) $(SLICE_MACRO_L
 	    --scan-enable scan_en --frozen $(SLICE_FINAL)/exc_slice.v --eco $(ECO_SLICE_SYNTH)/synth.v \
 	    -o $@.part --tcl $(ECO_DIFF)/patch.tcl --removed-toml $(ECO_DIFF)/removed.toml \
 	    > $(ECO_DIFF)/diff.log 2>&1 || { tail -20 $(ECO_DIFF)/diff.log; exit 1; }
-	@if ! cmp -s $(ECO_DIFF)/removed.toml signoff/exc_slice_eco.removed.toml; then \
-	    echo "eco: the removed cells differ from signoff/exc_slice_eco.removed.toml; copy $(ECO_DIFF)/removed.toml there"; \
+	@if ! cmp -s $(ECO_DIFF)/removed.toml signoff/exc_slice$(SUFFIX)_eco.removed.toml; then \
+	    echo "eco: the removed cells differ from signoff/exc_slice$(SUFFIX)_eco.removed.toml; copy $(ECO_DIFF)/removed.toml there"; \
 	    exit 1; fi
 	@mv $@.part $@
 	@grep '^eco_patch: ' $(ECO_DIFF)/diff.log | tail -8
 
 $(ECO_SLICE_FINAL)/eco.sha256: $(ECO_DIFF)/patch.json $(SLICE_FINAL)/exc_slice.def flow/exc_slice/eco_gain.tcl \
-    flow/exc_slice/setup.tcl flow/lib/eco.tcl $(FLOW_LIB) FORCE
+    flow/exc_slice/setup.tcl $(SLICE_SETUP) flow/lib/eco.tcl $(FLOW_LIB) FORCE
 	$(layout_stamp)
 
 $(ECO_SLICE_FINAL)/exc_slice.def: $(ECO_SLICE_FINAL)/eco.sha256
@@ -84,7 +92,7 @@ $(ECO_SLICE_FINAL)/exc_slice.def: $(ECO_SLICE_FINAL)/eco.sha256
 $(ECO_SLICE_FINAL)/exc_slice.gds: $(ECO_SLICE_FINAL)/exc_slice.def flow/lib/stream_gds.py
 	$(call stream_gds,exc_slice,$(ECO_SLICE_FINAL)/exc_slice.def,$@,$(SLICE_MACRO_LEFS),)
 
-$(ECO_SLICE_VIEWS)/views.sha256: $(ECO_SLICE_FINAL)/exc_slice.def $(SLICE_SDC) flow/exc_slice/setup.tcl \
+$(ECO_SLICE_VIEWS)/views.sha256: $(ECO_SLICE_FINAL)/exc_slice.def $(SLICE_SDC) flow/exc_slice/setup.tcl $(SLICE_SETUP) \
     flow/exc_slice/views.tcl $(FLOW_LIB) FORCE
 	$(layout_stamp)
 
@@ -95,9 +103,9 @@ $(ECO_SLICE_VIEWS)/exc_slice.lef: $(ECO_SLICE_VIEWS)/views.sha256
 
 # The ECO top: the routed frozen top with the ECO slice in all eight positions. Its own netlist and wiring stay
 # as they are unless the ECO slice's views make a path fail, which the top's timing ECO then repairs.
-ECO_TOP := build/eco_top
+ECO_TOP := $(B)/eco_top
 ECO_TOP_FINAL := $(ECO_TOP)/final
-ECO_TOP_ENV = NETLIST=$(TOP_NETLIST) SDC_FUNC=$(TOP_SDC) SLICE_VIEWS=$(ECO_SLICE_VIEWS)
+ECO_TOP_ENV = NETLIST=$(TOP_NETLIST) SDC_FUNC=$(TOP_SDC) SLICE_VIEWS=$(ECO_SLICE_VIEWS) $(if $(TOP_SETUP),FLOW_SETUP=$(TOP_SETUP))
 ECO_TOP_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(ECO_SLICE_VIEWS)/exc_slice.lef
 ECO_TOP_FILES := exc_top.def exc_top.odb exc_top.v exc_top_slow.spef exc_top_typ.spef exc_top_fast.spef
 
@@ -112,7 +120,7 @@ $(foreach corner,slow typ fast,$(ECO_SLICE_VIEWS)/exc_slice_$(corner).lib): $(EC
 
 $(ECO_TOP_FINAL)/eco.sha256: $(TOP_FINAL)/exc_top.def $(ECO_SLICE_VIEWS)/exc_slice.lef \
     $(foreach corner,slow typ fast,$(ECO_SLICE_VIEWS)/exc_slice_$(corner).lib) flow/exc_top/eco.tcl \
-    flow/exc_top/setup.tcl flow/lib/eco.tcl $(FLOW_LIB) FORCE
+    flow/exc_top/setup.tcl $(TOP_SETUP_FILES) flow/lib/eco.tcl $(FLOW_LIB) FORCE
 	$(layout_stamp)
 
 # Take the repaired layout, or the frozen one where nothing failed

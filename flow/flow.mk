@@ -6,20 +6,20 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 # command-line setting reaches it
 override LAYOUT_THREADS := 7
 
-SLICE_NETLIST ?= build/exc_slice/synth/synth.v
-TOP_NETLIST ?= build/exc_top/synth/synth.v
-SLICE_SDC ?= constraints/exc_slice.func.sdc
+SLICE_NETLIST ?= $(B)/exc_slice/synth/synth.v
+TOP_NETLIST ?= $(B)/exc_top/synth/synth.v
+SLICE_SDC ?= $(SLICE_CONSTRAINTS).func.sdc
 TOP_SDC ?= constraints/exc_top.func.sdc
 
-SLICE_PLACE := build/exc_slice/place
-SLICE_CTS := build/exc_slice/cts
-SLICE_ROUTE := build/exc_slice/route
-SLICE_FINAL := build/exc_slice/final
-SLICE_VIEWS := build/exc_slice/views
-TOP_PLACE := build/exc_top/place
-TOP_CTS := build/exc_top/cts
-TOP_ROUTE := build/exc_top/route
-TOP_FINAL := build/exc_top/final
+SLICE_PLACE := $(B)/exc_slice/place
+SLICE_CTS := $(B)/exc_slice/cts
+SLICE_ROUTE := $(B)/exc_slice/route
+SLICE_FINAL := $(B)/exc_slice/final
+SLICE_VIEWS := $(B)/exc_slice/views
+TOP_PLACE := $(B)/exc_top/place
+TOP_CTS := $(B)/exc_top/cts
+TOP_ROUTE := $(B)/exc_top/route
+TOP_FINAL := $(B)/exc_top/final
 FLOW_LIB := flow/lib/common.tcl flow/lib/scan.tcl flow/lib/scan_order.tcl flow/lib/port_clock.tcl \
     flow/lib/fence.tcl flow/lib/gates.tcl
 
@@ -54,8 +54,9 @@ define run_layout
 	if [ $$status -ne 0 ]; then tail -n 20 $(3)/logs/$(4).log; exit $$status; fi
 endef
 
-SLICE_ENV = NETLIST=$(SLICE_NETLIST) SDC_FUNC=$(SLICE_SDC)
-TOP_ENV = NETLIST=$(TOP_NETLIST) SDC_FUNC=$(TOP_SDC) SLICE_VIEWS=$(SLICE_VIEWS)
+# A derivative's stages read FLOW_SETUP, its own settings, which read the released ones first
+SLICE_ENV = NETLIST=$(SLICE_NETLIST) SDC_FUNC=$(SLICE_SDC) $(if $(SLICE_SETUP),FLOW_SETUP=$(SLICE_SETUP))
+TOP_ENV = NETLIST=$(TOP_NETLIST) SDC_FUNC=$(TOP_SDC) SLICE_VIEWS=$(SLICE_VIEWS) $(if $(TOP_SETUP),FLOW_SETUP=$(TOP_SETUP))
 
 # Content stamps
 # A stage is redone when the hash of its inputs changes, never for a new date alone.
@@ -67,14 +68,14 @@ endef
 
 # Slice stages
 
-$(SLICE_PLACE)/floorplan.sha256: $(SLICE_NETLIST) $(SLICE_SDC) flow/exc_slice/setup.tcl \
+$(SLICE_PLACE)/floorplan.sha256: $(SLICE_NETLIST) $(SLICE_SDC) flow/exc_slice/setup.tcl $(SLICE_SETUP) \
     flow/exc_slice/floorplan.tcl $(FLOW_LIB) FORCE
 	$(layout_stamp)
 
 $(SLICE_PLACE)/2_floorplan.odb: $(SLICE_PLACE)/floorplan.sha256
 	$(call run_layout,exc_slice,flow/exc_slice/floorplan.tcl,$(SLICE_PLACE),floorplan,$(SLICE_ENV))
 
-$(SLICE_PLACE)/place.sha256: $(SLICE_PLACE)/2_floorplan.odb $(SLICE_SDC) flow/exc_slice/setup.tcl \
+$(SLICE_PLACE)/place.sha256: $(SLICE_PLACE)/2_floorplan.odb $(SLICE_SDC) flow/exc_slice/setup.tcl $(SLICE_SETUP) \
     flow/exc_slice/place.tcl $(FLOW_LIB) FORCE
 	$(layout_stamp)
 
@@ -82,21 +83,21 @@ $(SLICE_PLACE)/3_place.odb: $(SLICE_PLACE)/place.sha256
 	$(call run_layout,exc_slice,flow/exc_slice/place.tcl,$(SLICE_PLACE),place,$(SLICE_ENV))
 
 # Clock tree, routing with fill, and the final database, netlist and parasitics
-$(SLICE_CTS)/clock.sha256: $(SLICE_PLACE)/3_place.odb $(SLICE_SDC) flow/exc_slice/setup.tcl \
+$(SLICE_CTS)/clock.sha256: $(SLICE_PLACE)/3_place.odb $(SLICE_SDC) flow/exc_slice/setup.tcl $(SLICE_SETUP) \
     flow/exc_slice/clock.tcl $(FLOW_LIB) FORCE
 	$(layout_stamp)
 
 $(SLICE_CTS)/4_cts.odb: $(SLICE_CTS)/clock.sha256
 	$(call run_layout,exc_slice,flow/exc_slice/clock.tcl,$(SLICE_CTS),clock,$(SLICE_ENV) PLACED_DB=$(SLICE_PLACE)/3_place.odb)
 
-$(SLICE_ROUTE)/route.sha256: $(SLICE_CTS)/4_cts.odb flow/exc_slice/setup.tcl flow/exc_slice/route.tcl $(FLOW_LIB) FORCE
+$(SLICE_ROUTE)/route.sha256: $(SLICE_CTS)/4_cts.odb flow/exc_slice/setup.tcl $(SLICE_SETUP) flow/exc_slice/route.tcl $(FLOW_LIB) FORCE
 	$(layout_stamp)
 
 $(SLICE_ROUTE)/6_final.odb: $(SLICE_ROUTE)/route.sha256
 	$(call run_layout,exc_slice,flow/exc_slice/route.tcl,$(SLICE_ROUTE),route,$(SLICE_ENV) \
 	    CLOCK_DB=$(SLICE_CTS)/4_cts.odb LAYOUT_SDC=$(SLICE_CTS)/exc_slice.layout.sdc)
 
-$(SLICE_FINAL)/final.sha256: $(SLICE_ROUTE)/6_final.odb flow/exc_slice/setup.tcl flow/exc_slice/final.tcl $(FLOW_LIB) FORCE
+$(SLICE_FINAL)/final.sha256: $(SLICE_ROUTE)/6_final.odb flow/exc_slice/setup.tcl $(SLICE_SETUP) flow/exc_slice/final.tcl $(FLOW_LIB) FORCE
 	$(layout_stamp)
 
 $(SLICE_FINAL)/exc_slice.def: $(SLICE_FINAL)/final.sha256
@@ -120,13 +121,13 @@ define stream_gds
 	@tail -1 $(dir $(3))logs/gds.log
 endef
 
-SLICE_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+SLICE_MACRO_LEFS = $(PLATFORM_DIR)/lef/$(HISTORY_MACRO).lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 
 $(SLICE_FINAL)/exc_slice.gds: $(SLICE_FINAL)/exc_slice.def flow/lib/stream_gds.py
 	$(call stream_gds,exc_slice,$(SLICE_FINAL)/exc_slice.def,$@,$(SLICE_MACRO_LEFS),)
 
 # Views of the routed slice, each corner in a session of its own
-$(SLICE_VIEWS)/views.sha256: $(SLICE_FINAL)/exc_slice.def $(SLICE_SDC) flow/exc_slice/setup.tcl \
+$(SLICE_VIEWS)/views.sha256: $(SLICE_FINAL)/exc_slice.def $(SLICE_SDC) flow/exc_slice/setup.tcl $(SLICE_SETUP) \
     flow/exc_slice/views.tcl $(FLOW_LIB) FORCE
 	$(layout_stamp)
 
@@ -137,7 +138,7 @@ $(SLICE_VIEWS)/exc_slice.lef: $(SLICE_VIEWS)/views.sha256
 
 # Top stages
 
-$(TOP_PLACE)/floorplan.sha256: $(TOP_NETLIST) $(TOP_SDC) $(SLICE_VIEWS)/exc_slice.lef flow/exc_top/setup.tcl \
+$(TOP_PLACE)/floorplan.sha256: $(TOP_NETLIST) $(TOP_SDC) $(SLICE_VIEWS)/exc_slice.lef flow/exc_top/setup.tcl $(TOP_SETUP_FILES) \
     flow/exc_top/floorplan.tcl flow/exc_top/pins.tcl $(FLOW_LIB) FORCE
 	$(layout_stamp)
 
@@ -145,27 +146,27 @@ $(TOP_PLACE)/2_floorplan.odb: $(TOP_PLACE)/floorplan.sha256
 	$(call run_layout,exc_top,flow/exc_top/floorplan.tcl,$(TOP_PLACE),floorplan,$(TOP_ENV))
 
 $(TOP_PLACE)/place.sha256: $(TOP_PLACE)/2_floorplan.odb $(TOP_SDC) $(SLICE_VIEWS)/exc_slice.lef \
-    flow/exc_top/setup.tcl flow/exc_top/place.tcl $(FLOW_LIB) FORCE
+    flow/exc_top/setup.tcl $(TOP_SETUP_FILES) flow/exc_top/place.tcl $(FLOW_LIB) FORCE
 	$(layout_stamp)
 
 $(TOP_PLACE)/3_place.odb: $(TOP_PLACE)/place.sha256
 	$(call run_layout,exc_top,flow/exc_top/place.tcl,$(TOP_PLACE),place,$(TOP_ENV))
 
 # Clock trees, routing with fill, and the final database, netlist and parasitics
-$(TOP_CTS)/clock.sha256: $(TOP_PLACE)/3_place.odb $(TOP_SDC) flow/exc_top/setup.tcl flow/exc_top/clock.tcl $(FLOW_LIB) FORCE
+$(TOP_CTS)/clock.sha256: $(TOP_PLACE)/3_place.odb $(TOP_SDC) flow/exc_top/setup.tcl $(TOP_SETUP_FILES) flow/exc_top/clock.tcl $(FLOW_LIB) FORCE
 	$(layout_stamp)
 
 $(TOP_CTS)/4_cts.odb: $(TOP_CTS)/clock.sha256
 	$(call run_layout,exc_top,flow/exc_top/clock.tcl,$(TOP_CTS),clock,$(TOP_ENV) PLACED_DB=$(TOP_PLACE)/3_place.odb)
 
-$(TOP_ROUTE)/route.sha256: $(TOP_CTS)/4_cts.odb flow/exc_top/setup.tcl flow/exc_top/route.tcl $(FLOW_LIB) FORCE
+$(TOP_ROUTE)/route.sha256: $(TOP_CTS)/4_cts.odb flow/exc_top/setup.tcl $(TOP_SETUP_FILES) flow/exc_top/route.tcl $(FLOW_LIB) FORCE
 	$(layout_stamp)
 
 $(TOP_ROUTE)/6_final.odb: $(TOP_ROUTE)/route.sha256
 	$(call run_layout,exc_top,flow/exc_top/route.tcl,$(TOP_ROUTE),route,$(TOP_ENV) \
 	    CLOCK_DB=$(TOP_CTS)/4_cts.odb LAYOUT_SDC=$(TOP_CTS)/exc_top.layout.sdc)
 
-$(TOP_FINAL)/final.sha256: $(TOP_ROUTE)/6_final.odb flow/exc_top/setup.tcl flow/exc_top/final.tcl $(FLOW_LIB) FORCE
+$(TOP_FINAL)/final.sha256: $(TOP_ROUTE)/6_final.odb flow/exc_top/setup.tcl $(TOP_SETUP_FILES) flow/exc_top/final.tcl $(FLOW_LIB) FORCE
 	$(layout_stamp)
 
 $(TOP_FINAL)/exc_top.def: $(TOP_FINAL)/final.sha256
@@ -181,10 +182,10 @@ $(TOP_FINAL)/exc_top.gds: $(TOP_FINAL)/exc_top.def $(SLICE_FINAL)/exc_slice.gds 
 # Timing ECO on a final database, run by hand and never part of the chain. It changes
 # and writes nothing when both corners meet timing.
 SLICE_ECO_FROM ?= $(SLICE_FINAL)
-SLICE_ECO ?= build/exc_slice/eco
+SLICE_ECO ?= $(B)/exc_slice/eco
 SLICE_ECO_SDC ?= $(SLICE_CTS)/exc_slice.layout.sdc
 TOP_ECO_FROM ?= $(TOP_FINAL)
-TOP_ECO ?= build/exc_top/eco
+TOP_ECO ?= $(B)/exc_top/eco
 TOP_ECO_SDC ?= $(TOP_CTS)/exc_top.layout.sdc
 
 slice-eco: $(SLICE_ECO_FROM)/exc_slice.def flow/exc_slice/eco.tcl flow/lib/eco.tcl
@@ -200,9 +201,9 @@ top-eco: $(TOP_ECO_FROM)/exc_top.def flow/exc_top/eco.tcl flow/lib/eco.tcl
 # Checks and figures of the placed levels
 
 check-placed: $(SLICE_PLACE)/3_place.odb $(TOP_PLACE)/3_place.odb
-	$(call run_layout,exc_slice,scripts/check_placed.tcl,$(SLICE_PLACE),check_placed,$(SLICE_ENV) LEVEL=exc_slice PLACED_DB=$(SLICE_PLACE)/3_place.odb)
+	$(call run_layout,exc_slice,scripts/check_placed.tcl,$(SLICE_PLACE),check_placed,$(SLICE_ENV) LEVEL=exc_slice PLACED_DB=$(SLICE_PLACE)/3_place.odb LIMITS=signoff/exc_slice$(SUFFIX).limits.toml)
 	@grep -E '^(PASS|FAIL) ' $(SLICE_PLACE)/logs/check_placed.log
-	$(call run_layout,exc_top,scripts/check_placed.tcl,$(TOP_PLACE),check_placed,$(TOP_ENV) LEVEL=exc_top PLACED_DB=$(TOP_PLACE)/3_place.odb)
+	$(call run_layout,exc_top,scripts/check_placed.tcl,$(TOP_PLACE),check_placed,$(TOP_ENV) LEVEL=exc_top PLACED_DB=$(TOP_PLACE)/3_place.odb LIMITS=signoff/exc_top$(SUFFIX).limits.toml)
 	@grep -E '^(PASS|FAIL) ' $(TOP_PLACE)/logs/check_placed.log
 
 measure: $(SLICE_PLACE)/3_place.odb $(TOP_PLACE)/3_place.odb
@@ -212,7 +213,7 @@ measure: $(SLICE_PLACE)/3_place.odb $(TOP_PLACE)/3_place.odb
 
 # Flow gates against planted faults, each case in a session of its own
 define check_gate_case
-	$(call run_layout,exc_slice,scripts/check_gates.tcl,$(SLICE_PLACE),gates_$(1),$(SLICE_ENV) GATE_CASE=$(1) GATE_SCRATCH=build/exc_slice/gates)
+	$(call run_layout,exc_slice,scripts/check_gates.tcl,$(SLICE_PLACE),gates_$(1),$(SLICE_ENV) GATE_CASE=$(1) GATE_SCRATCH=$(B)/exc_slice/gates)
 	@grep -E '^(PASS|FAIL) ' $(SLICE_PLACE)/logs/gates_$(1).log
 
 endef
@@ -227,11 +228,11 @@ PICTURE_WIDTH ?= 1200
 
 layout-pictures: $(SLICE_PLACE)/3_place.odb $(TOP_PLACE)/3_place.odb $(SLICE_VIEWS)/exc_slice.lef
 	PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=$(PICTURE_WIDTH) \
-	    PICTURE_DEF=$(SLICE_PLACE)/3_place.def PICTURE_PNG=$(abspath build/exc_slice_placed.png) \
-	    PICTURE_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef" \
+	    PICTURE_DEF=$(SLICE_PLACE)/3_place.def PICTURE_PNG=$(abspath $(B)/exc_slice_placed.png) \
+	    PICTURE_LEFS="$(PLATFORM_DIR)/lef/$(HISTORY_MACRO).lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef" \
 	    openroad -threads $(LAYOUT_THREADS) -gui -exit scripts/picture.tcl > $(SLICE_PLACE)/logs/picture.log 2>&1
 	PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=$(PICTURE_WIDTH) \
-	    PICTURE_DEF=$(TOP_PLACE)/3_place.def PICTURE_PNG=$(abspath build/exc_top_placed.png) \
+	    PICTURE_DEF=$(TOP_PLACE)/3_place.def PICTURE_PNG=$(abspath $(B)/exc_top_placed.png) \
 	    PICTURE_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(SLICE_VIEWS)/exc_slice.lef" \
 	    openroad -threads $(LAYOUT_THREADS) -gui -exit scripts/picture.tcl > $(TOP_PLACE)/logs/picture.log 2>&1
-	@ls build/exc_slice_placed.png build/exc_top_placed.png
+	@ls $(B)/exc_slice_placed.png $(B)/exc_top_placed.png

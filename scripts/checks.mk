@@ -1,14 +1,14 @@
 # Own checks across both levels
 
-CHECKS ?= build/checks
+CHECKS ?= $(B)/checks
 CHECK_THREADS ?= 4
 CHECK_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 
 # Final layouts of both levels. The checks read them as they stand and build none of them, so run the
 # layout targets first.
-CHECK_SLICE_FINAL ?= build/exc_slice/final
-CHECK_TOP_FINAL ?= build/exc_top/final
-CHECK_SLICE_VIEWS ?= build/exc_slice/views
+CHECK_SLICE_FINAL ?= $(B)/exc_slice/final
+CHECK_TOP_FINAL ?= $(B)/exc_top/final
+CHECK_SLICE_VIEWS ?= $(B)/exc_slice/views
 
 # Design review R10 bounds the skew between the registers of the clk and axi_aclk transfer
 TRANSFER_SKEW_PS ?= 30
@@ -31,7 +31,7 @@ flat-timing:
 	    echo "checks: flat timing of exc_slice alone, $$mode mode at the $$corner corner, log in $$alone/run.log"; \
 	    PLATFORM_DIR=$(CHECK_PLATFORM) DESIGN=exc_slice MODE=$$mode CORNER=$$corner REPORTS=$$alone \
 	      SLICE_NETLIST=$(CHECK_SLICE_FINAL)/exc_slice.v SLICE_SPEF=$(CHECK_SLICE_FINAL)/exc_slice_$$corner.spef \
-	      SDC=constraints/exc_slice.$$mode.sdc SLICE_SDC=constraints/exc_slice.$$mode.sdc \
+	      SDC=$(SLICE_CONSTRAINTS).$$mode.sdc SLICE_SDC=$(SLICE_CONSTRAINTS).$$mode.sdc \
 	      $(PNR) -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl > $$alone/run.log 2>&1 || failed=1; \
 	    grep -E '^(flat: (totals|clocks|untimed|without|MISS)|PASS |FAIL )' $$alone/run.log \
 	      || { echo "FAIL flat timing exc_slice $$mode $$corner: no verdict"; failed=1; }; \
@@ -41,7 +41,7 @@ flat-timing:
 	    PLATFORM_DIR=$(CHECK_PLATFORM) DESIGN=exc_top MODE=$$mode CORNER=$$corner REPORTS=$$out SLICE_COUNT=8 \
 	      TOP_NETLIST=$(CHECK_TOP_FINAL)/exc_top.v TOP_SPEF=$(CHECK_TOP_FINAL)/exc_top_$$corner.spef \
 	      SLICE_NETLIST=$(CHECK_SLICE_FINAL)/exc_slice.v SLICE_SPEF=$(CHECK_SLICE_FINAL)/exc_slice_$$corner.spef \
-	      SDC=constraints/exc_top.$$mode.sdc SLICE_SDC=constraints/exc_slice.$$mode.sdc SLICE_ALONE=$$alone/summary.txt \
+	      SDC=constraints/exc_top.$$mode.sdc SLICE_SDC=$(SLICE_CONSTRAINTS).$$mode.sdc SLICE_ALONE=$$alone/summary.txt \
 	      $(PNR) -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl > $$out/run.log 2>&1 || failed=1; \
 	    grep -E '$(FLAT_FIGURES)' $$out/run.log || { echo "FAIL flat timing $$mode $$corner: no verdict"; failed=1; }; \
 	  done; \
@@ -58,7 +58,7 @@ clock-report:
 	  echo "checks: clock tree of exc_slice at the $$corner corner, log in $$out/run.log"; \
 	  PLATFORM_DIR=$(CHECK_PLATFORM) LEVEL=exc_slice CORNER=$$corner REPORTS=$$out CLOCKS=clk \
 	    DB=$(CHECK_SLICE_FINAL)/exc_slice.odb SPEF=$(CHECK_SLICE_FINAL)/exc_slice_$$corner.spef \
-	    SDC=constraints/exc_slice.func.sdc \
+	    SDC=$(SLICE_CONSTRAINTS).func.sdc \
 	    $(PNR) -threads $(CHECK_THREADS) -exit scripts/clock_report.tcl > $$out/run.log 2>&1 || failed=1; \
 	  grep -E '^(clock: |PASS|FAIL)' $$out/run.log || { echo "FAIL clock report exc_slice $$corner: no verdict"; failed=1; }; \
 	  out=$(CHECKS)/clock_top_$$corner; \
@@ -106,12 +106,12 @@ clock-spread:
 
 # Placement and global-route estimates of the routed top against its extraction, on the worst clk
 # endpoints at the slow corner
-CORRELATION := build/exc_top/correlation
+CORRELATION := $(B)/exc_top/correlation
 CORRELATION_ENDPOINTS ?= 200
 CORRELATION_LIMIT ?= 25
-CORRELATION_DB ?= build/exc_top/final/exc_top.odb
-CORRELATION_SDC ?= build/exc_top/cts/exc_top.layout.sdc
-CORRELATION_SPEF ?= build/exc_top/final/exc_top_slow.spef
+CORRELATION_DB ?= $(B)/exc_top/final/exc_top.odb
+CORRELATION_SDC ?= $(B)/exc_top/cts/exc_top.layout.sdc
+CORRELATION_SPEF ?= $(B)/exc_top/final/exc_top_slow.spef
 
 .PHONY: estimate-correlation
 
@@ -120,3 +120,17 @@ estimate-correlation:
 	    ROUTED_DB=$(CORRELATION_DB) LAYOUT_SDC=$(CORRELATION_SDC) SPEF=$(CORRELATION_SPEF) \
 	    ENDPOINT_COUNT=$(CORRELATION_ENDPOINTS) CORRELATION_LIMIT=$(CORRELATION_LIMIT))
 	@grep -E '^(summary|beyond|mix): ' $(CORRELATION)/logs/correlation.log
+
+# One-cycle paths between the head, the trunk and the tail (design review D2), on the placed top by its
+# estimate, or on the final top with its extraction
+.PHONY: long-paths long-paths-placed
+LONG_PATHS := $(B)/exc_top/long_paths
+
+long-paths-placed:
+	$(call run_layout,exc_top,scripts/long_paths.tcl,$(LONG_PATHS),placed,$(TOP_ENV) DB=$(TOP_PLACE)/3_place.odb)
+	@grep -E '^(paths: |PASS |FAIL )' $(LONG_PATHS)/logs/placed.log
+
+long-paths:
+	$(call run_layout,exc_top,scripts/long_paths.tcl,$(LONG_PATHS),routed,$(TOP_ENV) DB=$(CHECK_TOP_FINAL)/exc_top.odb \
+	    SPEF=$(CHECK_TOP_FINAL)/exc_top_slow.spef)
+	@grep -E '^(paths: |PASS |FAIL )' $(LONG_PATHS)/logs/routed.log

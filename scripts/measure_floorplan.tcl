@@ -1,7 +1,7 @@
 # Floorplan figures of a placed level
 
 set level $::env(LEVEL)
-source [file join [file dirname [info script]] .. flow $level setup.tcl]
+source [expr {[info exists ::env(FLOW_SETUP)] ? $::env(FLOW_SETUP) : [file join [file dirname [info script]] .. flow $level setup.tcl]}]
 
 read_libraries slow
 read_db $::env(PLACED_DB)

@@ -1,6 +1,6 @@
 # Direction slice clock tree
 
-source [file join [file dirname [info script]] setup.tcl]
+source [expr {[info exists ::env(FLOW_SETUP)] ? $::env(FLOW_SETUP) : [file join [file dirname [info script]] setup.tcl]}]
 
 # Time shift paths too, so that hold repair reaches the scan inputs and the scan
 # enable gets its buffer tree. Sign-off holds scan_en and test_mode in each mode.

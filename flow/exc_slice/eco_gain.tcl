@@ -1,6 +1,6 @@
 # Direction slice element-pattern gain ECO
 
-source [file join [file dirname [info script]] setup.tcl]
+source [expr {[info exists ::env(FLOW_SETUP)] ? $::env(FLOW_SETUP) : [file join [file dirname [info script]] setup.tcl]}]
 source $flow_dir/lib/eco.tcl
 
 set ::clock_tree_built 1

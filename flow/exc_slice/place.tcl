@@ -1,6 +1,6 @@
 # Direction slice placement
 
-source [file join [file dirname [info script]] setup.tcl]
+source [expr {[info exists ::env(FLOW_SETUP)] ? $::env(FLOW_SETUP) : [file join [file dirname [info script]] setup.tcl]}]
 
 open_stage $results/2_floorplan.odb slow $sdc_func
 set_dont_use $dont_use_cells

@@ -1,6 +1,6 @@
 # Direction slice routing
 
-source [file join [file dirname [info script]] setup.tcl]
+source [expr {[info exists ::env(FLOW_SETUP)] ? $::env(FLOW_SETUP) : [file join [file dirname [info script]] setup.tcl]}]
 
 set ::clock_tree_built 1
 set layout_sdc $::env(LAYOUT_SDC)

@@ -1,6 +1,6 @@
 # Direction slice views for the top
 
-source [file join [file dirname [info script]] setup.tcl]
+source [expr {[info exists ::env(FLOW_SETUP)] ? $::env(FLOW_SETUP) : [file join [file dirname [info script]] setup.tcl]}]
 
 set corner $::env(CORNER)
 set views $::env(VIEWS)

@@ -1,6 +1,6 @@
 # Top level final views for sign-off
 
-source [file join [file dirname [info script]] setup.tcl]
+source [expr {[info exists ::env(FLOW_SETUP)] ? $::env(FLOW_SETUP) : [file join [file dirname [info script]] setup.tcl]}]
 
 set ::clock_tree_built 1
 open_stage $::env(ROUTED_DB) $timing_corners $::env(LAYOUT_SDC)

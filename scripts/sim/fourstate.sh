@@ -2,12 +2,15 @@
 # Four-state check of the control outputs after reset
 #
 # Usage: scripts/sim/fourstate.sh [rtl] [synth] [place]
-# Without levels all three run. synth and place take the netlists of both levels from build/.
+# Without levels all three run. synth and place take the netlists of both levels from build/, or BUILD_ROOT,
+# and rtl the files of design.json, or DESIGN_JSON.
 
 set -u
 cd "$(dirname "$0")/../.."
 
 out=${SIM_OUT:-build/sim}/fourstate
+build_root=${BUILD_ROOT:-build}
+design_json=${DESIGN_JSON:-design.json}
 levels=${*:-rtl synth place}
 source scripts/sim/models.sh
 
@@ -25,15 +28,15 @@ for level in $levels; do
   # Collect the design at this level; a missing netlist fails the level
   case $level in
     rtl)
-      python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' >> "$list"
+      python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design_json" >> "$list"
       ;;
     synth|place)
       if [ "$level" = synth ]; then
-        top_netlist=build/exc_top/synth/synth.v
-        slice_netlist=build/exc_slice/synth/synth.v
+        top_netlist=$build_root/exc_top/synth/synth.v
+        slice_netlist=$build_root/exc_slice/synth/synth.v
       else
-        top_netlist=build/exc_top/place/3_place.v
-        slice_netlist=build/exc_slice/place/3_place.v
+        top_netlist=$build_root/exc_top/place/3_place.v
+        slice_netlist=$build_root/exc_slice/place/3_place.v
       fi
       missing=0
       for netlist in "$top_netlist" "$slice_netlist"; do
