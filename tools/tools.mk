@@ -30,7 +30,7 @@ CELL_LIBS := $(foreach vt,$(SYNTH_VT), \
     $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib \
     $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib \
     $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
-SLICE_MACRO_LIBS := $(LIB_DIR)/fakeram7_128x64.lib $(LIB_DIR)/fakeram_256x128.lib
+SLICE_MACRO_LIBS := $(LIB_DIR)/fakeram7_128x64.lib $(LIB_DIR)/$(HISTORY_MACRO).lib
 TOP_MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib
 
 # Unpack the kit's Liberty at run time
@@ -74,19 +74,19 @@ EQUIV_SETTINGS = $(shell $(EQCHECK) --version) | $(EQUIV_WALL)
 # Slice synthesis
 
 SLICE_LIST ?= rtl/slice_files.f
-SLICE_SYNTH := build/exc_slice/synth
+SLICE_SYNTH := $(B)/exc_slice/synth
 SLICE_SOURCES = $(SLICE_LIST) $(call file_list,$(SLICE_LIST))
 
 synth-slice: $(SLICE_SYNTH)/synth.v
 
 $(SLICE_SYNTH)/inputs.sha256: FORCE
-	$(call content_stamp,tools/synth.tcl /opt/signoff/sdc.tcl constraints/exc_slice.func.sdc $(SLICE_SOURCES),$(SYNTH_SETTINGS))
+	$(call content_stamp,tools/synth.tcl /opt/signoff/sdc.tcl $(SLICE_CONSTRAINTS).func.sdc $(SLICE_SOURCES),$(SYNTH_SETTINGS))
 
 $(SLICE_SYNTH)/synth.v: $(SLICE_SYNTH)/inputs.sha256 | $(CELL_LIBS) $(SLICE_MACRO_LIBS)
 	@echo "synth: exc_slice, log in $(SLICE_SYNTH)/synth.log"
 	@rm -f $@
 	@$(GATESYN) tools/synth.tcl top exc_slice lists $(SLICE_LIST) \
-	    sdc constraints/exc_slice.func.sdc out $(SLICE_SYNTH) resets rst_n \
+	    sdc $(SLICE_CONSTRAINTS).func.sdc out $(SLICE_SYNTH) resets rst_n \
 	    libs "$(CELL_LIBS)" macros "$(SLICE_MACRO_LIBS)" dont_use "$(SYNTH_DONT_USE)" \
 	    slvt_price $(SYNTH_SLVT_PRICE) slvt_max $(SYNTH_SLVT_MAX) planned 26000 period "$(SYNTH_PERIOD)" $(SYNTH_GATES) threads $(THREADS) \
 	    > $(SLICE_SYNTH)/synth.log 2>&1 || { tail -20 $(SLICE_SYNTH)/synth.log; exit 1; }
@@ -94,9 +94,9 @@ $(SLICE_SYNTH)/synth.v: $(SLICE_SYNTH)/inputs.sha256 | $(CELL_LIBS) $(SLICE_MACR
 
 # Slice synthesis of the ECO design, from the patched copy that make eco-rtl writes. Its stamp takes in the
 # copy's own stamp, which holds the hashes of rtl/ and of the patch.
-ECO_SLICE_SYNTH := build/eco_slice/synth
-ECO_RTL_STAMP ?= build/eco/rtl.sha256
-ECO_SLICE_FILES ?= build/eco/rtl/slice_files.f
+ECO_SLICE_SYNTH := $(B)/eco_slice/synth
+ECO_RTL_STAMP ?= $(B)/eco/rtl.sha256
+ECO_SLICE_FILES ?= $(B)/eco/rtl/slice_files.f
 
 # The ECO's own registers keep their multiplexers, so that the patch on the routed slice adds no clock gate
 # and every gate of the frozen slice keeps its name and its registers
@@ -106,13 +106,13 @@ ECO_GATE_EXCEPT ?= u_gain.* u_regs.gain_table*
 eco-synth-slice: $(ECO_SLICE_SYNTH)/synth.v
 
 $(ECO_SLICE_SYNTH)/inputs.sha256: $(ECO_SLICE_FILES) FORCE
-	$(call content_stamp,tools/synth.tcl /opt/signoff/sdc.tcl constraints/exc_slice.func.sdc $(ECO_RTL_STAMP),$(SYNTH_SETTINGS) | $(ECO_GATE_EXCEPT))
+	$(call content_stamp,tools/synth.tcl /opt/signoff/sdc.tcl $(SLICE_CONSTRAINTS).func.sdc $(ECO_RTL_STAMP),$(SYNTH_SETTINGS) | $(ECO_GATE_EXCEPT))
 
 $(ECO_SLICE_SYNTH)/synth.v: $(ECO_SLICE_SYNTH)/inputs.sha256 | $(CELL_LIBS) $(SLICE_MACRO_LIBS)
 	@echo "synth: exc_slice of the ECO design, log in $(ECO_SLICE_SYNTH)/synth.log"
 	@rm -f $@
 	@$(GATESYN) tools/synth.tcl top exc_slice lists $(ECO_SLICE_FILES) \
-	    sdc constraints/exc_slice.func.sdc out $(ECO_SLICE_SYNTH) resets rst_n \
+	    sdc $(SLICE_CONSTRAINTS).func.sdc out $(ECO_SLICE_SYNTH) resets rst_n \
 	    libs "$(CELL_LIBS)" macros "$(SLICE_MACRO_LIBS)" dont_use "$(SYNTH_DONT_USE)" \
 	    slvt_price $(SYNTH_SLVT_PRICE) slvt_max $(SYNTH_SLVT_MAX) planned 26000 period "$(SYNTH_PERIOD)" $(SYNTH_GATES) gate_except "$(ECO_GATE_EXCEPT)" threads $(THREADS) \
 	    > $(ECO_SLICE_SYNTH)/synth.log 2>&1 || { tail -20 $(ECO_SLICE_SYNTH)/synth.log; exit 1; }
@@ -121,17 +121,17 @@ $(ECO_SLICE_SYNTH)/synth.v: $(ECO_SLICE_SYNTH)/inputs.sha256 | $(CELL_LIBS) $(SL
 # The frozen routed slice with the ECO's netlist change applied, proved equal to the patched RTL before the
 # change goes into the layout. The new flip-flops' scan inputs are tied, since the layout stitches them.
 .PHONY: eco-patch-equiv
-eco-patch-equiv: build/eco_slice/equiv_patch/pass
+eco-patch-equiv: $(B)/eco_slice/equiv_patch/pass
 
-build/eco_slice/equiv_patch/pass: build/eco_slice/diff/patch.json
+$(B)/eco_slice/equiv_patch/pass: $(B)/eco_slice/diff/patch.json
 	@rm -f $@
-	@mkdir -p build/eco_slice/patched
+	@mkdir -p $(B)/eco_slice/patched
 	@python3 scripts/eco_patch.py apply $(foreach lib,$(CELL_LIBS) $(SLICE_MACRO_LIBS),--lib $(lib)) --clock clk \
-	    --scan-out scan_out --hold scan_en=0 --netlist build/exc_slice/final/exc_slice.v --patch $< \
-	    --eco $(ECO_SLICE_SYNTH)/synth.v --tie-scan-inputs 0 -o build/eco_slice/patched/exc_slice.v \
-	    > build/eco_slice/patched/apply.log 2>&1 || { tail -20 build/eco_slice/patched/apply.log; exit 1; }
+	    --scan-out scan_out --hold scan_en=0 --netlist $(B)/exc_slice/final/exc_slice.v --patch $< \
+	    --eco $(ECO_SLICE_SYNTH)/synth.v --tie-scan-inputs 0 -o $(B)/eco_slice/patched/exc_slice.v \
+	    > $(B)/eco_slice/patched/apply.log 2>&1 || { tail -20 $(B)/eco_slice/patched/apply.log; exit 1; }
 	@$(EQUIV_ENV) EQUIV_NETLIST=patched/exc_slice.v EQUIV_DIR=equiv_patch EQUIV_REMOVE=scan_out \
-	    EQUIV_CONSTANTS="scan_en: 0" tools/equiv.sh build/eco_slice exc_slice clk \
+	    EQUIV_CONSTANTS="scan_en: 0" tools/equiv.sh $(B)/eco_slice exc_slice clk \
 	    "$(CELL_LIBS) $(SLICE_MACRO_LIBS)" -f $(ECO_SLICE_FILES)
 	@touch $@
 
@@ -140,9 +140,9 @@ build/eco_slice/equiv_patch/pass: build/eco_slice/diff/patch.json
 
 TOP_LISTS ?= rtl/spine_files.f rtl/regif_files.f
 SLICE_RTL ?= rtl/exc_slice.sv
-TOP_SYNTH := build/exc_top/synth
+TOP_SYNTH := $(B)/exc_top/synth
 TOP_SOURCES = $(TOP_LISTS) $(foreach list,$(TOP_LISTS),$(call file_list,$(list)))
-SLICE_STUB := build/exc_top/stub/exc_slice.v
+SLICE_STUB := $(B)/exc_top/stub/exc_slice.v
 
 synth-top: $(TOP_SYNTH)/synth.v
 
@@ -175,37 +175,37 @@ synth: synth-slice synth-top
 EQUIV_WALL ?= 3600
 EQUIV_ENV = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) THREADS=$(THREADS) EQUIV_WALL=$(EQUIV_WALL)
 
-equiv-slice: build/exc_slice/equiv/pass
-equiv-top: build/exc_top/equiv/pass
+equiv-slice: $(B)/exc_slice/equiv/pass
+equiv-top: $(B)/exc_top/equiv/pass
 equiv: equiv-slice equiv-top
 
-build/exc_slice/equiv/inputs.sha256: $(SLICE_SYNTH)/synth.v FORCE
+$(B)/exc_slice/equiv/inputs.sha256: $(SLICE_SYNTH)/synth.v FORCE
 	$(call content_stamp,tools/equiv.sh $(SLICE_SYNTH)/synth.v $(SLICE_SOURCES),$(EQUIV_SETTINGS))
 
-build/exc_slice/equiv/pass: build/exc_slice/equiv/inputs.sha256
+$(B)/exc_slice/equiv/pass: $(B)/exc_slice/equiv/inputs.sha256
 	@rm -f $@
-	@$(EQUIV_ENV) tools/equiv.sh build/exc_slice exc_slice clk "$(CELL_LIBS) $(SLICE_MACRO_LIBS)" \
+	@$(EQUIV_ENV) tools/equiv.sh $(B)/exc_slice exc_slice clk "$(CELL_LIBS) $(SLICE_MACRO_LIBS)" \
 	    -f $(SLICE_LIST)
 	@touch $@
 
 # The placed slice, with its scan chains: the enable held at 0 and the scan outputs taken off both sides
-equiv-slice-placed: build/exc_slice/equiv_placed/pass
+equiv-slice-placed: $(B)/exc_slice/equiv_placed/pass
 
-build/exc_slice/equiv_placed/inputs.sha256: build/exc_slice/place/3_place.odb FORCE
-	$(call content_stamp,tools/equiv.sh build/exc_slice/place/3_place.v $(SLICE_SOURCES),$(EQUIV_SETTINGS))
+$(B)/exc_slice/equiv_placed/inputs.sha256: $(B)/exc_slice/place/3_place.odb FORCE
+	$(call content_stamp,tools/equiv.sh $(B)/exc_slice/place/3_place.v $(SLICE_SOURCES),$(EQUIV_SETTINGS))
 
-build/exc_slice/equiv_placed/pass: build/exc_slice/equiv_placed/inputs.sha256
+$(B)/exc_slice/equiv_placed/pass: $(B)/exc_slice/equiv_placed/inputs.sha256
 	@rm -f $@
 	@$(EQUIV_ENV) EQUIV_NETLIST=place/3_place.v EQUIV_DIR=equiv_placed EQUIV_REMOVE=scan_out \
-	    EQUIV_CONSTANTS="scan_en: 0" tools/equiv.sh build/exc_slice exc_slice clk \
+	    EQUIV_CONSTANTS="scan_en: 0" tools/equiv.sh $(B)/exc_slice exc_slice clk \
 	    "$(CELL_LIBS) $(SLICE_MACRO_LIBS)" -f $(SLICE_LIST)
 	@touch $@
 
-build/exc_top/equiv/inputs.sha256: $(TOP_SYNTH)/synth.v FORCE
+$(B)/exc_top/equiv/inputs.sha256: $(TOP_SYNTH)/synth.v FORCE
 	$(call content_stamp,tools/equiv.sh $(TOP_SYNTH)/synth.v $(TOP_SOURCES) $(SLICE_STUB),$(EQUIV_SETTINGS))
 
-build/exc_top/equiv/pass: build/exc_top/equiv/inputs.sha256
+$(B)/exc_top/equiv/pass: $(B)/exc_top/equiv/inputs.sha256
 	@rm -f $@
-	@$(EQUIV_ENV) tools/equiv.sh build/exc_top exc_top "clk axi_aclk" "$(CELL_LIBS) $(TOP_MACRO_LIBS)" \
+	@$(EQUIV_ENV) tools/equiv.sh $(B)/exc_top exc_top "clk axi_aclk" "$(CELL_LIBS) $(TOP_MACRO_LIBS)" \
 	    --blackbox exc_slice $(foreach list,$(TOP_LISTS),-f $(list)) $(SLICE_STUB)
 	@touch $@
