@@ -1,7 +1,7 @@
 # Placed design against the floorplan and scan targets
 
 set level $::env(LEVEL)
-source [file join [file dirname [info script]] .. flow $level setup.tcl]
+source [expr {[info exists ::env(FLOW_SETUP)] ? $::env(FLOW_SETUP) : [file join [file dirname [info script]] .. flow $level setup.tcl]}]
 
 read_libraries slow
 read_db $::env(PLACED_DB)
@@ -161,17 +161,23 @@ foreach macro $macros {
 report_check halo [expr {![llength $intruders]}] \
   [expr {[llength $intruders] ? "[llength $intruders] cells, first [lindex $intruders 0]" : "no cell within 2.16 um beside or one row above or below a memory"}]
 
-# Check the ECO strip beside the history memory
+# Check the ECO strip beside the history memory, or beside the east one of its halves: about
+# 907 um2 as high as the memory
 if {$level eq "exc_slice"} {
-  set history [lindex [instances_of $history_master] 0]
-  set history_box [box_of $history]
+  set history_box {}
+  foreach history [instances_of $history_master] {
+    set box [box_of $history]
+    if {![llength $history_box] || [lindex $box 2] > [lindex $history_box 2]} { set history_box $box }
+  }
   set strips {}
   foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
     set strip [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { microns $value }]
     set width [expr {[lindex $strip 2] - [lindex $strip 0]}]
+    set height [expr {[lindex $strip 3] - [lindex $strip 1]}]
     set gap [expr {[lindex $strip 0] - [lindex $history_box 2]}]
-    if {$gap >= 0 && $gap < 3 && $width >= 9 && $width <= 12} {
+    if {$gap >= 0 && $gap < 3 && abs($width * $height - 907) <= 50 &&
+        abs($height - ([lindex $history_box 3] - [lindex $history_box 1])) < 0.1} {
       lappend strips [list $strip [$blockage getMaxDensity]]
     }
   }
@@ -240,7 +246,8 @@ if {$level eq "exc_slice"} {
 }
 
 # Check the routing layers against the specification's limits
-set limits [read_text [file join [file dirname [info script]] .. signoff $level.limits.toml]]
+set limits_file [expr {[info exists ::env(LIMITS)] ? $::env(LIMITS) : [file join [file dirname [info script]] .. signoff $level.limits.toml]}]
+set limits [read_text $limits_file]
 regexp {top_layer\s*=\s*"([^"]+)"} $limits -> limit_layer
 set flow_layer [lindex [split $signal_layers -] 1]
 set block_layer [[[ord::get_db_tech] findRoutingLayer [$block getMaxRoutingLayer]] getName]

@@ -1,6 +1,6 @@
 # Direction slice floorplan
 
-source [file join [file dirname [info script]] setup.tcl]
+source [expr {[info exists ::env(FLOW_SETUP)] ? $::env(FLOW_SETUP) : [file join [file dirname [info script]] setup.tcl]}]
 
 read_libraries slow
 read_verilog $netlist
@@ -40,23 +40,39 @@ initialize_floorplan -die_area [list 0 0 $core_width $core_height] \
 source $platform/openRoad/make_tracks.tcl
 
 # Place the history memory as a column at the west edge, as near the centre in height as
-# the 48 nm M4 track step allows, so that its M4 pins stay on tracks
-set history [lindex [instances_of $history_master] 0]
+# the 48 nm M4 track step allows, so that its M4 pins stay on tracks. The derivative's two
+# halves stand side by side at the north-west corner, away from the pins, a row below the
+# edge and a channel apart, each on the same step.
+set histories [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [instances_of $history_master]]
 set steering [lindex [instances_of $steering_master] 0]
-set history_width [microns [[$history getMaster] getWidth]]
-set history_height [microns [[$history getMaster] getHeight]]
+set history_width [microns [[[lindex $histories 0] getMaster] getWidth]]
+set history_height [microns [[[lindex $histories 0] getMaster] getHeight]]
 set m4_step 0.048
-set history_margin [expr {round(($core_height - $history_height) / 2 / $m4_step) * $m4_step}]
-if {$history_margin < 2 * $row_height} {
-  error "floorplan: [format %.3f $history_margin] um below the history memory leaves no row beside its halo"
+set pin_channel 2.16
+set history_place [expr {[info exists history_place] ? $history_place : "centre"}]
+if {$history_place eq "north"} {
+  set history_margin [expr {floor(($core_height - $history_height - $row_height) / $m4_step + 1e-9) * $m4_step}]
+  if {$history_margin < 2 * $row_height + $pin_access_depth} {
+    error "floorplan: [format %.3f $history_margin] um below the history memories leaves no room for the pins"
+  }
+} else {
+  set history_margin [expr {round(($core_height - $history_height) / 2 / $m4_step) * $m4_step}]
+  if {$history_margin < 2 * $row_height} {
+    error "floorplan: [format %.3f $history_margin] um below the history memory leaves no row beside its halo"
+  }
 }
-puts [format "floorplan: history memory at y %.3f um, %.3f um below and %.3f um above it" \
-  $history_margin $history_margin [expr {$core_height - $history_height - $history_margin}]]
+puts [format "floorplan: %d history memories at y %.3f um, %.3f um below and %.3f um above them" \
+  [llength $histories] $history_margin $history_margin [expr {$core_height - $history_height - $history_margin}]]
 
-# Mirror the history memory so that its pins, all on one edge, face the logic to the east
-place_macro -macro_name [$history getName] -location [list 0 $history_margin] \
-  -orientation [dict get $macro_orientations $history_master] -exact
-$history setPlacementStatus FIRM
+# Mirror the history memories so that their pins, all on one edge, face the logic to the east
+set history_x 0.0
+foreach history $histories {
+  place_macro -macro_name [$history getName] -location [list $history_x $history_margin] \
+    -orientation [dict get $macro_orientations $history_master] -exact
+  $history setPlacementStatus FIRM
+  set history_right [expr {$history_x + $history_width}]
+  set history_x [expr {ceil(($history_right + $pin_channel) / 0.054 - 1e-9) * 0.054}]
+}
 
 # Put the steering memory in the south-east corner, its pins toward the MAC lanes to the west
 set steering_width [microns [[$steering getMaster] getWidth]]
@@ -68,15 +84,15 @@ $steering setPlacementStatus FIRM
 # clear above and below, so that no rail runs along a memory's edge. Taps 25 um apart
 # keep every cell within the kit's 30 um of one, and no row beside a memory is short,
 # since both memories stand at the die's edges.
-set pin_channel 2.16
 tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $pin_channel -halo_width_y $row_height
 
-# Keep the strip beside the history memory at low density for the planned ECO. It starts
-# behind the row-end taps, since a fixed cell under a partial blockage fails the placement check
-set row_start [expr {ceil(($history_width + $pin_channel) / 0.054 - 1e-9) * 0.054}]
+# Keep the strip beside the history memory at low density for the planned ECO, 907 um2 as
+# beside release 1.0's memory. It starts behind the row-end taps, since a fixed cell under a
+# partial blockage fails the placement check.
+set row_start [expr {ceil(($history_right + $pin_channel) / 0.054 - 1e-9) * 0.054}]
 set eco_left [expr {$row_start + [microns [[$db findMaster $tap_master] getWidth]]}]
-set eco_width 10.8
+set eco_width [expr {round(907.2 / $history_height / 0.054) * 0.054}]
 set eco_density 35
 create_blockage -region [list $eco_left $history_margin [expr {$eco_left + $eco_width}] \
   [expr {$history_margin + $history_height}]] -max_density $eco_density
@@ -118,8 +134,9 @@ add_pdn_connect -grid memories -layers {M4 M5}
 pdngen
 check_macros $macro_orientations
 
-# Free M5 tracks along the south edge between the two memories' channels
-set pin_left [expr {$history_width + $pin_channel}]
+# Free M5 tracks along the south edge between the two memories' channels, or from the
+# west edge's channel where the history memories stand away from the pins
+set pin_left [expr {$history_place eq "north" ? $pin_channel : $history_width + $pin_channel}]
 set pin_right [expr {$core_width - $steering_width - $pin_channel}]
 set blocked {}
 foreach net [list [$block findNet VDD] [$block findNet VSS]] {
