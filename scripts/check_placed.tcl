@@ -145,6 +145,14 @@ if {$level eq "exc_top"} {
   set widest [tcl::mathfunc::max {*}$channels]
   report_check columns [expr {$columns_aligned && $widest <= 10.0 && [lindex $lefts 0] < [lindex $lefts end]}] \
     [format "4 columns, north and south aligned, widest channel %.2f um (at most 10)" $widest]
+
+  # Outline ratio, where the settings bound it: the derivative's strip takes 4.3 to 4.7
+  if {[info exists outline_ratio_bounds]} {
+    lassign $outline_ratio_bounds low high
+    set ratio [expr {$die_width / $die_height}]
+    report_check outline_ratio [expr {$ratio >= $low && $ratio <= $high}] \
+      [format "%.3f:1 (%.3f x %.3f um), from %.1f to %.1f" $ratio $die_width $die_height $low $high]
+  }
 }
 
 # Check keep-outs: the pin channel beside each memory and one clear row above and below it

@@ -1,6 +1,6 @@
 # Top level floorplan
 
-source [file join [file dirname [info script]] setup.tcl]
+source [expr {[info exists ::env(FLOW_SETUP)] ? $::env(FLOW_SETUP) : [file join [file dirname [info script]] setup.tcl]}]
 
 read_libraries slow
 read_verilog $netlist
@@ -176,7 +176,8 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.8
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 1.0
+set m6_offset [expr {[info exists m6_strap_offset] ? $m6_strap_offset : 1.0}]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
 
 # Spread the bump current on M8 pairs every 10.8 um, so that no cell is more than 5.4 um
@@ -232,7 +233,7 @@ if {[llength $west] + [llength $east] != $signal_ports} {
 # Put every signal pin where release 1.1 has it, so that the integration's pin plan holds,
 # the east pins moved onto the narrower outline's edge. The placer of pins would follow the
 # new netlist's cells and move them.
-source [file join [file dirname [info script]] pins.tcl]
+source [expr {[info exists pin_table] ? $pin_table : [file join [file dirname [info script]] pins.tcl]}]
 set tech [ord::get_db_tech]
 set held 0
 foreach pin $held_pins {
@@ -250,7 +251,7 @@ foreach pin $held_pins {
   incr held
 }
 if {$held != $signal_ports} { error "floorplan: $held pins held of $signal_ports signal ports" }
-puts "floorplan: $held pins where release 1.1 has them, the east ones on the new east edge"
+puts "floorplan: $held pins held from the pin table"
 
 # Swap in scan flip-flops and tie their supplies, then fill the fences
 swap_scan_flops scan_en

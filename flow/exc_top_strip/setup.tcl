@@ -1,0 +1,23 @@
+# Top level settings of the derivative for the 4.5:1 strip
+
+source [file join [file dirname [info script]] .. exc_top setup.tcl]
+
+# The head keeps release 1.2's area over the lower top, 7,657 um2 over 152.82 um, on the
+# 1.728 um step
+set held_head_width 50.112
+
+# Three rows of each rail's bumps fit the lower top, the VDD row at y = 142.5 um only at
+# 225 slice rows or more
+set bump_counts {VSS 39 VDD 39}
+
+# Release 1.2's pins in their order on each edge, moved down with the band
+set pin_table [file join [file dirname [info script]] pins.tcl]
+
+# The band sits 24.3 um lower than at release 1.2, nine steps of the M6 straps, but the pins
+# move 24.384 um, the nearest whole number of M4 and M6 tracks. The straps move the other
+# 0.084 um down with them, so that each M6 pin keeps its distance from its straps. With the
+# straps at 1.0 um the router left two spacing faults between pins and straps at the west edge.
+set m6_strap_offset 0.916
+
+# The strip's outline, about 4.5:1
+set outline_ratio_bounds {4.3 4.7}
