@@ -15,9 +15,15 @@ set block [ord::get_db_block]
 set_wire_rc -clock -layer M5
 
 # Take the memories' clock pins off the clock before the tree is built, since the
-# builder would give them a tree of their own, well ahead of the registers
+# builder would give them a tree of their own, well ahead of the registers. Memories
+# behind a clock gate of the RTL keep it, and the builder gives the gate's branch its tree.
 set memories {}
 foreach inst [instances_of fakeram*] {
+  set driver [net_driver [[$inst findITerm clk] getNet]]
+  if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} {
+    puts "clock: [$inst getName] stays behind its clock gate [$driver getName]"
+    continue
+  }
   lappend memories [$inst getName]
   [$inst findITerm clk] disconnect
 }
