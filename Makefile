@@ -25,7 +25,8 @@ CI_OUT := $(B)/ci
     own-checks fourstate scan-shift routed-pictures eco-picture
 
 help:
-	@echo "make test       the checks that CI runs (about 20 minutes)"
+	@echo "make test       the checks that CI runs (about 20 minutes), the derivative's among them"
+	@echo "make VARIANT=strip ...   any target for the derivative for the 4.5:1 strip, built into build/strip"
 	@echo "make bench      the testbench in both simulators"
 	@echo "make cases      regenerate tests/cases from the reference model"
 	@echo "make synth      synthesis of both levels; make equiv proves them"
@@ -87,8 +88,18 @@ ci-equiv: equiv-slice-placed
 # CI calls this with make -j 3, so the two function checks and the flow run side by side.
 
 test: model-test cases-check function-top function-slice function-eco ci-slice-flow ci-placed-check ci-equiv early-slice \
-    early-top
+    early-top test-strip
 	@echo "make test: every step passed"
+
+# The derivative for the 4.5:1 strip: its constraints against their generator, the locked bench on its RTL and its
+# ECO RTL in both simulators, and its slice through global placement with the placed checks and its proof
+.PHONY: test-strip
+test-strip:
+ifeq ($(VARIANT),)
+	$(MAKE) --no-print-directory VARIANT=strip strip-constraints-check bench bench-eco ci-slice-flow ci-placed-check ci-equiv
+else
+	@echo "make test-strip runs from the released design's make, without VARIANT"; exit 1
+endif
 
 # Full sign-off
 # The slice's run must pass in its own folder before the top's, whose check of levels reads it there.
@@ -118,6 +129,22 @@ signoff-top-eco: eco-top | signoff-slice-eco signoff-top
 	@mkdir -p $(B)/checks
 	sha256sum $(ECO_TOP_FINAL)/exc_top.def > $(B)/checks/exc_top_eco.def.sha256
 	-$(SIGNOFF) run signoff/exc_top$(SUFFIX)_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
+
+# The release of the derivative: its four levels signed off, with their own checks and hand-off, and the released
+# design's four databases rebuilt beside them and compared with release 1.2's sums (runs/release-1.2.sha256,
+# written by sha256sum from release 1.2's final DEFs and GDS)
+.PHONY: release-strip released-layouts
+release-strip:
+ifeq ($(VARIANT),)
+	$(MAKE) --no-print-directory VARIANT=strip signoff
+else
+	@echo "make release-strip runs from the released design's make, without VARIANT"; exit 1
+endif
+
+released-layouts: layout eco-slice eco-top
+	@mkdir -p build/checks; set -o pipefail; sha256sum -c runs/release-1.2.sha256 | tee build/checks/release-1.2.sha256.log \
+	    || { echo "FAIL the released design's databases differ from release 1.2's"; exit 1; }
+	@echo "PASS the released design's four databases equal release 1.2's DEF and GDS"
 
 fourstate:
 	BUILD_ROOT=$(B) DESIGN_JSON=$(TOP_DESIGN_JSON) SIM_OUT=$(B)/sim scripts/sim/fourstate.sh rtl synth place
@@ -189,12 +216,12 @@ PICTURE_GATES := clockgate* *u_icg
 
 routed-pictures: $(SLICE_FINAL)/exc_slice.def $(TOP_FINAL)/exc_top.def $(SLICE_VIEWS)/exc_slice.lef
 	PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=480 \
-	    PICTURE_DEF=$(SLICE_FINAL)/exc_slice.def PICTURE_PNG=$(abspath runs/pictures/exc_slice_routed.png) \
+	    PICTURE_DEF=$(SLICE_FINAL)/exc_slice.def PICTURE_PNG=$(abspath runs/pictures/exc_slice$(SUFFIX)_routed.png) \
 	    PICTURE_LEFS="$(PLATFORM_DIR)/lef/$(HISTORY_MACRO).lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef" \
 	    PICTURE_MARK="$(PICTURE_GATES)" PICTURE_HIDE="M3 M4 M5 M6 V1 V2 V3 V4 V5" \
 	    openroad -threads $(LAYOUT_THREADS) -gui -exit scripts/picture.tcl > $(B)/routed_picture_slice.log 2>&1
 	PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=900 \
-	    PICTURE_DEF=$(TOP_FINAL)/exc_top.def PICTURE_PNG=$(abspath runs/pictures/exc_top_routed.png) \
+	    PICTURE_DEF=$(TOP_FINAL)/exc_top.def PICTURE_PNG=$(abspath runs/pictures/exc_top$(SUFFIX)_routed.png) \
 	    PICTURE_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(SLICE_VIEWS)/exc_slice.lef" \
 	    PICTURE_MARK="$(PICTURE_GATES)" \
 	    openroad -threads $(LAYOUT_THREADS) -gui -exit scripts/picture.tcl > $(B)/routed_picture_top.log 2>&1

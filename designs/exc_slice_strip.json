@@ -1,0 +1,82 @@
+{
+  "top": "exc_slice",
+  "files": [
+    "build/strip/rtl/exc_clock_gate.sv",
+    "build/strip/rtl/exc_steer_ram.sv",
+    "build/strip/rtl/exc_history_ram.sv",
+    "build/strip/rtl/exc_mac_lanes.sv",
+    "build/strip/rtl/exc_energy.sv",
+    "build/strip/rtl/exc_history.sv",
+    "build/strip/rtl/exc_slice_regs.sv",
+    "build/strip/rtl/exc_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "exc_tb",
+    "files": [
+      "build/strip/rtl/exc_pipe_stage.sv",
+      "build/strip/rtl/exc_cap_ram.sv",
+      "build/strip/rtl/exc_argmax_stage.sv",
+      "build/strip/rtl/exc_ingest.sv",
+      "build/strip/rtl/exc_sequencer.sv",
+      "build/strip/rtl/exc_cap_control.sv",
+      "build/strip/rtl/exc_axi_slave.sv",
+      "build/strip/rtl/exc_reg_master.sv",
+      "build/strip/rtl/exc_top.sv",
+      "tb/exc_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/*"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+case=workload",
+      "+case=first_slot",
+      "+case=partial",
+      "+case=budget",
+      "+case=cap_zero,table_access",
+      "+case=strobe_split",
+      "+case=cap_backpressure",
+      "+case=reset_core",
+      "+case=reset_axi",
+      "+case=errors,tie,cap_last_direction",
+      "+case=reset_xfer",
+      "+case=strobe_lost"
+    ],
+    "instance": "dut.u_slice_0"
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/exc_model.py",
+  "macros": [
+    "fakeram7_128x64",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/exc_slice_strip.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_vector_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
