@@ -165,7 +165,7 @@ own-checks-eco: eco-slice eco-top eco-top-unchanged
 	    scripts/sim/scan_shift.sh slice top
 	$(MAKE) drop-sum $(ECO_CHECKS) DROP_ARGS="--slice-report build/signoff/exc_slice$(SUFFIX)_eco/report.json \
 	    --top-report build/signoff/exc_top$(SUFFIX)_eco/report.json --slice-stamp $(B)/checks/exc_slice_eco.def.sha256 \
-	    --top-stamp $(B)/checks/exc_top_eco.def.sha256"
+	    --top-stamp $(B)/checks/exc_top_eco.def.sha256 $(DROP_LIMITS)"
 
 # Every sign-off run ends with its verdict; the own checks and the hand-off follow whatever it was, and each
 # miss is listed in signoff/pending.

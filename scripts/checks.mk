@@ -73,7 +73,9 @@ clock-report:
 	exit $$failed
 
 # Static drop of both levels, as the sign-off runs measured it
-DROP_ARGS ?=
+DROP_ARGS ?= --slice-report build/signoff/exc_slice$(SUFFIX)/report.json --top-report build/signoff/exc_top$(SUFFIX)/report.json \
+    --slice-stamp $(B)/checks/exc_slice.def.sha256 --top-stamp $(B)/checks/exc_top.def.sha256 $(DROP_LIMITS)
+DROP_LIMITS := --slice-limits signoff/exc_slice$(SUFFIX).limits.toml --top-limits signoff/exc_top$(SUFFIX).limits.toml
 drop-sum:
 	@mkdir -p $(CHECKS)
 	@python3 scripts/drop_sum.py --total $(DROP_TOTAL_PCT) $(DROP_ARGS) 2>&1 | tee $(CHECKS)/drop_sum.log; exit $${PIPESTATUS[0]}
