@@ -468,3 +468,96 @@ appends them to the ends of the scan chains, and routes the changed nets increme
 proves the routed ECO netlist, with scan inactive, equal to the synthesized patched netlist and to the patched
 RTL. The ECO top places the ECO slice in all eight positions and keeps the frozen top's layout wherever its
 timing still holds.
+
+Derivative for the 4.5:1 strip (release 1.3)
+--------------------------------------------
+
+The released design misses the strip's outline (Floorplan above, design review R9). The derivative builds the
+same logical 256x128 history from two fakeram_256x64 halves on one address, so that a slice can be 62 um high
+and the top about 4.35:1. It departs from requirement 2's one 256x128 history memory and from the 18 memories,
+for the strip's outline alone (design review D3): no requirement is relaxed, and the released design, which meets
+both, builds from the same checkout as before. Everything else is the released design's: function, units, ports,
+clocks, modes, pins by name and order, the element-gain ECO, the testbench and the workload. ``make
+VARIANT=strip`` builds it into ``build/strip``, from ``strip/history.patch`` applied to a copy of ``rtl/`` and
+from ``flow/exc_slice_strip`` and ``flow/exc_top_strip``, which read the released settings first. Its levels
+are ``exc_slice_strip``, ``exc_top_strip``, ``exc_slice_strip_eco`` and ``exc_top_strip_eco``.
+
+=============  ===============  =====  =====  ==================================================================
+Instance       Macro            Level  Count  Use
+=============  ===============  =====  =====  ==================================================================
+steering       fakeram7_128x64  slice  8      as in the released design
+history low    fakeram_256x64   slice  8      bits [63:0] of the history word
+history high   fakeram_256x64   slice  8      bits [127:64] of the history word
+cap bank A, B  fakeram_256x64   spine  2      as in the released design
+=============  ===============  =====  =====  ==================================================================
+
+The 26 memories are 8 x 3 in the slices and 2 in the spine. Both halves take the wrapper's address, enable and
+write enable, and both are disabled in ``test_mode``. They are idle but in the clear and the close, and their
+Liberty charges the full clock energy at every edge, so the wrapper clocks them through its own clock gate,
+enabled by the access enable. Each half draws 4 mW in the static drop (11 mW of memories a slice, against 9).
+
+Slice. A slice of n rows keeps both edges at release 1.2's phase of the top's M6 straps (2.7 um steps) only when
+n ends in 9, since 1.2's 319 rows did and 2.7 um is 10 rows. Below 225 rows the top loses its highest VDD bump
+row (the pads at y = 142.5 um need a top of 150.5 um: 224 rows give 150.12 um), at 225 and 226 rows a strap runs
+inside a slice's pin strip, and at 227 one crosses the north slices' edge by 0.064 um (design review D1). So
+the slice takes 229 rows (61.83 um). Release 1.2's 4,772 um2 of cells, taps and memories need 148.4 um for 52.0%,
+and the 0.432 um step gives 148.176 um, 9,162 um2.
+
+========================================  ========  =====================================================
+Need                                      Rows      Reason
+========================================  ========  =====================================================
+History halves                            155.6     42.0 um, side by side
+Halo above them                           1         so that no rail runs along their edge
+Logic and pins below them                 72.3      19.536 um, the 48 nm step below the halo
+Straps' phase and the VDD bump row        229       n ending in 9, and at least 225
+========================================  ========  =====================================================
+
+The halves stand side by side at the north-west corner, on the side away from the pins, a row of halo below the
+north edge at y = 19.536 um (the 48 nm M4 track step), both mirrored so that their pins face east, with a
+2.16 um channel between them. The ECO's region of lower density keeps 1.2's 907 um2 beside the east half, 21.6 by
+42.0 um. The steering memory stays in the south-east corner beside the MAC lanes. The 226 pins keep 1.2's order
+on the south edge, spread over the free M5 tracks from the west edge's channel to the steering memory's, and the
+23 M6 straps stand symmetric about the centre line from 1.215 to 60.615 um, clear of the pin strip.
+
+Top. Four columns of two mirrored slices stand on a 150.336 um pitch (2.16 um channels). The band keeps 106 rows:
+the crossing beside column 0 needs 104, and the other two put the slices' edges at the straps' safe phase. The
+head keeps release 1.2's area over the lower top, 50.112 um (7,657 um2 over 152.82 um, on the 1.728 um step),
+with both cap banks to the west, and the register interface stays in the tail to the east. The top is
+662.256 x 152.820 um, 101,206 um2 and 4.334:1, which the placed check bounds to 4.3 to 4.7. Three rows of each
+rail's bumps fit it, 39 VSS and 39 VDD bumps, against 40 and 36 at release 1.2.
+
+The band sits 24.3 um lower than at release 1.2, nine steps of the M6 straps. Release 1.2's pins move 24.384 um
+down their edges with it, the nearest whole number of M4 and M6 tracks, and the four east pins at y = 2 um keep
+their place; every pin stays on its edge and in its order (``scripts/pin_table.py --shift-y``). The top's M6
+straps move the other 0.084 um down with the pins (from 0.916 um), so that each M6 pin keeps release 1.2's
+distance from its straps.
+
+One-cycle paths from head to tail (design review D2). Head to tail grows from about 441 to 621 um. These paths
+take no stage: the core reset fixes ``core_ready``'s latency, which the bench checks (AXI accesses stop within
+four edges of a core reset), and the others are status and handshakes whose latency the interface or the cases
+bind. The budget is the clk period less uncertainty, derate and the clocks' skew; ``scripts/long_paths.tcl``
+times each group on a placed or routed top.
+
+===================  =============================================  ============================================
+Group                Launch to capture                              Latency held by
+===================  =============================================  ============================================
+reset_ready          ``u_reset_in`` to ``u_reg_master.core_ready``  the bench's four edges into a core reset
+reset_master         ``u_reset_in`` to the register bus master      follows the core reset with ``core_ready``
+clear_done           cap control's clear done to the master         the slave's closed window after a clear
+close_status         ingest strobe and cap control to the master    the interface's hold of slice accesses
+counters             header errors, lost strobes, slot count        the copies' one cycle, read after 16 cycles
+gap_grant            sequencer's grant to the master                a handshake
+gap_request          master's request to the sequencer              a handshake
+clear_hdr_errors     master's clear to the ingest                   the read after a clear
+clear_strobe_lost    master's clear to cap control                  the read after a clear
+broadcast_trunk      sequencer to the broadcast trunk               the equal broadcast depth (3 cycles)
+register_trunk       master to the register bus trunk               the register cases' access cycles
+response_return      last argmax stage to the return stage          the register cases' access cycles
+return_tail          return stage to the master                     the register cases' access cycles
+ready_axi            ``core_ready`` to the AXI slave (axi_aclk)     the bench's four edges into a core reset
+===================  =============================================  ============================================
+
+The lengths and slacks of each run are in record 19. Where a group misses on a routed top, its fix keeps its
+latency, for example a register moved toward the trunk, and the broadcast takes another level only in every
+slice at once (at most 6 cycles).
+
