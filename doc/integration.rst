@@ -70,7 +70,8 @@ Pad                      16 um
 First VSS bump           centre at (12.5, 17.5) um
 First VDD bump           centre at (37.5, 42.5) um
 Bumps on the block       every bump whose pad lies wholly on the die: 40 VSS and 36 VDD on the
-                         484.272 x 210.060 um die
+                         released design's 483.840 x 201.420 um die, 39 VSS and 39 VDD on the
+                         derivative's 662.256 x 152.820 um die
 =======================  ==========================================================================
 
 Under each bump column the top draws three M9 straps of that bump's rail, 1.8 um wide at a 5.6 um step, so each
@@ -131,17 +132,24 @@ Databases
 ``make handoff`` writes one folder for each database under build/handoff, each with a manifest of sizes and
 hashes and the commit it was built from.
 
-==============  ==========================================  =============================================
-Folder          Database                                    Take it for
-==============  ==========================================  =============================================
-exc_top         the frozen top with eight frozen slices     a chip without the element-pattern correction
-exc_top_eco     the top with the ECO slice in all eight     a chip with the element-pattern correction
-                positions, wiring of the frozen top
-exc_slice       the frozen slice                            timing and abstract of the frozen top's slices
-exc_slice_eco   the ECO slice                               timing and abstract of the ECO top's slices
-==============  ==========================================  =============================================
+===================  ============================================  ==============================================
+Folder               Database                                      Take it for
+===================  ============================================  ==============================================
+exc_top              the frozen top with eight frozen slices       a chip without the element-pattern correction
+exc_top_eco          the top with the ECO slice in all eight       a chip with the element-pattern correction
+                     positions, wiring of the frozen top
+exc_slice            the frozen slice                              timing and abstract of the frozen top's slices
+exc_slice_eco        the ECO slice                                 timing and abstract of the ECO top's slices
+exc_top_strip        the derivative's top, and in                  a chip whose floorplan gives the block the
+                     exc_top_strip_eco with the derivative's ECO   4.5:1 strip
+                     slice
+exc_slice_strip      the derivative's slice, and in                timing and abstract of the derivative's slices
+                     exc_slice_strip_eco its ECO slice
+===================  ============================================  ==============================================
 
 Each folder holds the GDS, the netlist, SPEF at the slow, typical and fast corners (one set of RC rules serves all
 three, so the files are equal) and the SDC of each mode; the slice folders also hold the LEF abstract and the
-Liberty at each corner. The frozen and the ECO top have the same outline, pins and pin order.
+Liberty at each corner. The frozen and the ECO top have the same outline, pins and pin order. The derivative's top
+has the released design's pins in the same order on the same edges, each 24.384 um lower with the band (the four
+unused address bits at the east edge's foot keep their place); its outline and bumps are given above.
 

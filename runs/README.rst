@@ -43,6 +43,12 @@ Run   Commit       Stage reached    Level       WNS (ps)  TNS (ps)  Hold      Ov
 18    f79ff0d      sign-off (10)    top         +70.5     0         +8.9      0         \-     2,651
 18    b20a5a9      sign-off (9)     top         +53.7     0         +9.2      0         0      2,567
 18    b20a5a9      sign-off (9)     ECO slice   +47.2     0         +12.8     0         0      3,413
+19    cdeae26      sign-off (9)     slice       +65.7     0         +12.3     0         0      3,251
+19    cdeae26      routing (11)     top         \-        \-        \-        0         2      \-
+19    a0dbb62      sign-off         slice       +56.9     0         +4.0      0         0      3,124
+19    a0dbb62      sign-off         top         +82.6     0         +9.2      0         0      2,694
+19    a0dbb62      sign-off         ECO slice   +44.3     0         +12.7     0         0      3,400
+19    a0dbb62      sign-off         ECO top     +82.6     0         +9.2      0         0      2,694
 18    8e0435d      sign-off         slice       +72.4     0         +8.7      0         0      3,142
 18    8e0435d      sign-off         top         +53.7     0         +9.2      0         0      2,567
 18    8e0435d      sign-off         ECO slice   +47.2     0         +12.8     0         0      3,413
@@ -63,6 +69,9 @@ Run   Commit       Stage reached    Level       WNS (ps)  TNS (ps)  Hold      Ov
 (9) a whole run on the working build, which failed only the record check (the outlines and figures are new
     against ``runs/signoff.csv`` of 1.1) and, at the top, the check of levels, which reads that slice run.
 (10) the top alone on the working build, with ``--only`` and without drc (record 18).
+(11) the router's markers left in the flow's own check, M6 spacing between two west-edge pins and the top's
+     straps. The rows of record 19 are the derivative for the 4.5:1 strip; its first two ran on the working tree
+     after cdeae26, with the settings and configurations that later commits of the record hold.
 
 Records
 -------
@@ -88,3 +97,5 @@ Records
   transfer's extraction gap, and the release run of 1.1
 * 18-release-1.2.rst: the smaller outlines of 1.2 and their review cases, the top's layouts, its placement
   estimate against its routes, and the release run of 1.2
+* 19-release-1.3.rst: the derivative for the 4.5:1 strip, its review cases D1 to D3, its slice and top layouts, and
+  the release run of 1.3 with the released design's layouts against 1.2's sums
