@@ -242,6 +242,9 @@ every history memory, and the tree stage's handling of memories behind a clock g
 databases as they were. On the working build the slice's clock stage ran again for its new script and wrote the
 same database, so every later stage kept its stamp; the release run built all of them from an empty folder.
 
+CI (``.ci/run``), which now runs the derivative's constraints check, its bench on both RTLs and its slice through
+placement with the placed checks and the proof, passed in 527 s on 84f3a85, the commit of this record.
+
 Not run or open
 ---------------
 

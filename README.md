@@ -71,8 +71,8 @@ their DEF and GDS equal release 1.2's sums (`runs/release-1.2.sha256`). The deri
 its top with the slices 167.39 mW on the workload, less than 1.2 (18.87 and 169.96 mW): the halves are clocked
 only when they are accessed, which outweighs the third memory and the specification's 4 mW a half. The one-cycle
 paths from head to tail, 40% longer, all meet timing (design review D2, record 19). CI (`.ci/run`), with the
-derivative's bench and slice flow, passed in 895 s on ea7da59, whose files differ from a0dbb62 only in the drop
-sum's arguments, the plan, the review, the pending list and pictures.
+derivative's bench and slice flow, passed in 527 s on 84f3a85, the commit of record 19, which adds only documents, the
+record and the run figures to a0dbb62.
 
 Release 1.2 (commit 8e0435d) is the released design: the slice is 106.272 x 86.130 um (319 rows) at 52.12%
 placed, and the top 483.840 x 201.420 um. Its release run signed off `exc_slice`, `exc_top` and `exc_slice_eco`,
@@ -90,7 +90,8 @@ RTL freeze: the RTL of commit 4067502 is frozen. The element-pattern gain ECO is
 make applies to a copy, so the frozen and the ECO design build from one checkout. The ECO's plan was reviewed
 after it was built (design review, rows E1 to E10), and every finding is settled in the specification with a case
 that covers it; the high one changed the function, so that a saturated slot energy stays saturated under every
-gain but 0 (record 13).
+gain but 0 (record 13). The derivative's RTL change is a patch on the same frozen RTL (`strip/history.patch`),
+and its ECO design applies both patches.
 
 Open, in `signoff/pending`:
 
