@@ -12,6 +12,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include eco/eco.mk
 include strip/strip.mk
+include revb/revb.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 7
