@@ -20,7 +20,7 @@ TOP_PLACE := $(B)/exc_top/place
 TOP_CTS := $(B)/exc_top/cts
 TOP_ROUTE := $(B)/exc_top/route
 TOP_FINAL := $(B)/exc_top/final
-FLOW_LIB := flow/lib/common.tcl flow/lib/scan.tcl flow/lib/scan_order.tcl flow/lib/port_clock.tcl \
+FLOW_LIB := flow/lib/spares.tcl flow/lib/common.tcl flow/lib/scan.tcl flow/lib/scan_order.tcl flow/lib/port_clock.tcl \
     flow/lib/fence.tcl flow/lib/gates.tcl
 
 .PHONY: slice-floorplan slice-place slice-cts slice-route slice-final slice-gds slice-views top-floorplan \

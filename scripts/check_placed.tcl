@@ -308,10 +308,98 @@ proc chain_successors {net} {
   return $found
 }
 
+# Check the spare groups: every group whole and unused, and every other cell within the bound
+# of one, measured from the cell's centre to the mean of the group's centres
+proc spare_group_name {inst} {
+  if {[regexp {^(spare_[0-9]+)_} [$inst getName] -> group]} { return $group }
+  return ""
+}
+
+# A spare is unused while every input but its clock is on its group's tie net
+proc is_spare_in_waiting {inst} {
+  set group [spare_group_name $inst]
+  if {$group eq ""} { return 0 }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getName] ne "${group}_low"} { return 0 }
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} { return 0 }
+  }
+  return 1
+}
+
+if {[info exists spare_regions]} {
+  set bound [expr {[info exists ::env(SPARE_BOUND)] ? $::env(SPARE_BOUND) : ($level eq "exc_slice" ? 30.0 : 40.0)}]
+  set roles [dict keys $spare_roles]
+  set members [dict create]
+  set by_master [dict create]
+  foreach inst $cells {
+    set group [spare_group_name $inst]
+    if {$group eq ""} continue
+    dict lappend members $group $inst
+    dict incr by_master [regsub {_ASAP7.*} [[$inst getMaster] getName] {}]
+  }
+
+  # Find each whole and unused group's centre
+  set centres {}
+  set partial 0
+  dict for {group insts} $members {
+    set present [lsort [lmap inst $insts { string range [$inst getName] [string length ${group}_] end }]]
+    set whole [expr {$present eq [lsort [concat $roles tie]]}]
+    foreach inst $insts {
+      if {[$inst getName] ne "${group}_tie" && ![is_spare_in_waiting $inst]} { set whole 0 }
+    }
+    if {!$whole} {
+      incr partial
+      continue
+    }
+    set x 0.0
+    set y 0.0
+    foreach inst $insts {
+      lassign [box_of $inst] left bottom right top
+      set x [expr {$x + ($left + $right) / 2}]
+      set y [expr {$y + ($bottom + $top) / 2}]
+    }
+    lappend centres [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+  }
+
+  # Find the cell farthest from every whole group
+  set worst 0.0
+  set farthest ""
+  foreach inst $cells {
+    if {[spare_group_name $inst] ne "" || [is_physical_cell $inst] || [[$inst getMaster] getType] ne "CORE"} continue
+    lassign [box_of $inst] left bottom right top
+    set x [expr {($left + $right) / 2}]
+    set y [expr {($bottom + $top) / 2}]
+    set nearest inf
+    foreach centre $centres {
+      set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+      if {$distance < $nearest} { set nearest $distance }
+    }
+    if {$nearest > $worst} {
+      set worst $nearest
+      set farthest [format "%s at (%.1f, %.1f)" [$inst getName] $x $y]
+    }
+  }
+  set mix [join [lmap {master count} [lsort -stride 2 $by_master] { string cat "$master $count" }] ", "]
+  report_check spares [expr {[llength $centres] > 0 && $worst <= $bound}] \
+    [format "%d whole groups, %d partial or used; %s; farthest cell %s, %.1f um from a whole group, bound %.0f um" \
+      [llength $centres] $partial $mix $farthest $worst $bound]
+}
+
 # Check the scan chains from each scan_in to its scan_out
 set flops {}
 set plain {}
+set idle_spares 0
 foreach inst $cells {
+  if {[is_scan_flop $inst] && [is_spare_in_waiting $inst]} {
+    incr idle_spares
+    continue
+  }
   if {[is_scan_flop $inst]} { lappend flops $inst }
   if {[regexp {^DFF} [[$inst getMaster] getName]]} { lappend plain $inst }
 }
@@ -360,6 +448,7 @@ set missing [expr {[llength $flops] - [llength $on_chain]}]
 set balanced [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1}]
 set passed [expr {![llength $broken] && $missing == 0 && [llength $plain] == 0 && $balanced}]
 set detail "$scan_chains chains of {$lengths} flip-flops, $missing scan and [llength $plain] plain flip-flops off the chains"
+if {$idle_spares} { append detail ", $idle_spares unused spare flip-flops left out" }
 if {[llength $broken]} { set detail "[lindex $broken 0]; $detail" }
 report_check scan_chains $passed $detail
 

@@ -56,6 +56,8 @@ check_placement
 global_connect
 check_supplies
 
+if {[info exists spare_regions]} { hold_spare_flops }
+
 save_stage 4_cts
 report_clock_tree 4_cts
 report_stage_timing 4_cts

@@ -31,6 +31,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 place_without_slvt -timing_driven -incremental -density $place_density
 place_clock_gates
 
+# Add the spare groups where the settings ask for them
+if {[info exists spare_regions]} {
+  insert_spare_groups [spare_fill_points [spare_grid_points $spare_regions 1.0] $spare_reach] clk
+}
+
 # Buffer every port that meets logic, and have the repairs keep the buffers
 set_opt_config -keep_port_buffers 1
 buffer_bare_inputs $port_buffer {clk}
@@ -42,6 +47,7 @@ repair_design
 detailed_placement
 improve_placement
 check_placement
+if {[info exists spare_regions]} { fix_spares }
 global_connect
 
 # Check the constraints, macros and supplies

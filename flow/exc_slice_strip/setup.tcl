@@ -17,3 +17,11 @@ set history_place north
 set rows 229
 set outline_width 148.176
 set pin_reference_width 148.176
+
+# Spare groups
+# Thirty grid points less those on the memories leave 25 groups, about 2% of the cells. The
+# placement adds a group wherever a cell stands more than the reach from every point, 5 um
+# inside the 30 um that the groups must keep, for the spread of legalization.
+source $flow_dir/lib/spares.tcl
+set spare_regions {{0 0 148.176 61.83 10 3}}
+set spare_reach 25

@@ -38,6 +38,10 @@ foreach name $banks {
   puts [format "clock: %s on a leaf buffer of its own, %.1f um from the nearest leaf" $name $distance]
 }
 
+# Hang the tail's spare flip-flops on the leaves of the transfer's clk registers, so that one
+# can take over a register of the transfer
+if {[info exists spare_regions]} { spare_flops_to_leaf $spare_tail_box $transfer_core_units }
+
 # Read the constraints again with the trees built, so that port delays count from the
 # registers' mean clock arrival
 set ::clock_tree_built 1
@@ -78,6 +82,8 @@ detailed_placement
 check_placement
 global_connect
 check_supplies
+
+if {[info exists spare_regions]} { hold_spare_flops }
 
 save_stage 4_cts
 report_clock_tree 4_cts

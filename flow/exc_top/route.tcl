@@ -23,7 +23,11 @@ global_route -start_incremental
 # global routes the band's paths from the slices read up to 50 ps worse than after the
 # tree, which would buffer paths that the extraction finds met.
 balance_transfer -global_routing
-repair_design
+if {[info exists repair_slew_margin]} {
+  repair_design -slew_margin $repair_slew_margin
+} else {
+  repair_design
+}
 repair_setup_margin_then 0 -setup
 join_fences
 detailed_placement

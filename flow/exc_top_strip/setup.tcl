@@ -21,3 +21,14 @@ set m6_strap_offset 0.916
 
 # The strip's outline, about 4.5:1
 set outline_ratio_bounds {4.3 4.7}
+
+# Spare groups in the head, along the band and in the tail, within 40 um of every cell of the
+# spine, 5 um of it left for the spread of legalization
+source $flow_dir/lib/spares.tcl
+set spare_tail_box {651.456 0 662.256 152.82}
+set spare_regions [list {0 0 43.632 152.82 2 4} {50.112 62.37 651.456 90.45 15 1} [concat $spare_tail_box 1 3]]
+set spare_reach 35
+
+# Repair slew on the global routes with a margin. Without it a 171 um band wire between two
+# slew buffers came out at 328 ps on the sign-off's extraction, against the limit of 320.
+set repair_slew_margin 10
