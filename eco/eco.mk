@@ -70,7 +70,7 @@ $(ECO_DIFF)/inputs.sha256: scripts/eco_patch.py $(SLICE_FINAL)/exc_slice.v $(ECO
 
 $(ECO_DIFF)/patch.json: $(ECO_DIFF)/inputs.sha256 | $(CELL_LIBS) $(SLICE_MACRO_LIBS)
 	@echo "eco: netlist change of the slice, log in $(ECO_DIFF)/diff.log"
-	@python3 scripts/eco_patch.py diff $(ECO_PATCH_ARGS) --hold scan_en=0 --hold test_mode=0 --assume scan_en=0 \
+	@python3 scripts/eco_patch.py diff $(ECO_PATCH_ARGS) --hold scan_en=0 --hold test_mode=0 --assume scan_en=0 --keep 'spare_*' \
 	    --scan-enable scan_en --frozen $(SLICE_FINAL)/exc_slice.v --eco $(ECO_SLICE_SYNTH)/synth.v \
 	    -o $@.part --tcl $(ECO_DIFF)/patch.tcl --removed-toml $(ECO_DIFF)/removed.toml \
 	    > $(ECO_DIFF)/diff.log 2>&1 || { tail -20 $(ECO_DIFF)/diff.log; exit 1; }

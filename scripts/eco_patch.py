@@ -2,6 +2,7 @@
 # Functional ECO patch by net signatures
 
 import argparse
+import fnmatch
 import gzip
 import hashlib
 import itertools
@@ -1445,6 +1446,26 @@ def load_designs(options):
     masters = read_library(options.lib, options.scan_pins)
     frozen_netlist = parse_verilog(options.frozen, masters)
     eco_netlist = parse_verilog(options.eco, masters)
+
+    # Leave the kept cells, such as spares, out of the comparison, so that the patch neither uses nor removes them
+    # A kept cell that others read, such as a scan lock-up latch, stands in the comparison as a buffer from its D
+    kept = [name for name in frozen_netlist.cells if any(fnmatch.fnmatchcase(name, pattern) for pattern in options.keep)]
+    read = set()
+    for cell in frozen_netlist.cells.values():
+        if cell.name not in kept:
+            read.update(net for pin, net in cell.pins.items() if masters[cell.master].direction[pin] == "input")
+    read.update(net for net, direction in frozen_netlist.port_bits().items() if direction == "output")
+    for name in kept:
+        cell = frozen_netlist.cells.pop(name)
+        outputs = [net for pin, net in cell.pins.items() if masters[cell.master].direction[pin] == "output"]
+        if any(net in read for net in outputs):
+            if len(outputs) != 1 or "D" not in cell.pins:
+                raise Refused(f"kept cell {name} is read but is no one-output cell with a D pin")
+            stand_in = Cell(name, options.buffer)
+            stand_in.pins = {"A": cell.pins["D"], "Y": outputs[0]}
+            frozen_netlist.cells[name] = stand_in
+    if options.keep:
+        say(f"kept out of the comparison: {len(kept)} frozen cells matching {' '.join(options.keep)}")
     if frozen_netlist.top != eco_netlist.top:
         raise Refused(f"tops differ: {frozen_netlist.top} and {eco_netlist.top}")
     for name in options.scan_out:
@@ -1530,7 +1551,21 @@ def build_patch(masters, frozen, eco, stimulus, prover, options):
             changed.append((key, net, frozen_net))
             unproven += 1
     say(f"{unproven} sinks of equal signature changed by proof")
+
+    # Leave alone the changed sinks that the patch is not meant to touch, such as registers that a new synthesis
+    # put behind other clock gates; the equivalence check of the patched netlist still judges them
+    if options.only:
+        def named(key):
+            return key[1] if key[0] in ("register", "port") else f"{key[1]}/{key[2]}"
+        left = [key for key, _, frozen_net in changed
+                if frozen_net is not None and not any(fnmatch.fnmatchcase(named(key), pattern) for pattern in options.only)]
+        changed = [entry for entry in changed if entry[0] not in set(left)]
+        say(f"changed sinks left as they are, outside {' '.join(options.only)}: {len(left)}")
+        for group, count in sorted(Counter(sink_group(key) for key in left).items()):
+            say(f"  {count:6d}  {group}")
     dropped = [key for key in frozen.sinks if key not in eco.sinks]
+    if options.only:
+        dropped = [key for key in dropped if key[0] == "register"]
     gone = [base for base in frozen.registers if base not in eco.registers]
     if [key for key in dropped if key[0] != "register" or key[1] not in gone]:
         raise Refused(f"sinks of the frozen netlist missing from the ECO netlist: {dropped[:3]}")
@@ -1995,6 +2030,14 @@ def command_diff(options):
     patched = apply_patch(copy_netlist(frozen.netlist), masters, document)
     wrong, unstitched = check_patched(patched, masters, eco, options, Stimulus(options.patterns, options.seed + 1))
     say(f"check on new patterns: {len(eco.sinks) - len(wrong)} of {len(eco.sinks)} ECO sinks equal")
+    if options.only:
+        def in_scope(key):
+            name = key[1] if key[0] in ("register", "port") else f"{key[1]}/{key[2]}"
+            return key not in frozen.sinks or any(fnmatch.fnmatchcase(name, pattern) for pattern in options.only)
+        outside = [item for item in wrong if not in_scope(item[0])]
+        wrong = [item for item in wrong if in_scope(item[0])]
+        say(f"sinks outside {' '.join(options.only)} that differ, left to the equivalence check: {len(outside)}; "
+            f"inside that differ: {len(wrong)}")
 
     # Report the figures
     new_sinks = sum(1 for item in changed if item[2] is None)
@@ -2156,6 +2199,9 @@ def main():
     diff.add_argument("--buffer", default="BUFx2_ASAP7_75t_R", help="buffer for an output port that changes")
     diff.add_argument("--twin", action="append", help="scan twin of a flop, FLOP=SCANFLOP")
     diff.add_argument("--assume", action="append", default=[], help="input held at a constant in the proofs")
+    diff.add_argument("--keep", action="append", default=[], help="frozen cells that the patch leaves alone, a glob")
+    diff.add_argument("--only", action="append", default=[],
+                      help="changed sinks to patch, a glob on register, port or INSTANCE/PIN names; new registers always")
     diff.add_argument("--prover", default="z3", help="SMT solver that reads SMT-LIB from its input (z3 -in)")
     diff.add_argument("--timeout", type=int, default=5000, help="milliseconds for each proof")
     diff.add_argument("--tries", type=int, default=2, help="candidates tried for each ECO net")
