@@ -6,6 +6,7 @@ SHELL := /bin/bash
 # The released design builds into build/, and the derivative for the 4.5:1 strip with VARIANT=strip into build/strip
 VARIANT ?=
 include strip/variant.mk
+include revb/paths.mk
 
 include tools/tools.mk
 include flow/flow.mk
@@ -28,7 +29,7 @@ CI_OUT := $(B)/ci
 help:
 	@echo "make test       the checks that CI runs (about 20 minutes), the derivative's among them"
 	@echo "make VARIANT=strip ...   any target for the derivative for the 4.5:1 strip, built into build/strip"
-	@echo "make bench      the testbench in both simulators"
+	@echo "make bench      the testbench in both simulators; make bench-revb runs revision B's"
 	@echo "make cases      regenerate tests/cases from the reference model"
 	@echo "make synth      synthesis of both levels; make equiv proves them"
 	@echo "make slice-place top-place check-placed measure   layout through placement"
@@ -53,6 +54,11 @@ bench: $(BENCH_DEPS)
 
 bench-eco: $(BENCH_DEPS)
 	$(BENCH_RUN) --eco
+
+# Revision B is the derivative's alone, and its copy is built the same way with or without VARIANT
+.PHONY: bench-revb
+bench-revb:
+	tb/run.sh --revb
 
 # Function checks of the sign-off command: design, bench and mutants
 # Each run gets its own folder, because a run empties the folder that it writes.
@@ -89,7 +95,7 @@ ci-equiv: equiv-slice-placed
 # CI calls this with make -j 3, so the two function checks and the flow run side by side.
 
 test: model-test cases-check function-top function-slice function-eco ci-slice-flow ci-placed-check ci-equiv early-slice \
-    early-top test-strip
+    early-top test-strip bench-revb
 	@echo "make test: every step passed"
 
 # The derivative for the 4.5:1 strip: its constraints against their generator, the locked bench on its RTL and its

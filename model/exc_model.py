@@ -12,6 +12,7 @@ MASK32 = (1 << 32) - 1
 CAP_ONE = 0x8000
 COUNTER_MAX = 0xFFFF
 ID_VALUE = 0x45584301
+ID_VALUE_REVB = 0x45584302
 RESET_BUDGET = 0xFFFFFFFF
 RESET_SLOTS_PER_BIN = 11250
 RESET_GAIN = 0x80
@@ -26,6 +27,9 @@ SPINE_HDR_ERRORS = 0x08
 SPINE_STROBE_LOST = 0x0C
 SPINE_SLOT_COUNT = 0x10
 
+STATUS_READY = 0x1
+STATUS_CAPS_LATE = 0x8
+
 SLICE_BASE = 0x4000
 SLICE_STRIDE = 0x800
 NO_TARGET = 0x8000
@@ -36,6 +40,8 @@ WORD_BIN = 0x102
 WORD_CAP = 0x110
 WORD_WINDOW = 0x120
 WORD_GAIN = 0x140
+
+BIN_FULL = 1 << 8
 
 
 class UnknownContent(Exception):
@@ -140,8 +146,9 @@ def steer_word(local_direction, group, half):
 
 class Slice:
 
-    def __init__(self, eco=False):
-        self.eco = eco
+    def __init__(self, eco=False, revb=False):
+        self.eco = eco or revb
+        self.revb = revb
         self.table_low = [None] * ENTRIES
         self.table_high = [None] * ENTRIES
         self.decoded = {}
@@ -154,6 +161,7 @@ class Slice:
         self.window = [0] * LOCAL_DIRECTIONS
         self.bin_index = 0
         self.bin_count = 0
+        self.full = False
         self.cap = [CAP_ONE] * LOCAL_DIRECTIONS
         self.gain = [RESET_GAIN] * LOCAL_DIRECTIONS if self.eco else None
         # The holding register may or may not have a reset, so nothing may rely on it across one
@@ -187,6 +195,8 @@ class Slice:
         self.bin_count += 1
         if self.bin_count >= max(self.slots_per_bin, 1):
             self.bin_count = 0
+            if self.bin_index == BINS - 1:
+                self.full = True
             self.bin_index = (self.bin_index + 1) % BINS
             for direction in range(LOCAL_DIRECTIONS):
                 self.window[direction] -= self.bins[self.bin_index][direction]
@@ -207,7 +217,8 @@ class Slice:
         if word == WORD_SLOTS_PER_BIN:
             return self.slots_per_bin
         if word == WORD_BIN:
-            return (self.bin_count << 16) | self.bin_index
+            full = BIN_FULL if self.revb and self.full else 0
+            return (self.bin_count << 16) | full | self.bin_index
         if WORD_CAP <= word < WORD_CAP + LOCAL_DIRECTIONS:
             return self.cap[word - WORD_CAP]
         if WORD_WINDOW <= word < WORD_WINDOW + LOCAL_DIRECTIONS:
@@ -237,10 +248,11 @@ class Slice:
 
 class ExcModel:
 
-    def __init__(self, eco=False):
-        # eco selects the element-pattern gain design; the default is the frozen design
-        self.eco = eco
-        self.slices = [Slice(eco) for _ in range(SLICES)]
+    def __init__(self, eco=False, revb=False):
+        # eco selects the element-pattern gain design, revb revision B on top of it; the default is the frozen design
+        self.eco = eco or revb
+        self.revb = revb
+        self.slices = [Slice(self.eco, revb) for _ in range(SLICES)]
         self.reset()
 
     def reset(self):
@@ -249,6 +261,8 @@ class ExcModel:
         self.hdr_errors = 0
         self.strobe_lost = 0
         self.slot_count = 0
+        # CAPS_LATE of revision B: True, False, or None where the timing of the bench leaves it open
+        self.caps_late = False
         self.lookup = [(0, CAP_ONE)] * PRBS
         self.dominant = {}
         self.prb = None
@@ -264,8 +278,8 @@ class ExcModel:
             return 0, SLVERR
         if address < SLICE_BASE:
             registers = {
-                SPINE_ID: ID_VALUE,
-                SPINE_STATUS: 1,
+                SPINE_ID: ID_VALUE_REVB if self.revb else ID_VALUE,
+                SPINE_STATUS: self.status(),
                 SPINE_HDR_ERRORS: self.hdr_errors,
                 SPINE_STROBE_LOST: self.strobe_lost,
                 SPINE_SLOT_COUNT: self.slot_count,
@@ -283,10 +297,32 @@ class ExcModel:
                 self.hdr_errors = 0
             elif address == SPINE_STROBE_LOST:
                 self.strobe_lost = 0
+            elif address == SPINE_STATUS and self.revb:
+                self.caps_late = False
             return OKAY
         offset = address - SLICE_BASE
         self.slices[offset // SLICE_STRIDE].write((offset % SLICE_STRIDE) >> 2, data & MASK32)
         return OKAY
+
+    def status(self):
+        # Read at a time when no close runs and every cap is sent
+        if self.caps_late is True:
+            return STATUS_READY | STATUS_CAPS_LATE
+        return STATUS_READY
+
+    def unknown_bits(self, address):
+        if self.revb and address & 0xFFFC == SPINE_STATUS and self.caps_late is None:
+            return STATUS_CAPS_LATE
+        return 0
+
+    def mark_late(self, late):
+        # late: True where a close certainly runs while caps of an earlier close are unsent, None where it may
+        if not self.revb:
+            return
+        if late is True:
+            self.caps_late = True
+        elif late is None and self.caps_late is False:
+            self.caps_late = None
 
     # Weights and energies
 
@@ -331,9 +367,10 @@ class ExcModel:
 
     # Slot close
 
-    def strobe(self):
+    def strobe(self, late=False):
         self._end_prb()
         self.prb = None
+        self.mark_late(late)
 
         for index, unit in enumerate(self.slices):
             base = index * LOCAL_DIRECTIONS

@@ -416,9 +416,13 @@ def case_partial():
     return prog
 
 
-def case_budget():
+def case_budget(revb=False):
     rng = random.Random(104)
-    prog = p.Program("budget", "a budget crossed in slot N caps slot N, a DDDSU pattern, bin rollover")
+    if revb:
+        prog = p.Program("revb_budget", "the budget case on revision B, whose BIN reads show FULL once the window "
+                         "wraps", revb=True)
+    else:
+        prog = p.Program("budget", "a budget crossed in slot N caps slot N, a DDDSU pattern, bin rollover")
     write_tables(prog)
     set_all(prog, m.WORD_SLOTS_PER_BIN, 2)
 
@@ -905,9 +909,12 @@ def case_reset_axi():
     return prog
 
 
-def case_errors(eco=False):
+def case_errors(eco=False, revb=False):
     rng = random.Random(111)
-    if eco:
+    if revb:
+        prog = p.Program("revb_errors", "the errors case on revision B, with its own ID and the ECO design's GAIN",
+                         revb=True)
+    elif eco:
         prog = p.Program("eco_errors", "the errors case on the ECO design, whose GAIN words read 0x80 from reset",
                          eco=True)
     else:
@@ -930,7 +937,8 @@ def case_errors(eco=False):
     for address in (0x8000, 0xFFFC):
         prog.write(address, 0x12345678)
 
-    prog.comment("slice reset values, %s, unmapped slice words" % ("gain table" if eco else "reserved gain table"))
+    prog.comment("slice reset values, %s, unmapped slice words" % ("gain table" if eco or revb else
+                                                                   "reserved gain table"))
     for slice_index in (0, 3, 7):
         for word in (m.WORD_BUDGET, m.WORD_SLOTS_PER_BIN, m.WORD_BIN, m.WORD_CAP, m.WORD_CAP + 15,
                      m.WORD_WINDOW + 15, m.WORD_GAIN, m.WORD_GAIN + 15, 0x103, 0x10F, 0x130, 0x150, 0x1FF):
@@ -990,9 +998,13 @@ ACCESS_CYCLES = {"spine read": 8, "spine write": 8, "slice read": 20, "slice wri
 TRANSFER_TAIL = 6
 
 
-def case_reset_xfer():
+def case_reset_xfer(revb=False):
     rng = random.Random(112)
-    prog = p.Program("reset_xfer", "resets at their minimum lengths in every cycle of an AXI4-Lite transfer")
+    if revb:
+        prog = p.Program("revb_reset_xfer", "the reset_xfer case on revision B, whose ID read with a write shows its "
+                         "own identifier", revb=True)
+    else:
+        prog = p.Program("reset_xfer", "resets at their minimum lengths in every cycle of an AXI4-Lite transfer")
     kinds = [(p.XFER_CORE, "a core reset"), (p.XFER_BOTH, "both resets"), (p.XFER_AXI, "an AXI reset")]
 
     def sweep(name):
@@ -2097,6 +2109,245 @@ def case_eco_errors():
     return case_errors(eco=True)
 
 
+# Revision B: CAPS_LATE in STATUS and FULL in BIN
+
+def read_status(prog):
+    # Bits [2:1] show a close and its caps, which the model knows only once every cap is read
+    mask = m.MASK32 if prog.closes_since_drain == 0 else m.MASK32 & ~0x6
+    return prog.read(m.SPINE_STATUS, mask)
+
+
+def case_revb_caps_late():
+    rng = random.Random(301)
+    prog = p.Program("revb_caps_late", "CAPS_LATE set by unread caps and by a held strobe, cleared by a STATUS write "
+                     "and by a core reset, kept by an AXI reset", revb=True)
+
+    prog.comment("identifier and STATUS after reset, writes to ID ignored")
+    prog.read(m.SPINE_ID)
+    prog.write(m.SPINE_ID, rng.getrandbits(32))
+    prog.read(m.SPINE_ID)
+    prog.read(m.SPINE_ID + 2)
+    read_status(prog)
+
+    prog.comment("a STATUS write is answered OKAY and leaves bits [2:0]")
+    prog.write(m.SPINE_STATUS, m.MASK32)
+    read_status(prog)
+
+    prog.comment("closes whose earlier caps were all read leave CAPS_LATE at 0")
+    for _ in range(3):
+        spaced_strobe(prog)
+        prog.drain()
+        read_status(prog)
+
+    prog.comment("caps of a close unread with no close after it: STATUS[2] alone leaves CAPS_LATE at 0")
+    prog.cap_ready(0)
+    spaced_strobe(prog)
+    prog.wait(1500)
+    read_status(prog)
+    prog.cap_ready(1)
+    prog.drain()
+    read_status(prog)
+
+    prog.comment("slow caps: cap_ready low, so the second close runs while the first close's caps are unread")
+    prog.cap_ready(0)
+    spaced_strobe(prog)
+    spaced_strobe(prog)
+    prog.wait(p.CLOSE_CYCLES)
+    read_status(prog)
+    prog.comment("a STATUS write while the second close waits for its bank swap, which sets the flag again at once")
+    prog.write(m.SPINE_STATUS, rng.getrandbits(32))
+    read_status(prog)
+    prog.cap_ready(1)
+    prog.drain()
+    read_status(prog)
+
+    prog.comment("a STATUS write with strobes not all set is refused and leaves the flag")
+    prog.write(m.SPINE_STATUS, rng.getrandbits(32), strobes=0x3)
+    read_status(prog)
+    prog.comment("writes to the other spine registers, and to unmapped spine addresses whose bits [4:2] name STATUS, "
+                 "leave the flag")
+    for address in (m.SPINE_ID, m.SPINE_HDR_ERRORS, m.SPINE_STROBE_LOST, m.SPINE_SLOT_COUNT):
+        prog.write(address, rng.getrandbits(32))
+    read_status(prog)
+    for address in (0x0024, 0x0104, 0x2004, 0x3FE4):
+        prog.write(address, rng.getrandbits(32))
+    read_status(prog)
+    prog.comment("a STATUS write clears it, at an address with bits [1:0] set as well")
+    prog.write(m.SPINE_STATUS + 3, rng.getrandbits(32))
+    read_status(prog)
+    spaced_strobe(prog)
+    prog.drain()
+    read_status(prog)
+
+    prog.comment("a strobe %d cycles after the last, when every cap of that close has left, leaves it at 0"
+                 % (p.CAPS_DONE + 50))
+    prog.wait(p.HELD_WINDOW)
+    spaced_strobe(prog)
+    prog.wait(p.CAPS_DONE + 50 - 1)
+    prog.strobe()
+    prog.drain()
+    read_status(prog)
+
+    stream = sum(p.CAPS_STREAM) // 2
+    prog.comment("a strobe %d cycles after the last, while the caps of that close leave at full rate, sets it" % stream)
+    prog.wait(p.HELD_WINDOW)
+    spaced_strobe(prog)
+    prog.wait(stream - 1)
+    prog.strobe()
+    prog.wait(p.CLOSE_CYCLES)
+    read_status(prog)
+    prog.drain()
+    read_status(prog)
+    prog.write(m.SPINE_STATUS, 0)
+    read_status(prog)
+
+    prog.comment("a strobe held during a close starts its close at the bank swap, with every cap of the first unread")
+    prog.wait(p.HELD_WINDOW)
+    spaced_strobe(prog)
+    prog.strobe(30)
+    prog.wait(p.CLOSE_CYCLES)
+    read_status(prog)
+    prog.drain()
+    read_status(prog)
+    prog.read(m.SPINE_STROBE_LOST)
+
+    prog.comment("AXI resets leave the flag, one with STATUS as the first access after it")
+    prog.axi_reset(2)
+    read_status(prog)
+    prog.axi_reset(3, first_access=True)
+    read_status(prog)
+
+    prog.comment("a core reset clears it, with STATUS as the first access after it")
+    prog.core_reset(4, first_access=True)
+    read_status(prog)
+    prog.read(m.SPINE_ID)
+
+    prog.comment("set again by slow caps, then a core reset while the second close waits for its bank swap")
+    prog.cap_ready(0)
+    spaced_strobe(prog)
+    spaced_strobe(prog)
+    prog.wait(p.CLOSE_CYCLES)
+    read_status(prog)
+    prog.core_reset(6)
+    prog.cap_ready(1)
+    read_status(prog)
+
+    prog.comment("set by a held strobe, then both resets together")
+    prog.wait(p.HELD_WINDOW)
+    spaced_strobe(prog)
+    prog.strobe(60)
+    prog.wait(p.CLOSE_CYCLES)
+    read_status(prog)
+    prog.drain()
+    prog.reset_both(4, 2, 1)
+    read_status(prog)
+
+    prog.comment("a close after the resets leaves it at 0")
+    spaced_strobe(prog)
+    prog.drain()
+    read_status(prog)
+    read_counters(prog)
+    prog.end()
+    return prog
+
+
+# Slots a bin of each slice in the FULL case: slice 3 takes 0, which acts as 1, and slice 6 two slots a bin
+FULL_SLOTS_PER_BIN = {3: 0, 6: 2}
+
+
+def case_revb_bin_full():
+    rng = random.Random(302)
+    prog = p.Program("revb_bin_full", "BIN.FULL set by the close that moves the bin index from 63 to 0, kept by an "
+                     "AXI reset, cleared by a core reset and the clear after it", revb=True)
+    write_tables(prog)
+    watched = [HOT[0], HOT[3], HOT[6]]
+
+    def setup():
+        for slice_index in range(m.SLICES):
+            prog.write_slice(slice_index, m.WORD_SLOTS_PER_BIN, FULL_SLOTS_PER_BIN.get(slice_index, 1))
+
+    def close(count):
+        # Empty slots up to close number count, BIN of slices 0 and 6 after each
+        while prog.model.slot_count < count:
+            spaced_strobe(prog)
+            for slice_index in (0, 6):
+                read_bin(prog, slice_index)
+
+    def every_bin(text):
+        prog.comment(text)
+        for slice_index in range(m.SLICES):
+            read_bin(prog, slice_index)
+
+    setup()
+    prog.comment("close 1 puts energy into bin 0 of directions %s" % watched)
+    prbs = sorted(rng.sample(range(m.PRBS), 6))
+    send(prog, make_slot(rng, [(prb, rng.randint(1, 2), watched[index % 3]) for index, prb in enumerate(prbs)]))
+    spaced_strobe(prog)
+    for direction in watched:
+        read_direction(prog, direction)
+    every_bin("BIN after close 1")
+
+    close(63)
+    every_bin("BIN after close 63: index 63, FULL still 0")
+    for direction in watched:
+        read_direction(prog, direction)
+    close(64)
+    every_bin("BIN after close 64: index 0 and FULL in every slice at one slot a bin")
+    for direction in watched:
+        read_direction(prog, direction)
+    close(65)
+    every_bin("BIN after close 65: index 1, FULL kept")
+
+    prog.comment("an AXI reset and a SLOTS_PER_BIN write leave FULL")
+    prog.axi_reset(2)
+    every_bin("BIN after the AXI reset")
+    prog.write_slice(0, m.WORD_SLOTS_PER_BIN, 1)
+    read_bin(prog, 0)
+
+    prog.comment("a core reset clears FULL and the bin index, with BIN as the first access after it")
+    prog.drain()
+    prog.core_reset(4, first_access=True)
+    read_bin(prog, 0)
+    every_bin("BIN after the core reset")
+    read_counters(prog)
+
+    prog.comment("closes 1 to 64 again, and a core reset 150 cycles into close 64, after its history update")
+    setup()
+    close(63)
+    every_bin("BIN after close 63")
+    prog.wait(prog.spacing_idle())
+    prog.strobe()
+    prog.wait(150)
+    prog.core_reset(4, first_access=True)
+    read_bin(prog, 0)
+    every_bin("BIN after the clear")
+
+    prog.comment("closes 1 to 65 once more: FULL sets again at close 64")
+    setup()
+    close(63)
+    every_bin("BIN after close 63")
+    close(64)
+    every_bin("BIN after close 64")
+    close(65)
+    every_bin("BIN after close 65")
+    prog.drain()
+    read_counters(prog)
+    prog.end()
+    return prog
+
+
+def case_revb_budget():
+    return case_budget(revb=True)
+
+
+def case_revb_errors():
+    return case_errors(revb=True)
+
+
+def case_revb_reset_xfer():
+    return case_reset_xfer(revb=True)
+
+
 CASES = [
     case_workload,
     case_first_slot,
@@ -2121,15 +2372,38 @@ CASES = [
     case_eco_reset_close,
     case_eco_gain_held,
     case_eco_cap_last_direction,
+    case_revb_errors,
+    case_revb_budget,
+    case_revb_reset_xfer,
+    case_revb_caps_late,
+    case_revb_bin_full,
 ]
 
 
 # Cases of the ECO design, whose expected values hold for it alone
 ECO_PREFIX = "eco_"
 
+# Cases of revision B, and the cases of the ECO design whose values it changes, each with a twin of its own
+REVB_PREFIX = "revb_"
+REVB_REPLACED = ["budget", "reset_xfer", "eco_errors"]
+
 
 def case_name(make):
     return make.__name__[len("case_"):]
+
+
+def design_of_name(name):
+    if name.startswith(REVB_PREFIX):
+        return "revb"
+    if name.startswith(ECO_PREFIX):
+        return "eco"
+    return "frozen"
+
+
+def design_of_program(prog):
+    if prog.revb:
+        return "revb"
+    return "eco" if prog.eco else "frozen"
 
 
 def main():
@@ -2141,12 +2415,25 @@ def main():
                         help="compare the cases written to --out with those in FOLDER")
     parser.add_argument("--list-eco", action="store_true",
                         help="print the names of the ECO design's own cases and write nothing")
+    parser.add_argument("--list-revb", action="store_true",
+                        help="print the names of revision B's own cases and write nothing")
+    parser.add_argument("--list-revb-replaced", action="store_true",
+                        help="print the ECO design's cases that revision B runs as twins and write nothing")
     args = parser.parse_args()
 
     if args.list_eco:
         for make in CASES:
             if case_name(make).startswith(ECO_PREFIX):
                 print(case_name(make))
+        return 0
+    if args.list_revb:
+        for make in CASES:
+            if case_name(make).startswith(REVB_PREFIX):
+                print(case_name(make))
+        return 0
+    if args.list_revb_replaced:
+        for name in REVB_REPLACED:
+            print(name)
         return 0
 
     os.makedirs(args.out, exist_ok=True)
@@ -2159,8 +2446,8 @@ def main():
         started = time.time()
         print("case %s: building" % name, flush=True)
         prog = make()
-        if prog.name != name or prog.eco != name.startswith(ECO_PREFIX):
-            print("case %s: builds %s for the %s design" % (name, prog.name, "ECO" if prog.eco else "frozen"))
+        if prog.name != name or design_of_program(prog) != design_of_name(name):
+            print("case %s: builds %s for the %s design" % (name, prog.name, design_of_program(prog)))
             failures += 1
         prog_path, caps_path = prog.save(args.out)
         errors = p.replay(prog_path, caps_path)

@@ -643,13 +643,212 @@ class ElementPatternGain(unittest.TestCase):
         with self.assertRaises(p.ProgramError):
             program.strobe(30)
 
+
+# Revision B
+
+def bin_address(slice_index):
+    return m.slice_address(slice_index, m.WORD_BIN)
+
+
+class RevisionB(unittest.TestCase):
+
+    def setUp(self):
+        self.model = m.ExcModel(revb=True)
+
+    def test_identifier_and_reset_values(self):
+        self.assertEqual(self.model.read(m.SPINE_ID), (0x45584302, m.OKAY))
+        self.assertEqual(m.ExcModel(eco=True).read(m.SPINE_ID), (0x45584301, m.OKAY))
+        self.assertEqual(self.model.read(m.SPINE_STATUS), (1, m.OKAY))
+        self.assertEqual(self.model.read(bin_address(4)), (0, m.OKAY))
+        self.assertEqual(self.model.read(gain_address(70)), (0x80, m.OKAY))
+        self.assertTrue(self.model.eco)
+
+    def test_full_is_set_by_the_wrap_of_the_bin_index(self):
+        eco = m.ExcModel(eco=True)
+        for model in (self.model, eco):
+            for slice_index in range(m.SLICES):
+                model.write(m.slice_address(slice_index, m.WORD_SLOTS_PER_BIN), {3: 0, 6: 2}.get(slice_index, 1))
+        for close in range(1, 130):
+            self.model.strobe()
+            eco.strobe()
+            expected = 0x100 | close % 64 if close >= 64 else close
+            self.assertEqual(self.model.read(bin_address(0)), (expected, m.OKAY), "close %d" % close)
+            self.assertEqual(self.model.read(bin_address(3)), (expected, m.OKAY), "close %d" % close)
+            self.assertEqual(eco.read(bin_address(0)), (close % 64, m.OKAY), "close %d" % close)
+            half = (close % 2) << 16 | (close // 2) % 64
+            self.assertEqual(self.model.read(bin_address(6))[0], half | (0x100 if close >= 128 else 0),
+                             "close %d" % close)
+
+    def test_full_survives_writes_and_leaves_with_a_core_reset(self):
+        self.model.write(m.slice_address(1, m.WORD_SLOTS_PER_BIN), 1)
+        for _ in range(64):
+            self.model.strobe()
+        self.assertEqual(self.model.read(bin_address(1)), (0x100, m.OKAY))
+        self.model.write(m.slice_address(1, m.WORD_SLOTS_PER_BIN), 7)
+        self.model.write(bin_address(1), 0)
+        self.assertEqual(self.model.read(bin_address(1)), (0x100, m.OKAY))
+        self.model.reset()
+        self.assertEqual(self.model.read(bin_address(1)), (0, m.OKAY))
+
+    def test_caps_late_is_set_marked_and_cleared(self):
+        self.model.strobe(late=False)
+        self.assertEqual(self.model.read(m.SPINE_STATUS), (1, m.OKAY))
+        self.model.strobe(late=True)
+        self.assertEqual(self.model.read(m.SPINE_STATUS), (9, m.OKAY))
+        self.model.strobe(late=None)
+        self.assertEqual(self.model.unknown_bits(m.SPINE_STATUS), 0)
+
+        # A refused write leaves the flag, any other write to STATUS clears it
+        self.assertEqual(self.model.write(m.SPINE_STATUS, 0, strobes=0x3), m.SLVERR)
+        self.assertEqual(self.model.read(m.SPINE_STATUS), (9, m.OKAY))
+        self.assertEqual(self.model.write(m.SPINE_STATUS + 2, 0), m.OKAY)
+        self.assertEqual(self.model.read(m.SPINE_STATUS), (1, m.OKAY))
+
+        self.model.strobe(late=None)
+        self.assertEqual(self.model.unknown_bits(m.SPINE_STATUS), m.STATUS_CAPS_LATE)
+        self.assertEqual(self.model.unknown_bits(m.SPINE_ID), 0)
+        self.model.write(m.SPINE_STATUS, 0)
+        self.assertEqual(self.model.unknown_bits(m.SPINE_STATUS), 0)
+        self.model.strobe(late=True)
+        self.model.reset()
+        self.assertEqual(self.model.read(m.SPINE_STATUS), (1, m.OKAY))
+
+    def test_eco_design_has_no_flag(self):
+        eco = m.ExcModel(eco=True)
+        eco.strobe(late=True)
+        self.assertEqual(eco.read(m.SPINE_STATUS), (1, m.OKAY))
+        self.assertEqual(eco.unknown_bits(m.SPINE_STATUS), 0)
+
+
+def late_of(program, index=-1):
+    strobes = [int(line, 16) for line in program.lines
+               if not line.startswith("//") and int(line, 16) >> 120 == p.STROBE]
+    return p.late_mark(strobes[index])
+
+
+class CapsLateTiming(unittest.TestCase):
+
+    def program(self):
+        program = p.Program("selftest", "caps late", revb=True)
+        program.wait(400)
+        return program
+
+    def test_unread_caps_set_it(self):
+        program = self.program()
+        program.cap_ready(0)
+        program.strobe()
+        self.assertIs(late_of(program), False)
+        program.strobe(program.spacing_idle())
+        self.assertIs(late_of(program), True)
+
+        # The flag needs the close to have run for a while before STATUS shows it
+        with self.assertRaises(p.ProgramError):
+            program.read(m.SPINE_STATUS, mask=0x8)
+        program.wait(p.CLOSE_CYCLES)
+        self.assertEqual(program.read(m.SPINE_STATUS, mask=0x8), 0x9)
+        with self.assertRaises(p.ProgramError):
+            program.read(m.SPINE_STATUS)
+
+        # A write while the second close waits for its swap is followed by the flag at once
+        program.write(m.SPINE_STATUS, 0)
+        self.assertEqual(program.read(m.SPINE_STATUS, mask=0x8), 0x9)
+        program.cap_ready(1)
+        program.drain()
+        self.assertEqual(program.read(m.SPINE_STATUS), 0x9)
+        program.write(m.SPINE_STATUS, 0)
+        self.assertEqual(program.read(m.SPINE_STATUS), 0x1)
+
+    def test_held_strobe_sets_it(self):
+        program = self.program()
+        program.strobe()
+        program.strobe(30)
+        self.assertIs(late_of(program), True)
+        program = self.program()
+        program.strobe()
+        program.read(m.SPINE_ID)
+        program.strobe(30)
+        self.assertIsNone(late_of(program))
+
+    def test_caps_stream_and_drain(self):
+        program = self.program()
+        program.strobe()
+        program.wait(sum(p.CAPS_STREAM) // 2)
+        program.strobe()
+        self.assertIs(late_of(program), True)
+
+        program = self.program()
+        program.strobe()
+        program.wait(p.CAPS_DONE)
+        program.strobe()
+        self.assertIs(late_of(program), False)
+
+        program = self.program()
+        program.strobe()
+        program.wait(p.CAPS_STREAM[1] + 20)
+        program.strobe()
+        self.assertIsNone(late_of(program))
+        with self.assertRaises(p.ProgramError):
+            program.read(m.SPINE_STATUS, mask=0x8)
+        program.drain()
+        with self.assertRaises(p.ProgramError):
+            program.read(m.SPINE_STATUS)
+        program.write(m.SPINE_STATUS, 0)
+        self.assertEqual(program.read(m.SPINE_STATUS), 0x1)
+
+    def test_only_revision_b_marks_its_words(self):
+        for eco in (False, True):
+            program = p.Program("selftest", "caps late", eco=eco)
+            program.wait(400)
+            program.cap_ready(0)
+            program.strobe()
+            program.strobe(program.spacing_idle())
+            self.assertIs(late_of(program), False)
+
+    def test_replay_reads_the_marks(self):
+        program = self.program()
+        program.strobe()
+        program.strobe(30)
+        program.wait(p.CLOSE_CYCLES)
+        program.read(m.SPINE_STATUS, mask=0x8)
+        program.drain()
+        program.read(m.SPINE_STATUS)
+        program.read(m.SPINE_ID)
+        program.end()
+        with tempfile.TemporaryDirectory() as directory:
+            prog_path, caps_path = program.save(directory)
+            self.assertEqual(p.design_of(prog_path), "revb")
+            self.assertEqual(p.replay(prog_path, caps_path), [])
+            self.assertEqual(len(p.replay(prog_path, caps_path, design="eco")), 3)
+
+            # Turn the held strobe's mark into one that may or may not set the flag
+            with open(prog_path) as handle:
+                lines = handle.read().splitlines()
+            held = [index for index, line in enumerate(lines)
+                    if not line.startswith("//") and int(line, 16) >> 120 == p.STROBE][-1]
+            word = int(lines[held], 16) ^ (1 << p.LATE_BIT | 1 << p.LATE_UNSURE_BIT)
+            lines[held] = "%032x" % word
+            with open(prog_path, "w") as handle:
+                handle.write("\n".join(lines) + "\n")
+            errors = p.replay(prog_path, caps_path)
+            self.assertEqual(len(errors), 4)
+            self.assertEqual(len([error for error in errors if "not known" in error]), 2)
+
+    def test_status_writes_with_a_reset_are_refused(self):
+        program = self.program()
+        with self.assertRaises(p.ProgramError):
+            program.write_read(m.SPINE_STATUS, 0, m.SPINE_STATUS)
+        with self.assertRaises(p.ProgramError):
+            program.xfer_reset(m.SPINE_STATUS, 3, p.XFER_AXI, write=True)
+
+
 CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 
 
-def case_files(eco):
+def case_files(eco, revb=False):
+    # revb selects revision B's cases, which neither of the other two selections holds
     names = sorted(name[:-len(".prog")] for name in os.listdir(CASES) if name.endswith(".prog"))
     return [(name, os.path.join(CASES, name + ".prog"), os.path.join(CASES, name + ".caps"))
-            for name in names if name.startswith("eco_") == eco]
+            for name in names if name.startswith("revb_") == revb and (revb or name.startswith("eco_") == eco)]
 
 
 class CasesOnBothDesigns(unittest.TestCase):
@@ -703,6 +902,81 @@ class CasesOnBothDesigns(unittest.TestCase):
                 frozen, _ = self.observe(prog_path, caps_path, eco=False)
                 self.assertEqual(eco_errors, [])
                 self.assertNotEqual(eco, frozen)
+
+
+REVB_TWINS = {"budget": "revb_budget", "reset_xfer": "revb_reset_xfer", "eco_errors": "revb_errors"}
+
+
+class CasesOnRevisionB(unittest.TestCase):
+
+    def observe(self, prog_path, caps_path, design):
+        observed = []
+        errors = p.replay(prog_path, caps_path, observed=observed, design=design)
+        return observed, errors
+
+    def test_eco_cases_on_revision_b(self):
+        # Revision B gives the ECO design's caps and reads in every case that it runs, and changes those of the cases
+        # that it replaces by twins, in ID and BIN.FULL alone
+        cases = [case for case in case_files(eco=False) + case_files(eco=True) if case[0] != "errors"]
+        self.assertEqual(len(cases), 22)
+        for name, prog_path, caps_path in cases:
+            with self.subTest(case=name):
+                eco, eco_errors = self.observe(prog_path, caps_path, "eco")
+                revb, revb_errors = self.observe(prog_path, caps_path, "revb")
+                self.assertEqual(eco_errors, [])
+                differences = [(a, b) for a, b in zip(eco, revb) if a != b]
+                self.assertEqual(len(eco), len(revb))
+                if name not in REVB_TWINS:
+                    self.assertEqual(revb_errors, [])
+                    self.assertEqual(differences, [])
+                    continue
+                self.assertNotEqual(differences, [])
+                for before, after in differences:
+                    if before[1] & 0xFFFC == m.SPINE_ID:
+                        self.assertEqual(before[2][0], 0x45584301)
+                        self.assertEqual(after[2][0], 0x45584302)
+                    else:
+                        self.assertEqual((before[1] - m.SLICE_BASE) % m.SLICE_STRIDE, 4 * m.WORD_BIN)
+                        self.assertEqual(after[2][0], before[2][0] | m.BIN_FULL)
+
+    def test_twins_follow_their_cases(self):
+        # A twin has its case's ops, its expected values from revision B and the marks of CAPS_LATE
+        for name, twin in sorted(REVB_TWINS.items()):
+            with self.subTest(case=name):
+                words = p.read_words(os.path.join(CASES, name + ".prog"))
+                twin_words = p.read_words(os.path.join(CASES, twin + ".prog"))
+                self.assertEqual(len(words), len(twin_words))
+                marks = (1 << p.LATE_BIT) | (1 << p.LATE_UNSURE_BIT)
+                index = 0
+                while index < len(words):
+                    word, twin_word = words[index], twin_words[index]
+                    if word >> 120 == p.STROBE:
+                        self.assertEqual(word, twin_word & ~marks)
+                    else:
+                        # ID differs in the expected data of a READ, or of a WRITE_READ in bits [111:80]
+                        self.assertIn(word ^ twin_word, (0, m.BIN_FULL, 0x3, 0x3 << 80))
+                    if word >> 120 in (p.VECTOR, p.VECTOR_RESET):
+                        self.assertEqual(words[index + 1:index + 8], twin_words[index + 1:index + 8])
+                        index += 7
+                    elif word >> 120 == p.READ_EITHER:
+                        self.assertEqual(words[index + 1], twin_words[index + 1])
+                        index += 1
+                    index += 1
+                self.assertEqual(p.read_words(os.path.join(CASES, name + ".caps")),
+                                 p.read_words(os.path.join(CASES, twin + ".caps")))
+
+    def test_revision_b_cases_replay_and_differ_from_eco(self):
+        cases = case_files(eco=True, revb=True)
+        self.assertEqual(sorted(name for name, _, _ in cases),
+                         ["revb_bin_full", "revb_budget", "revb_caps_late", "revb_errors", "revb_reset_xfer"])
+        for name, prog_path, caps_path in cases:
+            with self.subTest(case=name):
+                self.assertEqual(p.design_of(prog_path), "revb")
+                self.assertFalse(p.is_eco(prog_path))
+                revb, revb_errors = self.observe(prog_path, caps_path, "revb")
+                eco, _ = self.observe(prog_path, caps_path, "eco")
+                self.assertEqual(revb_errors, [])
+                self.assertNotEqual(revb, eco)
 
 
 if __name__ == "__main__":

@@ -148,6 +148,7 @@ module exc_tb;
   int timeout_cycles = 5000000;
   int op_timeout_cycles = 50000;
   int unsigned start_seed = 0;
+  logic [31:0] block_id = ID_VALUE;
 
   // Program and expected caps
   logic [127:0] program_words [PROGRAM_WORDS];
@@ -984,7 +985,7 @@ module exc_tb;
   end
 
   task automatic probe_read();
-    axi_read(ADDRESS_ID, OKAY, ID_VALUE, 32'hFFFF_FFFF, "probe read of ID after reset");
+    axi_read(ADDRESS_ID, OKAY, block_id, 32'hFFFF_FFFF, "probe read of ID after reset");
   endtask
 
   // A read of a spine register that a reset will meet in flight
@@ -1505,6 +1506,9 @@ module exc_tb;
     void'($value$plusargs("case_dir=%s", case_dir));
     void'($value$plusargs("timeout=%d", timeout_cycles));
     void'($value$plusargs("op_timeout=%d", op_timeout_cycles));
+
+    // Take the identifier of a design revision for the probe reads of ID
+    if ($value$plusargs("block_id=%h", block_id)) $display("block ID 0x%08x expected", block_id);
 
     // A run may play several cases, named with commas between them
     first = 0;

@@ -1,8 +1,9 @@
 #!/bin/bash
 # Testbench runs in Verilator and in the simulator
 #
-# Usage: tb/run.sh [--eco] [--verilator-only | --simulator-only] [CASE ...]
-# Without cases every case of the design runs. Output goes to build/tb, or build/tb_eco with --eco, or TB_OUT.
+# Usage: tb/run.sh [--eco | --revb] [--verilator-only | --simulator-only] [CASE ...]
+# Without cases every case of the design runs. Output goes to build/tb, or build/tb_eco with --eco, build/tb_revb
+# with --revb, or TB_OUT.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -11,10 +12,12 @@ cases_all="workload first_slot partial budget cap_zero table_access strobe_split
 run_verilator=1
 run_simulator=1
 eco=0
+revb=0
 cases=""
 for argument in "$@"; do
   case $argument in
     --eco) eco=1 ;;
+    --revb) revb=1 ;;
     --verilator-only) run_simulator=0 ;;
     --simulator-only) run_verilator=0 ;;
     -*) echo "unknown option $argument" >&2; exit 2 ;;
@@ -22,10 +25,28 @@ for argument in "$@"; do
   esac
 done
 
+if [ $eco -eq 1 ] && [ $revb -eq 1 ]; then
+  echo "--eco and --revb name two designs, give one"
+  exit 2
+fi
+
 # The ECO design runs every frozen case but errors, which expects GAIN to read 0, and its own cases
-if [ $eco -eq 1 ]; then
+if [ $eco -eq 1 ] || [ $revb -eq 1 ]; then
   eco_cases=$(python3 model/gen_cases.py --list-eco) || { echo "the ECO case list could not be read"; exit 1; }
   cases_all="$(echo $cases_all | sed 's/ errors / /') $(echo $eco_cases)"
+fi
+
+# Revision B runs the ECO design's cases but those whose values it changes, and its own cases, twins of those among them
+revb_replaced=""
+if [ $revb -eq 1 ]; then
+  revb_cases=$(python3 model/gen_cases.py --list-revb) || { echo "the revision B case list could not be read"; exit 1; }
+  revb_replaced=$(python3 model/gen_cases.py --list-revb-replaced) \
+    || { echo "the cases that revision B replaces could not be read"; exit 1; }
+  kept=""
+  for name in $cases_all; do
+    if ! echo " $(echo $revb_replaced) " | grep -q " $name "; then kept="$kept $name"; fi
+  done
+  cases_all="$(echo $kept) $(echo $revb_cases)"
 fi
 cases=${cases:-$cases_all}
 
@@ -35,12 +56,24 @@ for name in ${cases//,/ }; do
     echo "no case $name in tests/cases"
     exit 1
   fi
-  if [ $eco -eq 0 ] && grep -q '^// design: eco$' "tests/cases/$name.prog"; then
+  if [ $eco -eq 0 ] && [ $revb -eq 0 ] && grep -q '^// design: eco$' "tests/cases/$name.prog"; then
     echo "case $name is a case of the ECO design; run it with --eco"
     exit 1
   fi
   if [ $eco -eq 1 ] && [ "$name" = errors ]; then
     echo "case errors expects the frozen design's GAIN; the ECO design runs eco_errors"
+    exit 1
+  fi
+  if [ $revb -eq 0 ] && grep -q '^// design: revb$' "tests/cases/$name.prog"; then
+    echo "case $name is a case of revision B; run it with --revb"
+    exit 1
+  fi
+  if [ $revb -eq 1 ] && [ "$name" = errors ]; then
+    echo "case errors expects the frozen design's GAIN and ID; revision B runs revb_errors"
+    exit 1
+  fi
+  if [ $revb -eq 1 ] && echo " $(echo $revb_replaced) " | grep -q " $name "; then
+    echo "case $name expects values that revision B changes; revision B runs its twin revb_${name#eco_}"
     exit 1
   fi
 done
@@ -49,10 +82,18 @@ threads=${BENCH_THREADS:-2}
 run_limit=${BENCH_RUN_LIMIT:-600}
 if [ $eco -eq 1 ]; then
   out=${TB_OUT:-build/tb_eco}
+elif [ $revb -eq 1 ]; then
+  out=${TB_OUT:-build/tb_revb}
 else
   out=${TB_OUT:-build/tb}
 fi
 mkdir -p "$out/logs"
+
+# Revision B answers the bench's read of ID after each reset with its own identifier
+design_args=""
+if [ $revb -eq 1 ]; then
+  design_args="+block_id=45584302"
+fi
 
 # Design sources
 if [ $eco -eq 1 ]; then
@@ -66,6 +107,17 @@ if [ $eco -eq 1 ]; then
   cat build/eco/rtl/slice_files.f build/eco/rtl/spine_files.f build/eco/rtl/regif_files.f | awk '!seen[$0]++' > "$file_list"
   ls tb/models/*.v >> "$file_list"
   echo "ECO design: $(wc -l < "$file_list") files from build/eco/rtl and tb/models/"
+elif [ $revb -eq 1 ]; then
+  echo "building the revision B copy of the RTL"
+  if ! make --no-print-directory revb-rtl > "$out/logs/revb_rtl.log" 2>&1; then
+    cat "$out/logs/revb_rtl.log"
+    echo "the revision B copy could not be built"
+    exit 1
+  fi
+  file_list=$out/files.f
+  cat build/revb/rtl/slice_files.f build/revb/rtl/spine_files.f build/revb/rtl/regif_files.f | awk '!seen[$0]++' > "$file_list"
+  ls tb/models/*.v >> "$file_list"
+  echo "revision B: $(wc -l < "$file_list") files from build/revb/rtl and tb/models/"
 else
   file_list=rtl/files.f
   if [ ! -f "$file_list" ]; then
@@ -145,7 +197,7 @@ if [ $run_verilator -eq 1 ]; then
     log=$out/logs/$name.verilator.log
     echo "running $name in Verilator"
     start=$(date +%s.%N)
-    timeout "$run_limit" "$build/exc_tb" +case="$name" +period_ns=1 > "$log" 2>&1
+    timeout "$run_limit" "$build/exc_tb" +case="$name" +period_ns=1 $design_args > "$log" 2>&1
     status=$?
     seconds=$(echo "$(date +%s.%N) - $start" | bc)
     record verilator "$name" "$seconds" "$(judge "$log" $status)"
@@ -158,7 +210,7 @@ if [ $run_simulator -eq 1 ]; then
     log=$out/logs/$name.simulator.log
     echo "running $name in the simulator"
     start=$(date +%s.%N)
-    BENCH_THREADS=$threads BENCH_SIM_CACHE=$out/sim_cache timeout "$run_limit" tools/bench_sim.sh "$sources" 1 +case="$name" +period_ns=1 > "$log" 2>&1
+    BENCH_THREADS=$threads BENCH_SIM_CACHE=$out/sim_cache timeout "$run_limit" tools/bench_sim.sh "$sources" 1 +case="$name" +period_ns=1 $design_args > "$log" 2>&1
     status=$?
     seconds=$(echo "$(date +%s.%N) - $start" | bc)
     record simulator "$name" "$seconds" "$(judge "$log" $status)"
