@@ -209,3 +209,68 @@ $(B)/exc_top/equiv/pass: $(B)/exc_top/equiv/inputs.sha256
 	@$(EQUIV_ENV) tools/equiv.sh $(B)/exc_top exc_top "clk axi_aclk" "$(CELL_LIBS) $(TOP_MACRO_LIBS)" \
 	    --blackbox exc_slice $(foreach list,$(TOP_LISTS),-f $(list)) $(SLICE_STUB)
 	@touch $@
+
+# Revision B synthesis of both levels, from the copy that make revb-rtl writes
+
+.PHONY: revb-synth
+revb-synth: $(REVB_SLICE)/synth/synth.v $(REVB_TOP)/synth/synth.v
+
+$(REVB_SLICE)/synth/inputs.sha256: $(REVB_SLICE_LIST) FORCE
+	$(call content_stamp,tools/synth.tcl /opt/signoff/sdc.tcl $(SLICE_CONSTRAINTS).func.sdc $(REVB_OUT)/rtl.sha256,$(SYNTH_SETTINGS) | $(REVB_SLICE_GATE_EXCEPT))
+
+$(REVB_SLICE)/synth/synth.v: $(REVB_SLICE)/synth/inputs.sha256 | $(CELL_LIBS) $(SLICE_MACRO_LIBS)
+	@echo "synth: exc_slice of revision B, log in $(@D)/synth.log"
+	@rm -f $@
+	@$(GATESYN) tools/synth.tcl top exc_slice lists $(REVB_SLICE_LIST) \
+	    sdc $(SLICE_CONSTRAINTS).func.sdc out $(@D) resets rst_n \
+	    libs "$(CELL_LIBS)" macros "$(SLICE_MACRO_LIBS)" dont_use "$(SYNTH_DONT_USE)" \
+	    slvt_price $(SYNTH_SLVT_PRICE) slvt_max $(SYNTH_SLVT_MAX) planned 26000 period "$(SYNTH_PERIOD)" $(SYNTH_GATES) gate_except "$(REVB_SLICE_GATE_EXCEPT)" threads $(THREADS) \
+	    > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@cat $(@D)/summary.txt
+
+$(REVB_TOP)/synth/inputs.sha256: $(REVB_SLICE_LIST) $(SLICE_STUB) FORCE
+	$(call content_stamp,tools/synth.tcl /opt/signoff/sdc.tcl constraints/exc_top.func.sdc $(REVB_OUT)/rtl.sha256 $(SLICE_STUB),$(SYNTH_SETTINGS) | $(REVB_TOP_GATE_EXCEPT))
+
+$(REVB_TOP)/synth/synth.v: $(REVB_TOP)/synth/inputs.sha256 | $(CELL_LIBS) $(TOP_MACRO_LIBS)
+	@echo "synth: exc_top of revision B, log in $(@D)/synth.log"
+	@rm -f $@
+	@$(GATESYN) tools/synth.tcl top exc_top lists "$(REVB_TOP_LISTS)" files $(SLICE_STUB) blackbox exc_slice \
+	    sdc constraints/exc_top.func.sdc out $(@D) resets "rst_n axi_aresetn" \
+	    libs "$(CELL_LIBS)" macros "$(TOP_MACRO_LIBS)" dont_use "$(SYNTH_DONT_USE)" \
+	    slvt_price $(SYNTH_SLVT_PRICE) slvt_max $(SYNTH_SLVT_MAX) planned 14000 period "$(SYNTH_PERIOD)" $(SYNTH_GATES) gate_except "$(REVB_TOP_GATE_EXCEPT)" threads $(THREADS) \
+	    > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@cat $(@D)/summary.txt
+
+# Revision B on the spare groups' masters alone, RVT, with every other cell of the kit left out. The metal-only
+# ECO copies its new logic from this netlist, while the sign-off compares the layout with the one above.
+REVB_SPARE_LIBS = $(filter %_RVT_SS_nldm_211120.lib %_RVT_SS_nldm_220122.lib %_RVT_SS_nldm_220123.lib,$(CELL_LIBS))
+
+$(REVB_SLICE)/spare_synth/inputs.sha256: $(REVB_SLICE_LIST) FORCE
+	$(call content_stamp,tools/synth.tcl /opt/signoff/sdc.tcl $(SLICE_CONSTRAINTS).func.sdc $(REVB_OUT)/rtl.sha256,$(SYNTH_SETTINGS) | $(REVB_SLICE_GATE_EXCEPT) | $(REVB_SPARE_CELLS))
+
+$(REVB_TOP)/spare_synth/inputs.sha256: $(REVB_SLICE_LIST) $(SLICE_STUB) FORCE
+	$(call content_stamp,tools/synth.tcl /opt/signoff/sdc.tcl constraints/exc_top.func.sdc $(REVB_OUT)/rtl.sha256 $(SLICE_STUB),$(SYNTH_SETTINGS) | $(REVB_TOP_GATE_EXCEPT) | $(REVB_SPARE_CELLS))
+
+# The cells of the libraries less the spares' masters
+revb_spare_dont_use = $$(sed -n 's/^ *cell *( *\([A-Za-z0-9_]*\) *).*/\1/p' $(REVB_SPARE_LIBS) \
+    | grep -vxF -f <(printf '%s_ASAP7_75t_R\n' $(REVB_SPARE_CELLS)) | tr '\n' ' ')
+
+$(REVB_SLICE)/spare_synth/synth.v: $(REVB_SLICE)/spare_synth/inputs.sha256 | $(CELL_LIBS) $(SLICE_MACRO_LIBS)
+	@echo "synth: exc_slice of revision B on the spares' masters, log in $(@D)/synth.log"
+	@rm -f $@
+	@$(GATESYN) tools/synth.tcl top exc_slice lists $(REVB_SLICE_LIST) \
+	    sdc $(SLICE_CONSTRAINTS).func.sdc out $(@D) resets rst_n \
+	    libs "$(REVB_SPARE_LIBS)" macros "$(SLICE_MACRO_LIBS)" dont_use "$(revb_spare_dont_use)" \
+	    slvt_price $(SYNTH_SLVT_PRICE) slvt_max $(SYNTH_SLVT_MAX) planned 26000 period "$(SYNTH_PERIOD)" $(SYNTH_GATES) gate_except "$(REVB_SLICE_GATE_EXCEPT)" threads $(THREADS) \
+	    > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@cat $(@D)/summary.txt
+
+$(REVB_TOP)/spare_synth/synth.v: $(REVB_TOP)/spare_synth/inputs.sha256 | $(CELL_LIBS) $(TOP_MACRO_LIBS)
+	@echo "synth: exc_top of revision B on the spares' masters, log in $(@D)/synth.log"
+	@rm -f $@
+	@$(GATESYN) tools/synth.tcl top exc_top lists "$(REVB_TOP_LISTS)" files $(SLICE_STUB) blackbox exc_slice \
+	    sdc constraints/exc_top.func.sdc out $(@D) resets "rst_n axi_aresetn" \
+	    libs "$(REVB_SPARE_LIBS)" macros "$(TOP_MACRO_LIBS)" dont_use "$(revb_spare_dont_use)" \
+	    slvt_price $(SYNTH_SLVT_PRICE) slvt_max $(SYNTH_SLVT_MAX) planned 14000 period "$(SYNTH_PERIOD)" $(SYNTH_GATES) gate_except "$(REVB_TOP_GATE_EXCEPT)" threads $(THREADS) \
+	    > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@cat $(@D)/summary.txt
