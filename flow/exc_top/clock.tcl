@@ -25,8 +25,13 @@ foreach inst [instances_of $bank_master] {
   [$inst findITerm clk] disconnect
 }
 
+# Take the spare flip-flops off the clock while the tree is built. As sinks of the builder,
+# scattered in twos along the band, they cost the spine 435 more hold buffers (1,887).
+if {[info exists spare_regions]} { set spares [detach_spare_flops] }
+
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -max_sink_slew $clock_max_slew
+if {[info exists spare_regions]} { attach_spare_flops $spares clk }
 
 # Clock each bank beside a leaf of the register tree. Its clock pin loads 25 fF, so a
 # leaf-sized buffer came 37 ps late; the bank's buffer is the tree's largest. Put the

@@ -219,6 +219,42 @@ proc spare_flops_to_leaf {box patterns} {
   }
 }
 
+# Take the spare flip-flops off the clock before the tree is built, and return them
+proc detach_spare_flops {} {
+  set flops [spare_flops]
+  foreach flop $flops { [$flop findITerm CLK] disconnect }
+  return $flops
+}
+
+# Hang each spare flip-flop on the leaf net of the nearest register that the tree clocks
+# through buffers alone
+proc attach_spare_flops {flops clock_port} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_scan_flop $inst] || [string match spare_* [$inst getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} continue
+    set driver [net_driver $net]
+    if {$driver eq "" || ![ungated_buffer $driver]} continue
+    lappend leaves [list {*}[inst_centre $inst] $net]
+  }
+  foreach flop $flops {
+    lassign [inst_centre $flop] x y
+    set best inf
+    foreach leaf $leaves {
+      lassign $leaf lx ly net
+      set distance [expr {abs($x - $lx) + abs($y - $ly)}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest $net
+      }
+    }
+    if {$best == inf} { error "spares: no leaf of $clock_port for [$flop getName]" }
+    [$flop findITerm CLK] connect $nearest
+  }
+  puts "spares: [llength $flops] spare flip-flops on the nearest leaves of $clock_port"
+}
+
 # Keep the spare flip-flops out of every repair once the tree is built
 proc hold_spare_flops {} {
   set flops [spare_flops]
