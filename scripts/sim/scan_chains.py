@@ -97,7 +97,7 @@ class Chains:
                 if kind(cell) == "flop":
                     self.outputs[name] = pins.get("QN", pins.get("Q", [None]))[0]
                 elif kind(cell) in ("buffer", "inverter"):
-                    self.outputs[name] = pins["Y"][0]
+                    self.outputs[name] = pins.get("Y", [None])[0]
                 elif kind(cell) == "latch":
                     self.outputs[name] = pins["Q"][0]
                 elif cell == "exc_slice":
@@ -159,7 +159,12 @@ def main():
     if args.top not in modules:
         raise SystemExit("no module %s in %s" % (args.top, args.netlist))
     top = Chains(modules[args.top])
-    flops_total = sum(1 for cell, _, _ in modules[args.top] if kind(cell) == "flop")
+    # Unused spare flip-flops, whose scan input is still on their group's tie net, join no chain
+    spares = sum(1 for cell, name, pins in modules[args.top] if kind(cell) == "flop" and name.startswith("spare_")
+                 and re.fullmatch(r"spare_\d+_low", (pins.get("SI") or [""])[0]))
+    flops_total = sum(1 for cell, _, _ in modules[args.top] if kind(cell) == "flop") - spares
+    if spares:
+        print("%d unused spare flip-flops of %s left out" % (spares, args.top), file=sys.stderr)
     on_chains = 0
     for chain in range(args.chains):
         latches_before = len(top.latches)
