@@ -41,14 +41,15 @@ top-final: $(TOP_FINAL)/exc_top.def
 top-gds: $(TOP_FINAL)/exc_top.gds
 
 # Run one stage script of a level, with its log under the stage's folder
-# $(1): level, $(2): script, $(3): results folder, $(4): log name, $(5): more environment
+# $(1): level, $(2): script, $(3): results folder, $(4): log name, $(5): more environment, $(6): threads
+# where not LAYOUT_THREADS
 define run_layout
 	@$(if $(PNR),,echo "flow.mk: PNR, the place-and-route command, is not set"; exit 1)
 	@mkdir -p $(3)/logs
 	@echo "layout: $(1) $(4), log in $(3)/logs/$(4).log"
 	@start=$$(date +%s); \
 	PLATFORM_DIR=$(PLATFORM_DIR) RESULTS=$(3) $(5) \
-	    $(PNR) -threads $(LAYOUT_THREADS) -exit $(2) > $(3)/logs/$(4).log 2>&1; \
+	    $(PNR) -threads $(or $(6),$(LAYOUT_THREADS)) -exit $(2) > $(3)/logs/$(4).log 2>&1; \
 	status=$$?; \
 	echo "layout: $(1) $(4) took $$(( $$(date +%s) - start )) s"; \
 	if [ $$status -ne 0 ]; then tail -n 20 $(3)/logs/$(4).log; exit $$status; fi
@@ -197,6 +198,67 @@ top-eco: $(TOP_ECO_FROM)/exc_top.def flow/exc_top/eco.tcl flow/lib/eco.tcl
 	$(call run_layout,exc_top,flow/exc_top/eco.tcl,$(TOP_ECO),eco,$(TOP_ENV) \
 	    FINAL=$(TOP_ECO_FROM) LAYOUT_SDC=$(TOP_ECO_SDC))
 	@grep '^eco: ' $(TOP_ECO)/logs/eco.log
+
+# Metal-only ECO of a routed level. The nets listed in METAL_NETS, one a line, are routed on the patched
+# METAL_DEF, and every other wire, the clock trees' among them, stays exactly as it is there.
+METAL_LEVEL ?= exc_slice
+METAL_OUT ?= $(B)/$(METAL_LEVEL)/metal
+METAL_SLICE_VIEWS ?= $(SLICE_VIEWS)
+# The router's wires depend on its thread count, so the count is fixed here
+override METAL_THREADS := 4
+METAL_ENV = $(if $(filter exc_top,$(METAL_LEVEL)), \
+    NETLIST=$(TOP_NETLIST) SDC_FUNC=$(TOP_SDC) SLICE_VIEWS=$(METAL_SLICE_VIEWS) FLOW_SETUP=$(or $(TOP_SETUP),flow/exc_top/setup.tcl), \
+    NETLIST=$(SLICE_NETLIST) SDC_FUNC=$(SLICE_SDC) FLOW_SETUP=$(or $(SLICE_SETUP),flow/exc_slice/setup.tcl))
+METAL_SCRIPTS := flow/metal/route.tcl flow/metal/final.tcl flow/lib/metal_route.tcl scripts/compare_wiring.py
+
+.PHONY: metal-route metal-route-test metal-compare-test
+
+metal-route: $(METAL_SCRIPTS)
+	@$(if $(and $(METAL_DEF),$(METAL_NETS)),,echo "flow.mk: metal-route needs METAL_DEF and METAL_NETS"; exit 1)
+	$(call run_layout,$(METAL_LEVEL),flow/metal/route.tcl,$(METAL_OUT),metal_route,$(METAL_ENV) \
+	    METAL_DEF=$(METAL_DEF) METAL_NETS=$(METAL_NETS),$(METAL_THREADS))
+	@grep '^metal: ' $(METAL_OUT)/logs/metal_route.log
+	$(call run_layout,$(METAL_LEVEL),flow/metal/final.tcl,$(METAL_OUT),metal_final,$(METAL_ENV) METAL_NETS=$(METAL_NETS),$(METAL_THREADS))
+	@grep '^metal: ' $(METAL_OUT)/logs/metal_final.log
+	@python3 scripts/compare_wiring.py $(METAL_DEF) $(METAL_OUT)/$(METAL_LEVEL).def $(METAL_NETS) \
+	    > $(METAL_OUT)/logs/compare.log 2>&1; status=$$?; tail -n 1 $(METAL_OUT)/logs/compare.log; exit $$status
+
+# Test of the metal-only ECO on a routed level: a few sinks move to other drivers nearby, some a few microns
+# away, some 20 to 40 um, and one beside a clock buffer. The comparison must then refuse a copy of the result
+# with one cell moved and one with the clock root's first wire moved by a track.
+METAL_TEST_BASE ?= $(B)/eco_$(patsubst exc_%,%,$(METAL_LEVEL))/final/$(METAL_LEVEL).def
+METAL_TEST ?= $(B)/$(METAL_LEVEL)/metal_test
+METAL_TEST_CHANGES ?= SHORT_COUNT=6 LONG_COUNT=4 CLOCK_COUNT=1 CHANGE_SEED=7
+
+# The comparison's own tests on small layouts
+metal-compare-test:
+	set -o pipefail; python3 -m unittest discover -s scripts -p test_compare_wiring.py -v 2>&1 | tail -n 5
+
+metal-route-test: $(METAL_SCRIPTS) scripts/metal_change.tcl | metal-compare-test
+	$(call run_layout,$(METAL_LEVEL),scripts/metal_change.tcl,$(METAL_TEST),change,$(METAL_ENV) \
+	    BASE_DEF=$(METAL_TEST_BASE) CHANGE_DEF=$(METAL_TEST)/patched.def CHANGE_NETS=$(METAL_TEST)/changed_nets.txt \
+	    $(METAL_TEST_CHANGES),$(METAL_THREADS))
+	@grep '^change: ' $(METAL_TEST)/logs/change.log
+	@$(MAKE) --no-print-directory metal-route METAL_DEF=$(METAL_TEST)/patched.def METAL_NETS=$(METAL_TEST)/changed_nets.txt \
+	    METAL_OUT=$(METAL_TEST)/out
+	@echo "metal test: the released layout against the result"
+	@python3 scripts/compare_wiring.py $(METAL_TEST_BASE) $(METAL_TEST)/out/$(METAL_LEVEL).def $(METAL_TEST)/changed_nets.txt \
+	    > $(METAL_TEST)/logs/compare_base.log 2>&1; status=$$?; tail -n 1 $(METAL_TEST)/logs/compare_base.log; exit $$status
+	@echo "metal test: a copy with one cell moved by a site"
+	@awk '/^COMPONENTS /{on=1} on && !done && /\+ PLACED \( /{for(i=1;i<=NF;i++) if($$i=="(") {$$(i+1)+=54; break}; $$0="    "$$0; done=1} {print}' \
+	    $(METAL_TEST)/out/$(METAL_LEVEL).def > $(METAL_TEST)/moved_cell.def
+	@python3 scripts/compare_wiring.py $(METAL_TEST)/patched.def $(METAL_TEST)/moved_cell.def $(METAL_TEST)/changed_nets.txt \
+	    > $(METAL_TEST)/logs/compare_moved_cell.log 2>&1; tail -n 1 $(METAL_TEST)/logs/compare_moved_cell.log
+	@grep -q '^compare: 1 components moved' $(METAL_TEST)/logs/compare_moved_cell.log \
+	    || { echo "FAIL metal test: the comparison let a moved cell through"; exit 1; }
+	@echo "metal test: a copy with the clock root's first wire moved by a track"
+	@awk '/^NETS /{nets=1} nets && /^    - clk /{on=1} on && !done && /\+ ROUTED /{for(i=1;i<=NF;i++) if($$i=="(") {$$(i+1)+=36; break}; $$0="      "$$0; done=1} {print}' \
+	    $(METAL_TEST)/out/$(METAL_LEVEL).def > $(METAL_TEST)/moved_wire.def
+	@python3 scripts/compare_wiring.py $(METAL_TEST)/patched.def $(METAL_TEST)/moved_wire.def $(METAL_TEST)/changed_nets.txt \
+	    > $(METAL_TEST)/logs/compare_moved_wire.log 2>&1; tail -n 1 $(METAL_TEST)/logs/compare_moved_wire.log
+	@grep -q '^compare: 1 untouched nets differ: clk$$' $(METAL_TEST)/logs/compare_moved_wire.log \
+	    || { echo "FAIL metal test: the comparison let a moved clock wire through"; exit 1; }
+	@echo "PASS metal test: $(METAL_LEVEL), $$(grep -c . $(METAL_TEST)/changed_nets.txt) changed nets"
 
 # Checks and figures of the placed levels
 

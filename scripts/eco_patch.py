@@ -1464,6 +1464,23 @@ def load_designs(options):
             stand_in = Cell(name, options.buffer)
             stand_in.pins = {"A": cell.pins["D"], "Y": outputs[0]}
             frozen_netlist.cells[name] = stand_in
+
+    # Leave out the buffers, clock buffers among them, whose loads were all kept cells
+    if kept:
+        dead = 1
+        while dead:
+            read = Counter(net for cell in frozen_netlist.cells.values() for pin, net in cell.pins.items()
+                           if masters[cell.master].direction[pin] == "input")
+            read.update(net for net, direction in frozen_netlist.port_bits().items() if direction == "output")
+            read.update(right for _, right in frozen_netlist.assigns)
+            idle = [cell.name for cell in frozen_netlist.cells.values()
+                    if len(cell.pins) == 2 and re.match(r"(BUF|CKINV|INV|HB)", cell.master)
+                    and not any(read[net] for pin, net in cell.pins.items()
+                                if masters[cell.master].direction[pin] == "output")]
+            for name in idle:
+                del frozen_netlist.cells[name]
+            dead = len(idle)
+            kept += idle
     if options.keep:
         say(f"kept out of the comparison: {len(kept)} frozen cells matching {' '.join(options.keep)}")
     if frozen_netlist.top != eco_netlist.top:
