@@ -232,3 +232,16 @@ routed-pictures: $(SLICE_FINAL)/exc_slice.def $(TOP_FINAL)/exc_top.def $(SLICE_V
 	    PICTURE_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(SLICE_VIEWS)/exc_slice.lef" \
 	    PICTURE_MARK="$(PICTURE_GATES)" \
 	    openroad -threads $(LAYOUT_THREADS) -gui -exit scripts/picture.tcl > $(B)/routed_picture_top.log 2>&1
+
+# Pictures of the placed levels with the spare groups marked, for runs/pictures
+.PHONY: spare-pictures
+spare-pictures: $(SLICE_PLACE)/3_place.odb $(TOP_PLACE)/3_place.odb $(SLICE_VIEWS)/exc_slice.lef
+	PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=480 \
+	    PICTURE_DEF=$(SLICE_PLACE)/3_place.def PICTURE_PNG=$(abspath runs/pictures/exc_slice$(SUFFIX)_spares.png) \
+	    PICTURE_LEFS="$(PLATFORM_DIR)/lef/$(HISTORY_MACRO).lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef" \
+	    PICTURE_MARK="spare_*" openroad -threads $(LAYOUT_THREADS) -gui -exit scripts/picture.tcl > $(B)/spare_picture_slice.log 2>&1
+	PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=900 \
+	    PICTURE_DEF=$(TOP_PLACE)/3_place.def PICTURE_PNG=$(abspath runs/pictures/exc_top$(SUFFIX)_spares.png) \
+	    PICTURE_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(SLICE_VIEWS)/exc_slice.lef" \
+	    PICTURE_MARK="spare_*" openroad -threads $(LAYOUT_THREADS) -gui -exit scripts/picture.tcl > $(B)/spare_picture_top.log 2>&1
+	@grep -h '^picture: ' $(B)/spare_picture_slice.log $(B)/spare_picture_top.log

@@ -161,9 +161,10 @@ Spine registers
 =======  ================  ======  ==========  ==============================================================
 Offset   Name              Access  Reset       Description
 =======  ================  ======  ==========  ==============================================================
-0x00     ``ID``            RO      0x45584301  block identifier and version
+0x00     ``ID``            RO      0x45584301  block identifier and version; revision B: 0x45584302
 0x04     ``STATUS``        RO      0           [0] ready: the clear has ended; [1] a close is in progress;
-                                               [2] caps of a close are still unsent
+                                               [2] caps of a close are still unsent; revision B: [3]
+                                               CAPS_LATE, cleared by any write (see Revision B)
 0x08     ``HDR_ERRORS``    RW      0           vectors discarded for a PRB above 272, saturating at 0xFFFF;
                                                any write clears it
 0x0C     ``STROBE_LOST``   RW      0           strobes lost while another was held, saturating at 0xFFFF;
@@ -182,7 +183,8 @@ Word addresses ``a`` within a slice window:
 0x000-0x0FF     ``STEER``           RW      none        steering table, entry ``a[7:1]``, half ``a[0]``
 0x100           ``BUDGET``          RW      0xFFFFFFFF  window budget as a mean bin energy
 0x101           ``SLOTS_PER_BIN``   RW      11250       slots in a history bin, [15:0]; 0 acts as 1
-0x102           ``BIN``             RO      0           [5:0] current bin, [31:16] slots closed in it
+0x102           ``BIN``             RO      0           [5:0] current bin, [31:16] slots closed in it;
+                                                        revision B: [8] FULL (see Revision B)
 0x110-0x11F     ``CAP[d]``          RO      0x8000      cap factor of local direction ``d``
 0x120-0x12F     ``WINDOW[d]``       RO      0           window sum of local direction ``d``, bits [37:6]
 0x140-0x14F     ``GAIN[d]``         RO      0           frozen design: reserved, reads 0, writes ignored,
@@ -331,3 +333,30 @@ The slice's pipeline from a MAC cycle at its port to the energy update of that d
 PRB, ends within 48 cycles of ``bc_close`` in the frozen design and within 64 cycles in the ECO design,
 whose gain pass takes the 16 cycles that the spine leaves spare. After a reset the slice clears its history memory in 256 cycles and
 takes no broadcast or register bus input until then.
+
+Revision B
+----------
+
+Revision B is the derivative's metal-only revision of the ECO design. It changes three fields, and every other
+bit of every register and every cap is as in the ECO design.
+
+==========  =========  =====  ===========================================================================
+Register    Bits       Reset  Revision B
+==========  =========  =====  ===========================================================================
+``ID``      [31:0]     \-     reads 0x45584302
+``STATUS``  [3]        0      CAPS_LATE: a close ran while caps of the earlier close were unsent
+``BIN``     [8]        0      FULL: the bin index has wrapped from 63 to 0 since the last core reset
+==========  =========  =====  ===========================================================================
+
+CAPS_LATE is set in any cycle in which ``STATUS[1]`` and ``STATUS[2]`` both read 1. A close that a held strobe
+starts at the bank swap sets it too, since the caps that the swap presents are then all unsent. Any write to
+``STATUS`` clears it and is answered ``OKAY``, and bits [2:0] stay read-only. Where a write meets a cycle that
+sets the flag, the set wins, so a write made while the condition lasts leaves it at 1. A core reset clears it,
+and an AXI reset leaves it as it was. Note that ``STATUS`` is read through the spine's copy, one cycle behind
+the core, so read CAPS_LATE no sooner than a few cycles after the close that sets it.
+
+FULL is set by the close in which the bin index advances from 63 to 0, which is also the first close that takes
+a stored bin off the window sum. With ``SLOTS_PER_BIN`` = 1 that is close 64, and ``BIN`` then reads FULL = 1
+with bin index 0. A core reset clears FULL, as does the history clear that follows it. An AXI reset and writes
+to ``SLOTS_PER_BIN`` leave it.
+

@@ -561,3 +561,46 @@ The lengths and slacks of each run are in record 19. Where a group misses on a r
 latency, for example a register moved toward the trunk, and the broadcast takes another level only in every
 slice at once (at most 6 cycles).
 
+Spare cells and the metal-only revision B (release 1.4)
+-------------------------------------------------------
+
+The derivative's base carries spare cells at both levels, so that a fix after tape-out needs only the metal and
+via masks. The element-gain ECO is laid on that base as before, and revision B, a small functional change,
+connects spares on the ECO's routed layout. The released design has no spares and keeps its files.
+
+Each group holds 14 cells, RVT at the kit's smallest drive: two INVxp33, two BUFx2, two NAND2xp33, two
+NOR2xp33, an AOI22xp33, an OAI22xp33, an XOR2xp5, an AO22x1 and two SDFHx1, with a TIELOx1 for their inputs.
+The kit has no MUX2, so the AO22 with one of the inverters makes one (design review B5). A group is 6.21 um of
+one row, 1.68 um2.
+
+=============================  ========================  ===========================================
+Figure                         Slice                     Spine
+=============================  ========================  ===========================================
+Regions and grid               core, 10 x 3              head 2 x 4, band 15 x 1, tail 1 x 3
+Grid points on memories        5 dropped                 2 dropped (the cap banks)
+Groups added for the reach     none                      2, at the head's corners beside the band
+Groups                         25 (375 cells, 1.8%)      26 (390 cells)
+Area                           41.9 um2, 0.46% of core   43.6 um2
+Farthest cell, bound           17.7 um, 30 um            34.9 um, 40 um
+=============================  ========================  ===========================================
+
+The grid's pitch sets the reach: in the slice 14.8 by 20.6 um, so a cell is at most 7.4 + 10.3 = 17.7 um from a
+group's centre. Along the band the pitch is 40.1 um and the band 28.1 um high, so at most 20.0 + 14.0 = 34.0
+um. Placement adds a group wherever a cell stands more than 5 um inside the bound from every grid point, which
+the head's corners beside the band needed. The groups are placed after global placement and fixed after
+legalization. Spare gates and ties are dont_touch from the start. The spare flip-flops are fixed but stay free
+through the tree stage, since a dont_touch flip-flop stops the tree builder, and are held after it (design
+review B4). They take the ungated ``clk``, and the tail's hang on the ``clk`` leaf of the transfer registers
+(design review B2). Their D, SI and SE are tied, so they join no chain until used.
+
+Revision B changes ``ID`` to 0x45584302 and adds ``STATUS[3]`` (CAPS_LATE) in the spine and ``BIN[8]`` (FULL)
+in the slice, as the interface's section Revision B gives them. ``revb/revision_b.patch`` applies after the
+history and gain patches. The netlist change of each level is derived against the ECO's routed netlist from a
+synthesis of revision B on the spares' masters alone, and patches only the changed registers: FULL and the
+slice's read value, or CAPS_LATE and the spine's read data. ``revb/map_spares.py`` gives each new gate the
+nearest free spare of its master, and commits the table beside it. The pins are connected on the ECO's
+database, each new flip-flop joins the chain behind its nearest chain neighbour on the same clock net, and only
+the changed nets are routed while every other net is held as special wiring (design review B3). No cell is
+added, removed, moved or resized, so the ECO's cells that the change leaves unloaded stay in place. The levels
+are ``exc_slice_strip_meco`` and ``exc_top_strip_meco``, whose frozen start is the ECO's final layout of the same
+level, and the budgets are the derivative's.
