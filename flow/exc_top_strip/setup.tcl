@@ -32,3 +32,7 @@ set spare_reach 35
 # Repair slew on the global routes with a margin. Without it a 171 um band wire between two
 # slew buffers came out at 328 ps on the sign-off's extraction, against the limit of 320.
 set repair_slew_margin 10
+
+# The west inputs' extra hold margin of the routed repair. With 5 ps, flat timing of the
+# base with spares read the ingest's port paths 1.8 ps short at the fast corner.
+set port_hold_extra 10
