@@ -5,6 +5,7 @@ source [expr {[info exists ::env(FLOW_SETUP)] ? $::env(FLOW_SETUP) : [file join 
 set ::clock_tree_built 1
 set layout_sdc $::env(LAYOUT_SDC)
 open_stage $::env(CLOCK_DB) $timing_corners $layout_sdc
+if {[info exists layout_max_transition]} { set_max_transition $layout_max_transition [current_design] }
 set_dont_use $dont_use_cells
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
@@ -49,11 +50,13 @@ route_globally -end_incremental
 detailed_route -output_drc $results/reports/drc.rpt -verbose 1
 
 # Repair hold, the transfer's for the first time now that its root is balanced for the
-# last time, and stop on what the router leaves
+# last time, and stop on what the router leaves. Slew and capacitance are repaired here too
+# only where the settings ask for it.
+if {![info exists routed_design_repair]} { set routed_design_repair -skip_design }
 set west_inputs [get_ports -filter "direction == input" {wgt_* slot_strobe cap_* rst_n scan_* test_mode}]
 set_input_delay {*}[at_mean_arrival clk] -min -$port_hold_extra $west_inputs
 widen_transfer_hold $transfer_extraction_gap
-repair_routed_timing -skip_design -hold_margin $routed_hold_margin \
+repair_routed_timing {*}$routed_design_repair -hold_margin $routed_hold_margin \
   -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 set_input_delay {*}[at_mean_arrival clk] -min 0 $west_inputs
 
@@ -68,7 +71,7 @@ if {[trim_transfer_hold $transfer_trim_margin fast]} {
 
   # Repair again what the routes of the joined nets leave short, to the sign-off's zero
   # with the smaller margin
-  repair_routed_timing -skip_design -hold_margin $last_hold_margin \
+  repair_routed_timing {*}$routed_design_repair -hold_margin $last_hold_margin \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
   extract_parasitics -for_timing
 } else {

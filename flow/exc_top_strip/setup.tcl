@@ -29,10 +29,13 @@ set spare_tail_box {651.456 0 662.256 152.82}
 set spare_regions [list {0 0 43.632 152.82 2 4} {50.112 62.37 651.456 90.45 15 1} [concat $spare_tail_box 1 3]]
 set spare_reach 35
 
-# Repair slew on the global routes with a margin. Without it a 171 um band wire between two
-# slew buffers came out at 328 ps on the sign-off's extraction, against the limit of 320.
-set repair_slew_margin 10
-
 # The west inputs' extra hold margin of the routed repair. With 5 ps, flat timing of the
 # base with spares read the ingest's port paths 1.8 ps short at the fast corner.
 set port_hold_extra 10
+
+# Repair slew to 300 ps where the limit is 320, on the global routes and again on the extracted
+# wires. At the limit itself a 171 um band wire between two slew buffers came out at 328 ps on
+# the sign-off's extraction, and a hold buffer that the routed repair put at the end of another
+# loaded it to 326 ps, while the flow's own extraction read both under 320.
+set routed_design_repair {}
+set layout_max_transition 300
