@@ -53,6 +53,11 @@ Run   Commit       Stage reached    Level       WNS (ps)  TNS (ps)  Hold      Ov
 18    8e0435d      sign-off         top         +53.7     0         +9.2      0         0      2,567
 18    8e0435d      sign-off         ECO slice   +47.2     0         +12.8     0         0      3,413
 18    8e0435d      sign-off         ECO top     +53.7     0         +9.2      0         0      2,567
+20    5269339      sign-off (9)     slice       +61.7     0         +12.6     0         0      3,221
+20    1c432c1      sign-off (9)     ECO slice   +36.6     0         +13.2     0         0      3,489
+20    5269339      sign-off (12)    top         +83.9     0         +0.8      0         0      2,736
+20    7b80339      sign-off (9)     top         +72.1     0         +8.9      0         0      2,759
+20    fc5975c      routing (13)     rev B slice -729      -828      +13.3     0         \-     \-
 ====  ===========  ===============  ==========  ========  ========  ========  ========  =====  ===========
 
 (1) with ideal clocks and fan-out wires only; synthesis's own layout estimate met the period at both levels.
@@ -72,6 +77,8 @@ Run   Commit       Stage reached    Level       WNS (ps)  TNS (ps)  Hold      Ov
 (11) the router's markers left in the flow's own check, M6 spacing between two west-edge pins and the top's
      straps. The rows of record 19 are the derivative for the 4.5:1 strip; its first two ran on the working tree
      after cdeae26, with the settings and configurations that later commits of the record hold.
+(12) the base top with spares before its slew and hold fixes: electrical failed on one pin at 328 ps (record 20).
+(13) the revision B slice's final stage on the flow's extraction; it was not signed off (record 20).
 
 Records
 -------
@@ -99,3 +106,5 @@ Records
   estimate against its routes, and the release run of 1.2
 * 19-release-1.3.rst: the derivative for the 4.5:1 strip, its review cases D1 to D3, its slice and top layouts, and
   the release run of 1.3 with the released design's layouts against 1.2's sums
+* 20-spares-and-revision-b.rst: spare groups in the derivative's base, its top's hold and slew fixes, and
+  revision B's bench, netlist change, spare mapping and first metal-only slice
