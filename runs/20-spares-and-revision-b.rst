@@ -184,6 +184,10 @@ The spares' share of power was not separated: the base slice reads 18.74 mW agai
 workload, and that 0.27 mW (1.5%) bounds the 50 idle spare flip-flops' clock pins and the groups' leakage
 together with the layout's other changes.
 
+The drop sum of S1 and T6 (``scripts/drop_sum.py`` on ``build/so/slice_b1`` and ``build/so/top_b6``, with the
+final DEFs' hashes taken after T6 was built, which it compares with each run's record of its inputs) passed:
+0.627% and 1.067%, 1.694% together against 3%.
+
 CI (``.ci/run``, which now runs revision B's bench too) passed in 737 s on 7b80339, from an empty build folder
 in a fresh clone; the later commits of this record add documents only.
 
@@ -193,9 +197,7 @@ Not run
 - The release run, and with it the sign-off of the six levels from an empty build folder.
 - Sign-off of revision B at either level, the transfer skew and port skew on revision B, spare-buffer hold fixes,
   and revision B's scan flush, four-state and drop sum.
-- The drop sum of the new base, the SLVT share, the long paths and broadcast depth, four-state, and ``make
+- The SLVT share, the long paths and broadcast depth, four-state, and ``make
   handoff`` of any of its levels; the top's power with its slices.
-- The slice's and the ECO slice's sign-off ran on layouts built before the top's last changes; those changes
-  touch only the top's settings, and the slice's databases were rebuilt byte for byte the same stage by stage
-  (the 3_place DEF hash 51a0e076 at every rebuild), but the final DEFs' hashes were not recorded against the
-  sign-off runs.
+- The ECO slice's sign-off ran on a layout built before the top's last changes, which touch only the top's
+  settings; its final DEF's hash was not compared with that run's record of its inputs.

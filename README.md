@@ -56,7 +56,7 @@ Memory timing rests on typical-only views, so slack and drop are estimates.
 | Outline | about 4.5:1 | 483.840 x 201.420 um, 2.402:1 (listed miss) | 662.256 x 152.820 um, 4.334:1 (bound 4.3 to 4.7) | as 1.3 |
 | Die area | 1.2: at most 9,180 and 97,500 um2; 1.3: 9,180 and 103,000 um2 | 9,153 and 97,455 um2 | 9,162 and 101,206 um2 | as 1.3 |
 | Channels between slices | at most 10 um | 2.59 um | 2.16 um | as 1.3 |
-| Static IR drop | 0.75% slice, 2.25% top, 3% in all | 0.52%, 1.28% (VDD), 1.80% in all | 0.63%, 1.18%, 1.80% in all | 0.63%, 1.07%; sum not run |
+| Static IR drop | 0.75% slice, 2.25% top, 3% in all | 0.52%, 1.28% (VDD), 1.80% in all | 0.63%, 1.18%, 1.80% in all | 0.63%, 1.07%, 1.69% in all |
 | Power on the workload | 1.2: slice 19.3 mW, top 173.6 mW; 1.3: 19.8 and 178 mW | 18.87 mW, 169.96 mW with the slices | 18.47 mW, 167.39 mW with the slices | slice 18.74 mW; top 19.30 mW without the slices, with them not measured (its slice run stood in another folder) |
 | Line and branch coverage | 90% each | top 99.8% and 98.8%, slice 100% and 97.1% | the same | the same |
 | Mutants caught | 85% of all, 70% of control | top 28 of 30 and 17 of 20, slice 30 of 30 and 18 of 20 | the same | top 28 of 30 and 17 of 20 |
@@ -107,8 +107,8 @@ spare groups in the slice and 26 in the spine, each cell within 17.7 and 34.9 um
 and the base top but record, which a working build fails, and at the top levels, which finds the slice's run in
 another folder (slice +61.7 / +12.6 ps, ECO slice +36.6 / +13.2 ps, top +72.1 / +8.9 ps). The base top took
 three fixes: slew repaired to 300 ps in its layout stages, the spare flip-flops hung on leaves after its tree,
-and 10 ps of extra hold margin on its west inputs. Flat timing, the clock report and the scan flush of the base
-passed. Revision B's RTL (`revb/revision_b.patch`) passed its own and every inherited case in both simulators
+and 10 ps of extra hold margin on its west inputs. Flat timing, the clock report, the scan flush and the drop sum of
+the base passed. Revision B's RTL (`revb/revision_b.patch`) passed its own and every inherited case in both simulators
 (`make bench-revb`), and its metal-only stage connects spares, routes only the changed nets and keeps every other
 wire (the wiring comparison passed on the slice), but the revision B slice misses setup by 729 ps and its
 abstract does not read back, so neither revision B level was signed off. No release run was made; release 1.3
@@ -133,7 +133,7 @@ Also open for release 1.4: revision B's timing (the change rebuilds the read mul
 spare gates rather than adding FULL to it), its abstract, its top, its sign-off and own checks; the spine's hold
 buffers on the base, 1,778 against at most 1,600 (`make cell-classes`, 199 more from `clk` to `clk` than 1.3, not
 traced); a surviving mutant of the ECO slice (the close's read step stuck at 1 where it loads `slot_lane`) without
-a better test yet; the drop sum and hand-off of the new base; and the top's setup swing of record 19, not traced.
+a better test yet; the hand-off of the new base; and the top's setup swing of record 19, not traced.
 
 Also open: the derivative's slice holds by +4.0 ps at sign-off and +3.5 ps in flat timing, less than 1.2's +8.7,
 and its top's setup swung by 57 ps between two layouts that differ only in the slice's views (record 19); the
