@@ -596,7 +596,13 @@ proc open_pins_in_abstract {lef layer access_layers reach margin access_margin} 
   foreach line $lines {
     set words [regexp -all -inline {\S+} $line]
     set keyword [lindex $words 0]
-    if {$keyword eq "OBS"} { set section obs }
+    if {$keyword eq "OBS"} {
+      # Keep the keyword, whichever layer the last pin ended on
+      set section obs
+      set current ""
+      lappend output $line
+      continue
+    }
     if {$section eq "obs" && $keyword eq "END" && [llength $words] == 1} {
       # Write the opened layers before the end of the obstructions
       dict for {name boxes} $rects {
