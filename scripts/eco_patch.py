@@ -1028,6 +1028,25 @@ class Prover:
         self.answers[answer] += 1
         return answer
 
+    def model(self):
+        # Values of the declared variables in the last satisfiable check
+        if not self.variables:
+            return {}
+        names = {name: key for key, name in self.variables.items()}
+        self.send("(get-value (" + " ".join(names) + "))")
+        self.process.stdin.flush()
+        text = ""
+        while True:
+            line = self.process.stdout.readline()
+            if not line:
+                raise Refused(f"the prover {self.command} stopped while giving a model")
+            text += line
+            if text.count("(") and text.count("(") == text.count(")"):
+                break
+        if text.lstrip().startswith("(error"):
+            raise Refused(f"the prover {self.command} gave no model: {text.strip()}")
+        return {names[name]: value == "true" for name, value in re.findall(r"\((v\d+) (true|false)\)", text)}
+
     def close(self):
         self.process.stdin.close()
         self.process.wait()
@@ -1122,8 +1141,8 @@ class Prover:
         return True
 
 
-def sweep_proofs(frozen, eco, frozen_values, eco_values, prover, tries):
-    # Prove each ECO net against the frozen nets of its signature
+def sweep_proofs(frozen, eco, frozen_values, eco_values, prover, tries, scope=None):
+    # Prove each ECO net against the frozen nets of its signature, or only those in scope
     candidates = defaultdict(list)
     ranked = []
     for net, source in frozen.driver.items():
@@ -1143,6 +1162,8 @@ def sweep_proofs(frozen, eco, frozen_values, eco_values, prover, tries):
         if number % 5000 == 0:
             say(f"proofs: {number} of {len(eco.order)} ECO cells, {len(proven)} nets proven so far")
         for net in outputs:
+            if scope is not None and net not in scope:
+                continue
             word = eco_values[net]
             if not word.any() or not (~word).any():
                 continue
@@ -1187,6 +1208,8 @@ class Patch:
         self.extra_pins = {}
         self.recycled = []
         self.inverter_cells = set()
+        self.guarded = set()
+        self.rectifier = None
 
     def new_net(self):
         while True:
@@ -1336,6 +1359,9 @@ class Patch:
                 continue
             if not expanded:
                 found = self.lookup(net)
+                if found is None and self.options.express and self.rectifier is not None and \
+                        self.eco.driver[net][0] == "cell":
+                    found = self.rectifier.express(net)
                 if found is not None:
                     self.memo[net] = found
                     continue
@@ -1535,11 +1561,359 @@ def pair_clock_gates(frozen, eco):
     say(f"{len(renamed)} clock gates paired by their registers, {moved} of them under another name")
 
 
+class PatternStimulus:
+    # Patterns from the prover's counterexamples, one a bit, repeated to fill the word; a point that no
+    # counterexample names takes the random stimulus' value
+
+    def __init__(self, models, fallback):
+        self.words = 1
+        self.zero = np.zeros(1, dtype=np.uint64)
+        self.models = models
+        self.fallback = fallback
+
+    def word(self, key):
+        value = 0
+        for bit in range(64):
+            model = self.models[bit % len(self.models)]
+            if key in model:
+                chosen = model[key]
+            else:
+                chosen = bool((int(self.fallback.word(key)[0]) >> bit) & 1)
+            value |= int(chosen) << bit
+        return np.array([value], dtype=np.uint64)
+
+
+class Rectifier:
+    # Change a sink at the sink: keep its frozen net X and combine it with a product P of a few literals,
+    # frozen nets or new register outputs, when the ECO function F is X | P or X & ~P. A rare change, such as a
+    # new register's read value, hides from random patterns, so the prover's counterexamples join them: a
+    # product that a proof refuses adds its counterexample, and the search runs again. The nets that already
+    # feed the register's bus are searched first, then all. Each product is proven before it is taken. The literals are chosen greedily, each one that removes the most wrong patterns and,
+    # among equals, the frozen net nearest the registers, so that the new gates sit behind early nets and the
+    # frozen cone keeps its depth.
+
+    def __init__(self, patch, frozen_values, eco_values, prover, options, stimulus):
+        self.patch = patch
+        self.stimulus = stimulus
+        self.prover = prover
+        self.options = options
+        frozen = patch.frozen
+        level = {net: 0 for net in frozen.points}
+        for kind, _, inputs, outputs in frozen.order:
+            depth = 1 + max((level.get(net, 0) for net in inputs), default=0)
+            for net in outputs:
+                level[net] = depth
+        self.level = level
+        # Arrival in ps where the start layout's timing is given, else 60 ps a logic level
+        self.arrival = {net: 60.0 * depth for net, depth in level.items()}
+        if options.timing:
+            with open(options.timing) as stream:
+                for line in stream:
+                    words = line.split()
+                    if len(words) == 5 and not line.startswith("#") and words[1] != "-":
+                        self.arrival[re.sub(r"\\(.)", r"\1", words[0])] = float(words[1])
+        self.frozen_values = frozen_values
+        self.eco_values = eco_values
+        self.products = {}
+        self.frozen_nets = sorted((net for net in frozen.driver if net in frozen_values and net not in frozen.clock_nets),
+                                  key=lambda net: (level.get(net, 0), net))
+        self.new_outputs = sorted(net for net, point in patch.eco.points.items()
+                                  if point[0] == "register" and point[1] not in frozen.registers)
+        for master in (options.and_or, options.nor, options.nand, options.inverter):
+            if master not in patch.masters:
+                raise Refused(f"rectification master {master} is not in the libraries")
+
+    def values(self, models):
+        # Values of both netlists on the random patterns and on the counterexamples
+        if not models:
+            return self.frozen_values, self.eco_values
+        stimulus = PatternStimulus(models, self.stimulus)
+        frozen = self.patch.frozen.simulate(stimulus)
+        eco = self.patch.eco.simulate(stimulus)
+        join = lambda base, more: {net: np.concatenate([word, more[net]]) for net, word in base.items() if net in more}
+        return join(self.frozen_values, frozen), join(self.eco_values, eco)
+
+    def differs(self, left, right):
+        # None when proven equal, else a counterexample as {point: value}, empty when the prover gave none
+        self.prover.send("(push 1)")
+        self.prover.send(f"(assert (not (= {left} {right})))")
+        answer = self.prover.check()
+        model = self.prover.model() if answer == "sat" else {}
+        self.prover.send("(pop 1)")
+        return None if answer == "unsat" else model
+
+    def expression(self, frozen_net, operator, term):
+        x = self.prover.define(self.patch.frozen, "frozen", frozen_net)
+        parts = []
+        for side, net, inverted in term:
+            text = self.prover.define(self.patch.frozen if side == "frozen" else self.patch.eco, side, net)
+            parts.append(f"(not {text})" if inverted else text)
+        product = parts[0] if len(parts) == 1 else "(and " + " ".join(parts) + ")"
+        return f"(or {x} {product})" if operator == "or" else f"(and {x} (not {product}))"
+
+    def product(self, rows, names, target, care):
+        # Greedy product of literals, each 1 wherever the target is 1 on the care set, until no wrong pattern is left
+        ones = target & care
+        covering = ~((~rows) & ones).any(axis=1)
+        chosen = []
+        current = care.copy()
+        for _ in range(self.options.rectify_literals):
+            wrong = current & ~target
+            if not wrong.any():
+                break
+            removed = np.unpackbits((wrong & ~rows[covering]).view(np.uint8), axis=1).sum(axis=1)
+            if not len(removed) or removed.max() == 0:
+                return None
+            index = np.nonzero(covering)[0][int(np.argmax(removed))]
+            chosen.append(names[index])
+            current &= rows[index]
+        if (current & ~target).any() or not chosen:
+            return None
+        return chosen
+
+    def attempt(self, key, eco_net, frozen_net):
+        if eco_net in CONSTANTS or frozen_net in CONSTANTS:
+            return None
+        eco = self.patch.eco
+        frozen = self.patch.frozen
+        left = self.prover.define(eco, "eco", eco_net)
+        first = self.differs(left, self.prover.define(frozen, "frozen", frozen_net))
+        if not first:
+            return None
+        models = [first]
+        # Nets that already feed the register's bus first, then every net
+        bus = re.sub(r"\[\d+\]", "[]", key[1])
+        roots = [net for other, net in frozen.sinks.items()
+                 if other[0] == "register" and re.sub(r"\[\d+\]", "[]", other[1]) == bus]
+        feeding = fan_in(frozen, roots)
+        for pool in ([net for net in self.frozen_nets if net in feeding], self.frozen_nets):
+            found = self.search(key, eco_net, frozen_net, left, models, pool)
+            if found is not None:
+                return found
+        say(f"no rectification found for {sink_group(key)} after {len(models)} counterexamples")
+        return None
+
+    def search(self, key, eco_net, frozen_net, left, models, pool):
+        names = [("frozen", net, inverted) for inverted in (False, True) for net in pool] + \
+                [("eco", net, inverted) for inverted in (False, True) for net in self.new_outputs]
+        refused = set()
+        for _ in range(self.options.rectify_rounds):
+            frozen_values, eco_values = self.values(models)
+            plain = np.stack([frozen_values[net] for net in pool] + [eco_values[net] for net in self.new_outputs])
+            count = len(pool)
+            rows = np.concatenate([plain[:count], ~plain[:count], plain[count:], ~plain[count:]])
+            zero = np.zeros_like(plain[0])
+            f = word_of(eco_values, eco_net, zero)
+            x = word_of(frozen_values, frozen_net, zero)
+            shapes = []
+            if not (x & ~f).any():
+                shapes.append(("or", f, ~x))
+            if not (f & ~x).any():
+                shapes.append(("and", ~f, x))
+            new_model = None
+            for operator, target, care in shapes:
+                term = self.product(rows, names, target, care)
+                if term is None or (operator, tuple(term)) in refused:
+                    continue
+                model = self.differs(left, self.expression(frozen_net, operator, term))
+                if model is None:
+                    return self.build(key, frozen_net, operator, term, len(models))
+                refused.add((operator, tuple(term)))
+                if model and new_model is None:
+                    new_model = model
+            if new_model is None:
+                break
+            models.append(new_model)
+        return None
+
+    def express(self, eco_net):
+        # An ECO net inside new logic as a product of a few literals, or its complement, proven: the short tree
+        # stands in for the ECO netlist's cells, which synthesis chained for area
+        eco = self.patch.eco
+        frozen = self.patch.frozen
+        left = self.prover.define(eco, "eco", eco_net)
+        names = [("frozen", net, inverted) for inverted in (False, True) for net in self.frozen_nets] + \
+                [("eco", net, inverted) for inverted in (False, True) for net in self.new_outputs]
+        for complement in (False, True):
+            seed = self.differs(left, "true" if complement else "false")
+            if not seed:
+                continue
+            models = [seed]
+            refused = set()
+            for _ in range(self.options.rectify_rounds):
+                frozen_values, eco_values = self.values(models)
+                plain = np.stack([frozen_values[net] for net in self.frozen_nets] +
+                                 [eco_values[net] for net in self.new_outputs])
+                count = len(self.frozen_nets)
+                rows = np.concatenate([plain[:count], ~plain[:count], plain[count:], ~plain[count:]])
+                f = word_of(eco_values, eco_net, np.zeros_like(plain[0]))
+                target = ~f if complement else f
+                term = self.product(rows, names, target, ~np.zeros_like(f))
+                if term is None or tuple(term) in refused:
+                    break
+                parts = []
+                for side, net, inverted in term:
+                    text = self.prover.define(frozen if side == "frozen" else eco, side, net)
+                    parts.append(f"(not {text})" if inverted else text)
+                product = parts[0] if len(parts) == 1 else "(and " + " ".join(parts) + ")"
+                model = self.differs(left, f"(not {product})" if complement else product)
+                if model is None:
+                    net, positive = self.and_of(term)
+                    if positive == complement:
+                        net = self.patch.inverter(net)
+                    self.patch.stats["expressed"] += 1
+                    say(f"expressed ECO net {eco_net} as {'~' if complement else ''}({len(term)} literals) "
+                        f"after {len(models)} counterexamples")
+                    return net
+                refused.add(tuple(term))
+                if not model:
+                    break
+                models.append(model)
+        return None
+
+    def held(self, side, net, inverted):
+        # A literal as a patch net and the polarity that the net holds: True when the net is the literal
+        patch = self.patch
+        if side == "eco":
+            found = patch.register_output(patch.eco.points[net])
+        else:
+            patch.reused.add(net)
+            found = net
+        return found, not inverted
+
+    def and_of(self, term):
+        # The product of the literals as a net and its polarity, from NAND2, NOR2 and inverters, joining early
+        # items first, so that the latest literal passes the fewest gates; a product built once serves again
+        patch = self.patch
+        if tuple(term) in self.products:
+            return self.products[tuple(term)]
+        items = []
+        for number, literal in enumerate(term):
+            net, positive = self.held(*literal)
+            depth = self.arrival.get(literal[1], 0.0) if literal[0] == "frozen" else 0.0
+            items.append((depth, number, net, positive))
+        count = len(items)
+        while len(items) > 1:
+            # Join two of one polarity, NAND2 for two that hold their literals and NOR2 for two that hold their
+            # complements, the pair that is ready first; invert the earliest item only when no pair matches
+            pairs = [(max(a[0], b[0]), i, j) for i, a in enumerate(items) for j, b in enumerate(items)
+                     if i < j and a[3] == b[3]]
+            if not pairs:
+                items.sort()
+                depth, number, net, positive = items[0]
+                items[0] = (depth + 40.0, number, patch.inverter(net), not positive)
+                continue
+            _, i, j = min(pairs)
+            (depth, _, net, positive), (other_depth, _, other, _) = items[i], items[j]
+            items = [item for index, item in enumerate(items) if index not in (i, j)]
+            output = patch.new_net()
+            patch.add_cell(patch.new_cell_name(), self.options.nand if positive else self.options.nor,
+                           {"A": net, "B": other, "Y": output})
+            items.append((max(depth, other_depth) + 60.0, count, output, not positive))
+            count += 1
+        self.products[tuple(term)] = (items[0][2], items[0][3])
+        return items[0][2], items[0][3]
+
+    def ahead_of_buffers(self, net):
+        # The net ahead of a chain of buffers that feeds only the sink, such as hold buffers: the new gate adds
+        # the delay that the chain gave, so the chain is left unloaded in place
+        frozen = self.patch.frozen
+        skipped = 0
+        while True:
+            source = frozen.driver.get(net)
+            if source is None or source[0] != "cell" or len(frozen.loads.get(net, [])) != 1:
+                break
+            cell = frozen.netlist.cells[source[1]]
+            if not frozen.masters[cell.master].buffer or cell.name in frozen.clock_cells:
+                break
+            net = cell.pins[frozen.masters[cell.master].inputs[0]]
+            skipped += 1
+        return net, skipped
+
+    def build(self, key, frozen_net, operator, term, examples):
+        patch = self.patch
+        output = patch.new_net()
+        frozen_net, skipped = self.ahead_of_buffers(frozen_net)
+        if operator == "and" and len(term) == 2:
+            # X & ~(a & b) as AO22(X, ~a, X, ~b): no product is built, and a late literal passes one gate
+            complements = []
+            for side, literal, inverted in term:
+                held, positive = self.held(side, literal, inverted)
+                complements.append(patch.inverter(held) if positive else held)
+            patch.add_cell(patch.new_cell_name(), self.options.and_or,
+                           {"A1": frozen_net, "A2": complements[0], "B1": frozen_net, "B2": complements[1], "Y": output})
+            return self.built(key, frozen_net, operator, term, examples, skipped, output)
+        net, positive = self.and_of(term)
+        if operator == "or" and positive:
+            # X | P as AO22(X, X, P, P)
+            patch.add_cell(patch.new_cell_name(), self.options.and_or,
+                           {"A1": frozen_net, "A2": frozen_net, "B1": net, "B2": net, "Y": output})
+        elif operator == "or":
+            # X | P as NAND2(~X, ~P), where the product comes as ~P
+            patch.add_cell(patch.new_cell_name(), self.options.nand,
+                           {"A": patch.inverter(frozen_net), "B": net, "Y": output})
+        else:
+            # X & ~P as AO22(X, ~P, X, ~P)
+            inverse = patch.inverter(net) if positive else net
+            patch.add_cell(patch.new_cell_name(), self.options.and_or,
+                           {"A1": frozen_net, "A2": inverse, "B1": frozen_net, "B2": inverse, "Y": output})
+        return self.built(key, frozen_net, operator, term, examples, skipped, output)
+
+    def built(self, key, frozen_net, operator, term, examples, skipped, output):
+        patch = self.patch
+        # The frozen cone behind X carries the sink's old path: the mapping keeps new loads near it
+        patch.guarded.update(fan_in(patch.frozen, [frozen_net]))
+        patch.reused.add(frozen_net)
+        patch.stats["rectified"] += 1
+        shown = " & ".join(("~" if inverted else "") + net + (f" (level {self.level.get(net, 0)})" if side == "frozen" else "")
+                           for side, net, inverted in term)
+        say(f"rectified {sink_group(key)} at the sink, after {examples} counterexamples: "
+            f"{frozen_net} {'| ' if operator == 'or' else '& ~'}({shown})"
+            + (f", taken ahead of {skipped} buffers" if skipped else ""))
+        return output
+
+
+def fan_in(design, roots):
+    # Nets in the fan-in of the roots, up to the cut points, these included
+    frontier = list(roots)
+    seen = set()
+    while frontier:
+        net = frontier.pop()
+        if net in seen or net in CONSTANTS:
+            continue
+        seen.add(net)
+        if net in design.points:
+            continue
+        source = design.driver.get(net)
+        if source is None or source[0] == "port":
+            continue
+        if source[0] == "assign":
+            frontier.append(design.netlist.assigns[source[1]][1])
+            continue
+        cell = design.netlist.cells[source[1]]
+        if design.masters[cell.master].kind == "comb":
+            frontier += [cell.pins[pin] for pin in design.masters[cell.master].inputs]
+    return seen
+
+
+def in_only(key, options):
+    name = key[1] if key[0] in ("register", "port") else f"{key[1]}/{key[2]}"
+    return any(fnmatch.fnmatchcase(name, pattern) for pattern in options.only)
+
+
+def cone_in_scope(eco, frozen, options):
+    # ECO nets in the fan-in of the sinks that --only names and of the new registers, up to the cut points
+    return fan_in(eco, [net for key, net in eco.sinks.items() if key not in frozen.sinks or in_only(key, options)])
+
+
 def build_patch(masters, frozen, eco, stimulus, prover, options):
     frozen_values = frozen.simulate(stimulus)
     eco_values = eco.simulate(stimulus)
     say(f"simulated {stimulus.words * 64} patterns in both netlists")
-    proven = sweep_proofs(frozen, eco, frozen_values, eco_values, prover, options.tries)
+    scope = cone_in_scope(eco, frozen, options) if options.only else None
+    if scope is not None:
+        say(f"proofs kept to the {len(scope)} ECO nets that feed sinks in {' '.join(options.only)} and new registers")
+    proven = sweep_proofs(frozen, eco, frozen_values, eco_values, prover, options.tries, scope)
 
     # Prove the scan enables low
     enables = set()
@@ -1561,6 +1935,11 @@ def build_patch(masters, frozen, eco, stimulus, prover, options):
         frozen_net = frozen.sinks.get(key)
         if frozen_net is None:
             changed.append((key, net, None))
+        elif scope is not None and not in_only(key, options):
+            # Out of scope: compared by signature alone, and left to the equivalence check
+            if not np.array_equal(word_of(eco_values, net, stimulus.zero),
+                                  word_of(frozen_values, frozen_net, stimulus.zero)):
+                changed.append((key, net, frozen_net))
         elif not np.array_equal(word_of(eco_values, net, stimulus.zero),
                                 word_of(frozen_values, frozen_net, stimulus.zero)):
             changed.append((key, net, frozen_net))
@@ -1572,10 +1951,7 @@ def build_patch(masters, frozen, eco, stimulus, prover, options):
     # Leave alone the changed sinks that the patch is not meant to touch, such as registers that a new synthesis
     # put behind other clock gates; the equivalence check of the patched netlist still judges them
     if options.only:
-        def named(key):
-            return key[1] if key[0] in ("register", "port") else f"{key[1]}/{key[2]}"
-        left = [key for key, _, frozen_net in changed
-                if frozen_net is not None and not any(fnmatch.fnmatchcase(named(key), pattern) for pattern in options.only)]
+        left = [key for key, _, frozen_net in changed if frozen_net is not None and not in_only(key, options)]
         changed = [entry for entry in changed if entry[0] not in set(left)]
         say(f"changed sinks left as they are, outside {' '.join(options.only)}: {len(left)}")
         for group, count in sorted(Counter(sink_group(key) for key in left).items()):
@@ -1587,6 +1963,8 @@ def build_patch(masters, frozen, eco, stimulus, prover, options):
     if [key for key in dropped if key[0] != "register" or key[1] not in gone]:
         raise Refused(f"sinks of the frozen netlist missing from the ECO netlist: {dropped[:3]}")
     patch = Patch(frozen, eco, proven, options)
+    rectifier = Rectifier(patch, frozen_values, eco_values, prover, options, stimulus) if options.rectify else None
+    patch.rectifier = rectifier
 
     # Rebuild each changed sink
     for key, net, frozen_net in changed:
@@ -1596,7 +1974,11 @@ def build_patch(masters, frozen, eco, stimulus, prover, options):
             continue
         if frozen_net is None:
             raise Refused(f"new sink {key} is neither a register nor a pin of a frozen instance")
-        target = patch.realize(net)
+        target = None
+        if options.rectify and key[0] == "register":
+            target = rectifier.attempt(key, net, frozen_net)
+        if target is None:
+            target = patch.realize(net)
         if key[0] == "port":
             reroute_port(patch, key[1], target)
         else:
@@ -1616,6 +1998,8 @@ def build_patch(masters, frozen, eco, stimulus, prover, options):
     patched = copy_netlist(frozen.netlist)
     document = {"names": "plain", "remove": [], "add": patch.added, "connect": patch.connects,
                 "registers": patch.registers}
+    if patch.guarded:
+        document["guarded"] = sorted(patch.guarded)
     apply_patch(patched, masters, document, check=False)
     removed = sweep(patched, masters, patch.added_names)
     removed += remove_registers(patched, masters, [frozen.registers[base] for base in gone], options)
@@ -1916,7 +2300,7 @@ def to_odb(netlist, name):
 
 
 def apply_patch(netlist, masters, document, check=True):
-    unknown = set(document) - {"names", "remove", "add", "connect", "registers"}
+    unknown = set(document) - {"names", "remove", "add", "connect", "registers", "guarded"}
     if unknown:
         raise Refused(f"patch has unknown keys {sorted(unknown)}")
     form = document.get("names", "plain")
@@ -2219,6 +2603,17 @@ def main():
     diff.add_argument("--keep", action="append", default=[], help="frozen cells that the patch leaves alone, a glob")
     diff.add_argument("--only", action="append", default=[],
                       help="changed sinks to patch, a glob on register, port or INSTANCE/PIN names; new registers always")
+    diff.add_argument("--rectify", action="store_true",
+                      help="change a register's input at the register, as its frozen net OR or AND one term, where "
+                           "a proof allows")
+    diff.add_argument("--express", action="store_true",
+                      help="with --rectify, build each new net that is a product of a few literals as a short tree")
+    diff.add_argument("--timing", help="arrival and slack of every frozen net, one 'net arrival slack' a line")
+    diff.add_argument("--rectify-rounds", type=int, default=24, help="counterexamples gathered for each sink")
+    diff.add_argument("--rectify-literals", type=int, default=6, help="literals of the product at most")
+    diff.add_argument("--and-or", default="AO22x1_ASAP7_75t_R", help="AND-OR cell of the rectification")
+    diff.add_argument("--nor", default="NOR2xp33_ASAP7_75t_R", help="NOR2 cell of the rectification")
+    diff.add_argument("--nand", default="NAND2xp33_ASAP7_75t_R", help="NAND2 cell of the rectification")
     diff.add_argument("--prover", default="z3", help="SMT solver that reads SMT-LIB from its input (z3 -in)")
     diff.add_argument("--timeout", type=int, default=5000, help="milliseconds for each proof")
     diff.add_argument("--tries", type=int, default=2, help="candidates tried for each ECO net")
