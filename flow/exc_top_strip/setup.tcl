@@ -23,10 +23,12 @@ set m6_strap_offset 0.916
 set outline_ratio_bounds {4.3 4.7}
 
 # Spare groups in the head, along the band and in the tail, within 40 um of every cell of the
-# spine, 5 um of it left for the spread of legalization
+# spine, 5 um of it left for the spread of legalization. The tail holds the register interface
+# and the transfer, whose paths from the AXI side keep little slack, so it takes a group every
+# 25 um: a change there finds its spares beside the registers it reads and writes.
 source $flow_dir/lib/spares.tcl
 set spare_tail_box {651.456 0 662.256 152.82}
-set spare_regions [list {0 0 43.632 152.82 2 4} {50.112 62.37 651.456 90.45 15 1} [concat $spare_tail_box 1 3]]
+set spare_regions [list {0 0 43.632 152.82 2 4} {50.112 62.37 651.456 90.45 15 1} [concat $spare_tail_box 1 6]]
 set spare_reach 35
 
 # The west inputs' extra hold margin of the routed repair. With 5 ps, flat timing of the
