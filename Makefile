@@ -137,6 +137,18 @@ signoff-top-eco: eco-top | signoff-slice-eco signoff-top
 	sha256sum $(ECO_TOP_FINAL)/exc_top.def > $(B)/checks/exc_top_eco.def.sha256
 	-$(SIGNOFF) run signoff/exc_top$(SUFFIX)_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 
+# Revision B starts from the ECO databases. Its slice's run needs no other run; its top's check of levels reads
+# the revision B slice's report.
+signoff-slice-meco: revb-slice | signoff-slice
+	@mkdir -p $(B)/checks
+	sha256sum $(REVB_SLICE_FINAL)/exc_slice.def > $(B)/checks/exc_slice_meco.def.sha256
+	-$(SIGNOFF) run signoff/exc_slice$(SUFFIX)_meco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
+
+signoff-top-meco: revb-top | signoff-slice-meco
+	@mkdir -p $(B)/checks
+	sha256sum $(REVB_TOP_FINAL)/exc_top.def > $(B)/checks/exc_top_meco.def.sha256
+	-$(SIGNOFF) run signoff/exc_top$(SUFFIX)_meco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
+
 # The release of the derivative: its four levels signed off, with their own checks and hand-off, and the released
 # design's four databases rebuilt beside them and compared with release 1.2's sums (runs/release-1.2.sha256,
 # written by sha256sum from release 1.2's final DEFs and GDS)
@@ -174,13 +186,30 @@ own-checks-eco: eco-slice eco-top eco-top-unchanged
 	    --top-report build/signoff/exc_top$(SUFFIX)_eco/report.json --slice-stamp $(B)/checks/exc_slice_eco.def.sha256 \
 	    --top-stamp $(B)/checks/exc_top_eco.def.sha256 $(DROP_LIMITS)"
 
+# The same checks on revision B's databases, with the revision B slice in all eight positions of the top
+MECO_CHECKS := CHECKS=$(B)/checks_meco CHECK_SLICE_FINAL=$(REVB_SLICE_FINAL) CHECK_TOP_FINAL=$(REVB_TOP_FINAL) \
+    CHECK_SLICE_VIEWS=$(REVB_SLICE_VIEWS)
+
+own-checks-meco: revb
+	$(MAKE) flat-timing clock-report $(MECO_CHECKS)
+	SIM_OUT=$(B)/sim_meco SCAN_SLICE_NETLIST=$(REVB_SLICE_FINAL)/exc_slice.v SCAN_TOP_NETLIST=$(REVB_TOP_FINAL)/exc_top.v \
+	    scripts/sim/scan_shift.sh slice top
+	$(MAKE) drop-sum $(MECO_CHECKS) DROP_ARGS="--slice-report build/signoff/exc_slice$(SUFFIX)_meco/report.json \
+	    --top-report build/signoff/exc_top$(SUFFIX)_meco/report.json --slice-stamp $(B)/checks/exc_slice_meco.def.sha256 \
+	    --top-stamp $(B)/checks/exc_top_meco.def.sha256 --slice-limits signoff/exc_slice$(SUFFIX)_meco.limits.toml \
+	    --top-limits signoff/exc_top$(SUFFIX)_meco.limits.toml"
+
 # Every sign-off run ends with its verdict; the own checks and the hand-off follow whatever it was, and each
-# miss is listed in signoff/pending.
-signoff: signoff-top signoff-top-eco
+# miss is listed in signoff/pending. Revision B belongs to the derivative alone.
+SIGNOFF_LEVELS := exc_slice$(SUFFIX) exc_top$(SUFFIX) exc_slice$(SUFFIX)_eco exc_top$(SUFFIX)_eco \
+    $(if $(VARIANT),exc_slice$(SUFFIX)_meco exc_top$(SUFFIX)_meco)
+
+signoff: signoff-top signoff-top-eco $(if $(VARIANT),signoff-top-meco)
 	$(MAKE) own-checks
 	$(MAKE) own-checks-eco
+	$(if $(VARIANT),$(MAKE) own-checks-meco)
 	$(MAKE) handoff
-	@for level in exc_slice$(SUFFIX) exc_top$(SUFFIX) exc_slice$(SUFFIX)_eco exc_top$(SUFFIX)_eco; do \
+	@for level in $(SIGNOFF_LEVELS); do \
 	  python3 -c 'import json, sys; print(sys.argv[2] + ": " + json.load(open(sys.argv[1]))["verdict"])' \
 	    build/signoff/$$level/report.json $$level || exit 1; \
 	done
@@ -201,11 +230,13 @@ define handoff_views
 endef
 
 .PHONY: handoff
-handoff: slice-gds slice-views top-gds eco-slice eco-top
+handoff: slice-gds slice-views top-gds eco-slice eco-top $(if $(VARIANT),revb)
 	$(call handoff_views,exc_slice$(SUFFIX),$(SLICE_FINAL),exc_slice,$(SLICE_VIEWS),$(SLICE_CONSTRAINTS))
 	$(call handoff_views,exc_top$(SUFFIX),$(TOP_FINAL),exc_top,,constraints/exc_top)
 	$(call handoff_views,exc_slice$(SUFFIX)_eco,$(ECO_SLICE_FINAL),exc_slice,$(ECO_SLICE_VIEWS),$(SLICE_CONSTRAINTS))
 	$(call handoff_views,exc_top$(SUFFIX)_eco,$(ECO_TOP_FINAL),exc_top,,constraints/exc_top)
+	$(if $(VARIANT),$(call handoff_views,exc_slice$(SUFFIX)_meco,$(REVB_SLICE_FINAL),exc_slice,$(REVB_SLICE_VIEWS),$(SLICE_CONSTRAINTS)))
+	$(if $(VARIANT),$(call handoff_views,exc_top$(SUFFIX)_meco,$(REVB_TOP_FINAL),exc_top,,constraints/exc_top))
 
 # Picture of the routed ECO slice with the ECO's own cells marked: the new logic, clock buffers and ties, the gain
 # pass and the gain table

@@ -131,6 +131,20 @@ set status [catch {
   # Registers on both sides of the transfer between clk and axi_aclk must lie within the bound
   if {[info exists ::env(TRANSFER_LIMIT)]} {
     set core_side [latencies clk [flop_clock_pins clk {u_reg_master.* u_reg_master/*}]]
+    # A spare flip-flop that a metal-only change put to use, as revision B's CAPS_LATE, joins the transfer
+    # (design review B2): one whose D is no longer on its group's tie
+    set used_spares {}
+    foreach cell [get_cells -quiet spare_*_flop_*] {
+      set name [get_full_name $cell]
+      set data [get_nets -quiet -of_objects [get_pins -quiet $name/D]]
+      if {$data ne "" && ![string match spare_*_low [get_full_name $data]]} {
+        lappend used_spares [get_pins $name/CLK]
+      }
+    }
+    if {[llength $used_spares]} {
+      set core_side [dict merge $core_side [latencies clk $used_spares]]
+      figure "transfer at $corner: [llength $used_spares] spare flip-flops in use join the clk side"
+    }
     set axi_side [latencies axi_aclk [flop_clock_pins axi_aclk {u_axi_slave.* u_axi_slave/*}]]
     if {![dict size $core_side] || ![dict size $axi_side]} {
       error "the transfer has [dict size $core_side] u_reg_master flip-flops on clk and [dict size $axi_side] u_axi_slave flip-flops on axi_aclk"
