@@ -576,18 +576,21 @@ one row, 1.68 um2.
 =============================  ========================  ===========================================
 Figure                         Slice                     Spine
 =============================  ========================  ===========================================
-Regions and grid               core, 10 x 3              head 2 x 4, band 15 x 1, tail 1 x 3
+Regions and grid               core, 10 x 3              head 2 x 4, band 15 x 1, tail 1 x 6
 Grid points on memories        5 dropped                 2 dropped (the cap banks)
 Groups added for the reach     none                      2, at the head's corners beside the band
-Groups                         25 (375 cells, 1.8%)      26 (390 cells)
-Area                           41.9 um2, 0.46% of core   43.6 um2
-Farthest cell, bound           17.7 um, 30 um            34.9 um, 40 um
+Groups                         25 (375 cells, 1.8%)      29 (435 cells)
+Area                           41.9 um2, 0.46% of core   48.7 um2
+Farthest cell, bound           17.7 um, 30 um            35.1 um, 40 um
 =============================  ========================  ===========================================
 
 The grid's pitch sets the reach: in the slice 14.8 by 20.6 um, so a cell is at most 7.4 + 10.3 = 17.7 um from a
 group's centre. Along the band the pitch is 40.1 um and the band 28.1 um high, so at most 20.0 + 14.0 = 34.0
 um. Placement adds a group wherever a cell stands more than 5 um inside the bound from every grid point, which
-the head's corners beside the band needed. The groups are placed after global placement and fixed after
+the head's corners beside the band needed. The tail takes a group every 25 um rather than the reach's 50: it
+holds the register interface and the transfer, whose paths from the AXI side keep 110 to 200 ps of slack, and
+revision B's change of the spine's read data and its CAPS_LATE register did not fit the three groups of a
+first base without hops of 50 um between groups (record 20). The groups are placed after global placement and fixed after
 legalization. Spare gates and ties are dont_touch from the start. The spare flip-flops are fixed but stay free
 through the tree stage, since a dont_touch flip-flop stops the tree builder, and are held after it (design
 review B4). They take the ungated ``clk``, and the tail's hang on the ``clk`` leaf of the transfer registers
@@ -597,8 +600,14 @@ Revision B changes ``ID`` to 0x45584302 and adds ``STATUS[3]`` (CAPS_LATE) in th
 in the slice, as the interface's section Revision B gives them. ``revb/revision_b.patch`` applies after the
 history and gain patches. The netlist change of each level is derived against the ECO's routed netlist from a
 synthesis of revision B on the spares' masters alone, and patches only the changed registers: FULL and the
-slice's read value, or CAPS_LATE and the spine's read data. ``revb/map_spares.py`` gives each new gate the
-nearest free spare of its master, and commits the table beside it. The pins are connected on the ECO's
+slice's read value, or CAPS_LATE and the spine's read data. A changed register keeps its old input net X and
+takes X | P or X & ~P at its D pin, where P is a product of a few frozen nets and new flip-flop outputs that a
+prover shows exact; X is taken ahead of any hold buffers that fed only that pin, and in the spine each part of
+the new logic that is such a product is built as a short tree. So the old read multiplexers stay whole and the
+change adds one or two gates to their paths. ``revb/map_spares.py`` then chooses the spares against a delay
+model with the start layout's arrival and slack of every net (a timing stage of its own), lets an AOI22 or OAI22
+with paired inputs stand in for a NAND2 or NOR2, taps each frozen net at the nearest net of equal value on its
+buffer tree, and commits the table beside it. The pins are connected on the ECO's
 database, each new flip-flop joins the chain behind its nearest chain neighbour on the same clock net, and only
 the changed nets are routed while every other net is held as special wiring (design review B3). No cell is
 added, removed, moved or resized, so the ECO's cells that the change leaves unloaded stay in place. The levels
