@@ -57,7 +57,7 @@ $(REVB_TOP)/diff/patch.json: $(REVB_TOP)/diff/inputs.sha256 | $(CELL_LIBS) $(TOP
 # beside it; the pins are connected on the start database, the changed nets are routed with every other wire
 # held, and the wiring of every untouched net is compared with the start.
 define revb_metal
-$(2)/timing/inputs.sha256: $(3)/$(1).odb $(3)/$(1)_slow.spef flow/metal/timing.tcl $(FLOW_LIB) FORCE
+$(2)/timing/inputs.sha256: $(3)/$(1).def flow/metal/timing.tcl $(FLOW_LIB) FORCE
 	$$(layout_stamp)
 
 $(2)/timing/timing.txt: $(2)/timing/inputs.sha256
