@@ -58,6 +58,10 @@ Run   Commit       Stage reached    Level       WNS (ps)  TNS (ps)  Hold      Ov
 20    5269339      sign-off (12)    top         +83.9     0         +0.8      0         0      2,736
 20    7b80339      sign-off (9)     top         +72.1     0         +8.9      0         0      2,759
 20    fc5975c      routing (13)     rev B slice -729      -828      +13.3     0         \-     \-
+20    8b83dc2      sign-off (9)     rev B slice +35.9     0         +13.2     0         0      3,489
+20    8b83dc2      sign-off (9)     top         +94.7     0         +8.2      0         0      2,781
+20    8b83dc2      sign-off (14)    rev B top   +85.7     0         -5.7      0         \-     2,781
+20    8b83dc2      sign-off (15)    rev B top   +85.7     0         +8.2      0         0      2,781
 ====  ===========  ===============  ==========  ========  ========  ========  ========  =====  ===========
 
 (1) with ideal clocks and fan-out wires only; synthesis's own layout estimate met the period at both levels.
@@ -79,6 +83,10 @@ Run   Commit       Stage reached    Level       WNS (ps)  TNS (ps)  Hold      Ov
      after cdeae26, with the settings and configurations that later commits of the record hold.
 (12) the base top with spares before its slew and hold fixes: electrical failed on one pin at 328 ps (record 20).
 (13) the revision B slice's final stage on the flow's extraction; it was not signed off (record 20).
+(14) the revision B top before its spare buffers for hold, stopped after slack failed on one hold path at the fast
+     corner (record 20).
+(15) as (9), and power and ir, which read the revision B slice's report from ``build/signoff``, where no run of the
+     working build stood.
 
 Records
 -------
@@ -106,5 +114,6 @@ Records
   estimate against its routes, and the release run of 1.2
 * 19-release-1.3.rst: the derivative for the 4.5:1 strip, its review cases D1 to D3, its slice and top layouts, and
   the release run of 1.3 with the released design's layouts against 1.2's sums
-* 20-spares-and-revision-b.rst: spare groups in the derivative's base, its top's hold and slew fixes, and
-  revision B's bench, netlist change, spare mapping and first metal-only slice
+* 20-spares-and-revision-b.rst: spare groups in the derivative's base, its top's hold and slew fixes, revision
+  B's bench, its netlist change at the register, its spare mapping against the start layout's timing, the tail's
+  six groups, both revision B levels, and the release run of 1.4
