@@ -139,12 +139,12 @@ signoff-top-eco: eco-top | signoff-slice-eco signoff-top
 
 # Revision B starts from the ECO databases. Its slice's run needs no other run; its top's check of levels reads
 # the revision B slice's report.
-signoff-slice-meco: revb-slice | signoff-slice
+signoff-slice-meco: revb-slice $(REVB_SLICE)/synth/synth.v | signoff-slice
 	@mkdir -p $(B)/checks
 	sha256sum $(REVB_SLICE_FINAL)/exc_slice.def > $(B)/checks/exc_slice_meco.def.sha256
 	-$(SIGNOFF) run signoff/exc_slice$(SUFFIX)_meco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 
-signoff-top-meco: revb-top | signoff-slice-meco
+signoff-top-meco: revb-top $(REVB_TOP)/synth/synth.v | signoff-slice-meco
 	@mkdir -p $(B)/checks
 	sha256sum $(REVB_TOP_FINAL)/exc_top.def > $(B)/checks/exc_top_meco.def.sha256
 	-$(SIGNOFF) run signoff/exc_top$(SUFFIX)_meco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
