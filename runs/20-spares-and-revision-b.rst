@@ -300,6 +300,39 @@ final DEFs' hashes taken after T6 was built, which it compares with each run's r
 CI (``.ci/run``, which now runs revision B's bench too) passed in 737 s on 7b80339, from an empty build folder
 in a fresh clone; the later commits of this record add documents only.
 
+The release run of 1.4
+----------------------
+
+Two first attempts on the release commit stopped early: make found no rule for the ECO top's database that the
+timing stage read (fixed in edb81b7), and then revision B's slice failed size, equiv and gatesim because its own
+synthesis was no prerequisite of its sign-off (fixed in 6c554ba). The release run proper is ``make -j 3
+release-strip released-layouts SIGNOFF_RECORD=--record SIGNOFF_CORES=5`` from an empty build folder in a fresh
+clone of 6c554ba, started at 04:30 and ended at 06:11 (6,079 s). Its verdicts:
+
+======================  ==============  ==========================================================================
+Level                   Verdict         Figures
+======================  ==============  ==========================================================================
+``exc_slice_strip``     SIGNOFF PASS    +61.7 / +12.6 ps, 18.74 mW, drop 0.627%, port skew 9.7 ps
+``exc_top_strip``       SIGNOFF PASS    +94.7 / +8.2 ps, 169.48 mW with the slices, drop 1.177%, port skew 14.8 ps
+``exc_slice_strip_eco`` SIGNOFF PASS    +36.6 / +13.2 ps, 19.28 mW, drop 0.627%, port skew 24.3 ps
+``exc_top_strip_eco``   SIGNOFF OPEN    +88.1 / +8.2 ps, 173.80 mW, drop 1.183%; frozen open on its 'tool:' row alone,
+                                        and ``make VARIANT=strip eco-top-unchanged`` passed
+``exc_slice_strip_meco`` SIGNOFF PASS   +35.9 / +13.2 ps, 19.28 mW, drop 0.627%, port skew 24.7 ps; frozen: 0 cells
+                                        changed, 26 nets rerouted
+``exc_top_strip_meco``  SIGNOFF PASS    +85.7 / +8.2 ps, 173.81 mW with the slices, drop 1.183%, port skew 14.8 ps;
+                                        frozen: 0 cells changed, 50 nets rerouted
+======================  ==============  ==========================================================================
+
+The same run rebuilt the released design's four databases, whose DEF and GDS equal release 1.2's sums. Own
+checks: four-state (RTL, synthesis, placement) passed on the base; the placed checks passed, ``spares`` reading 25
+and 29 whole groups; flat timing passed in both modes at both corners, +54.6 / +5.4 ps on the base, +23.5 / +5.9
+ps on the ECO and +22.8 / +6.0 ps on revision B, the last two under the +28.6 ps that 1.3 held (a listed miss,
+on the ECO slice's own path); the clock report passed on all three, the transfer 12.4 / 14.7 ps on the base and
+12.3 / 14.6 ps on revision B with CAPS_LATE among its registers; the scan flush passed every chain of all three;
+the drop sums read 1.805% (base), 1.810% (ECO) and 1.810% (revision B) of 3%. ``make cell-classes`` counts
+1,862 hold buffers in the spine against at most 1,600, a listed miss. ``make handoff`` wrote the six levels.
+``runs/release-1.4.sha256`` holds the six levels' final DEF and GDS sums of this run.
+
 Not run
 -------
 

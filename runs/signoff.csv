@@ -26,31 +26,44 @@ exc_slice_eco,synth_cells,18216
 exc_slice_eco,timed_endpoints,17884
 exc_slice_eco,wire_length_um,136839
 exc_slice_strip,bench_vector_cycles,128
-exc_slice_strip,cell_area_um2,3124.09
+exc_slice_strip,cell_area_um2,3220.65
 exc_slice_strip,core_area_um2,9161.72
 exc_slice_strip,die_area_um2,9161.72
 exc_slice_strip,excepted_endpoints,0
 exc_slice_strip,exceptions,2
-exc_slice_strip,hold_slack_ns,0.004018
+exc_slice_strip,hold_slack_ns,0.012559
 exc_slice_strip,period_ns,1
-exc_slice_strip,power_mw,18.474
-exc_slice_strip,setup_slack_ns,0.056886
+exc_slice_strip,power_mw,18.7402
+exc_slice_strip,setup_slack_ns,0.061715
 exc_slice_strip,synth_cells,16606
 exc_slice_strip,timed_endpoints,16864
-exc_slice_strip,wire_length_um,138189
+exc_slice_strip,wire_length_um,142157
 exc_slice_strip_eco,bench_vector_cycles,128
-exc_slice_strip_eco,cell_area_um2,3399.52
+exc_slice_strip_eco,cell_area_um2,3489.27
 exc_slice_strip_eco,core_area_um2,9161.72
 exc_slice_strip_eco,die_area_um2,9161.72
 exc_slice_strip_eco,excepted_endpoints,0
 exc_slice_strip_eco,exceptions,2
-exc_slice_strip_eco,hold_slack_ns,0.01271
+exc_slice_strip_eco,hold_slack_ns,0.013189
 exc_slice_strip_eco,period_ns,1
-exc_slice_strip_eco,power_mw,19.0146
-exc_slice_strip_eco,setup_slack_ns,0.044278
+exc_slice_strip_eco,power_mw,19.2802
+exc_slice_strip_eco,setup_slack_ns,0.036608
 exc_slice_strip_eco,synth_cells,18188
 exc_slice_strip_eco,timed_endpoints,17904
-exc_slice_strip_eco,wire_length_um,150526
+exc_slice_strip_eco,wire_length_um,155197
+exc_slice_strip_meco,bench_vector_cycles,128
+exc_slice_strip_meco,cell_area_um2,3489.27
+exc_slice_strip_meco,core_area_um2,9161.72
+exc_slice_strip_meco,die_area_um2,9161.72
+exc_slice_strip_meco,excepted_endpoints,0
+exc_slice_strip_meco,exceptions,2
+exc_slice_strip_meco,hold_slack_ns,0.013189
+exc_slice_strip_meco,period_ns,1
+exc_slice_strip_meco,power_mw,19.2808
+exc_slice_strip_meco,setup_slack_ns,0.035942
+exc_slice_strip_meco,synth_cells,17999
+exc_slice_strip_meco,timed_endpoints,17908
+exc_slice_strip_meco,wire_length_um,155323
 exc_top,bench_vector_cycles,128
 exc_top,cell_area_um2,2566.55
 exc_top,core_area_um2,97455.1
@@ -78,28 +91,41 @@ exc_top_eco,synth_cells,10038
 exc_top_eco,timed_endpoints,19586
 exc_top_eco,wire_length_um,382829
 exc_top_strip,bench_vector_cycles,128
-exc_top_strip,cell_area_um2,2694.3
+exc_top_strip,cell_area_um2,2781.06
 exc_top_strip,core_area_um2,101206
 exc_top_strip,die_area_um2,101206
 exc_top_strip,excepted_endpoints,0
 exc_top_strip,exceptions,2
-exc_top_strip,hold_slack_ns,0.009222
+exc_top_strip,hold_slack_ns,0.008203
 exc_top_strip,period_ns,1
-exc_top_strip,power_mw,167.386
-exc_top_strip,setup_slack_ns,0.082575
+exc_top_strip,power_mw,169.482
+exc_top_strip,setup_slack_ns,0.094729
 exc_top_strip,synth_cells,10038
 exc_top_strip,timed_endpoints,19586
-exc_top_strip,wire_length_um,448962
+exc_top_strip,wire_length_um,449701
 exc_top_strip_eco,bench_vector_cycles,128
-exc_top_strip_eco,cell_area_um2,2694.3
+exc_top_strip_eco,cell_area_um2,2781.06
 exc_top_strip_eco,core_area_um2,101206
 exc_top_strip_eco,die_area_um2,101206
 exc_top_strip_eco,excepted_endpoints,0
 exc_top_strip_eco,exceptions,2
-exc_top_strip_eco,hold_slack_ns,0.009222
+exc_top_strip_eco,hold_slack_ns,0.008203
 exc_top_strip_eco,period_ns,1
-exc_top_strip_eco,power_mw,171.711
-exc_top_strip_eco,setup_slack_ns,0.082575
+exc_top_strip_eco,power_mw,173.803
+exc_top_strip_eco,setup_slack_ns,0.088111
 exc_top_strip_eco,synth_cells,10038
 exc_top_strip_eco,timed_endpoints,19586
-exc_top_strip_eco,wire_length_um,448962
+exc_top_strip_eco,wire_length_um,449701
+exc_top_strip_meco,bench_vector_cycles,128
+exc_top_strip_meco,cell_area_um2,2781.06
+exc_top_strip_meco,core_area_um2,101206
+exc_top_strip_meco,die_area_um2,101206
+exc_top_strip_meco,excepted_endpoints,0
+exc_top_strip_meco,exceptions,2
+exc_top_strip_meco,hold_slack_ns,0.008203
+exc_top_strip_meco,period_ns,1
+exc_top_strip_meco,power_mw,173.809
+exc_top_strip_meco,setup_slack_ns,0.085676
+exc_top_strip_meco,synth_cells,10051
+exc_top_strip_meco,timed_endpoints,19590
+exc_top_strip_meco,wire_length_um,450271

@@ -15,10 +15,11 @@ high and the top 662.256 x 152.820 um, 4.334:1. It departs from requirement 2's 
 ECO, testbench and workload, is the released design's (plan, section Derivative for the 4.5:1 strip). It has
 162,136 placed cells (eight slices of 18,341 and a spine of 15,408).
 
-Work toward release 1.4 gives the derivative's base spare cells at both levels and adds revision B, a small
-functional change to be made in the metal and via masks alone (plan, section Spare cells and the metal-only
-revision B). It is not released: the base and its element-gain ECO are signed off level by level on the working
-build, and revision B's metal-only layout misses timing (record 20).
+Release 1.4 gives the derivative three databases: a base with spare cells at both levels (`exc_slice_strip`,
+`exc_top_strip`), the element-gain ECO laid on it (`exc_slice_strip_eco`, `exc_top_strip_eco`), and revision B
+(`exc_slice_strip_meco`, `exc_top_strip_meco`), a small functional change made in the metal and via masks alone
+by connecting spares on the ECO's routed layout (plan, section Spare cells and the metal-only revision B;
+record 20). The released design (1.2) keeps its files and has no spares.
 
 ![exc_top after routing](runs/pictures/exc_top_routed.png)
 
@@ -33,40 +34,48 @@ The derivative's routed top: the same four columns and band, with slices of 148.
 ## Targets and results
 
 Figures of the released design come from the release run of 1.2: `make -j 2 signoff SIGNOFF_RECORD=--record`
-from an empty build folder in a fresh clone of commit 8e0435d (record 18). Figures of the derivative come from the
-release run of 1.3: `make -j 2 release-strip released-layouts SIGNOFF_RECORD=--record` from an empty build folder
-in a fresh clone of commit a0dbb62 (record 19), unless the cell says otherwise. Figures of the base with spares
-come from runs of one level at a time on the working build of commit 7b80339 (record 20), not from a release run.
-Memory timing rests on typical-only views, so slack and drop are estimates.
+from an empty build folder in a fresh clone of commit 8e0435d (record 18). Figures of the derivative's 1.3 come
+from the release run of 1.3 (commit a0dbb62, record 19), and those of its three 1.4 databases from the release
+run of 1.4: `make -j 3 release-strip released-layouts SIGNOFF_RECORD=--record SIGNOFF_CORES=5` from an empty build
+folder in a fresh clone of commit 6c554ba (record 20), unless the cell says otherwise. Memory timing rests on
+typical-only views, so slack and drop are estimates.
 
-| Target | Specification | Released design (1.2) | Derivative (1.3) | Base with spares (1.4 work, working build) |
-| --- | --- | --- | --- | --- |
-| Memories | one 256x128 history memory a slice, 18 in all | 18 | 26: two 256x64 halves a slice (a departure, for the strip's outline) | 26 |
-| Core clock, all modes and corners, extracted | no negative slack | slice +72.4 / +8.7 ps, top +53.7 / +9.2 ps (setup / hold) | slice +56.9 / +4.0 ps, top +82.6 / +9.2 ps | slice +61.7 / +12.6 ps, top +72.1 / +8.9 ps |
-| Flat timing across both levels | no negative slack | +60.0 ps setup (slow corner), +2.2 ps hold (fast corner) | +50.4 ps setup, +3.5 ps hold | +54.6 ps setup, +3.7 ps hold |
-| Throughput | at most 128.2 cycles a vector | 128.00 | 128.00 | 128.00 |
-| Slice cells | about 26,000 | 16,531 synthesized, 18,528 placed | 16,606 synthesized, 18,341 placed | 16,606 synthesized, 25 spare groups (375 cells) placed with them |
-| Spine cells | about 14,000 | 10,038 synthesized, 14,456 placed | 10,038 synthesized, 15,408 placed | 10,038 synthesized, 26 spare groups (390 cells) |
-| Slice utilization | 52% | 52.12% placed | 52.20% placed | 52.66% placed |
-| SLVT share | at most 35% | slice 0.6%, spine 1.1% | slice 0.6%, spine 3.3% (final DEFs) | not measured |
-| Spine hold buffers | at most 1,600 | 1,527 | 1,452 (`make cell-classes`, working build) | 1,778 (listed miss) |
-| Broadcast depth | at most 6 cycles, equal | 3 cycles to all eight slices | 3 cycles to all eight slices | not measured |
-| Transfer skew, clk to axi_aclk | within 30 ps | 23.7 ps slow, 10.7 ps fast | 5.0 ps slow, 14.8 ps fast | 8.3 ps slow, 18.2 ps fast |
-| Port skew | within 50 ps of the mean | 10.9 ps | 9.9 ps | slice 9.7 ps, top 24.1 ps |
-| Outline | about 4.5:1 | 483.840 x 201.420 um, 2.402:1 (listed miss) | 662.256 x 152.820 um, 4.334:1 (bound 4.3 to 4.7) | as 1.3 |
-| Die area | 1.2: at most 9,180 and 97,500 um2; 1.3: 9,180 and 103,000 um2 | 9,153 and 97,455 um2 | 9,162 and 101,206 um2 | as 1.3 |
-| Channels between slices | at most 10 um | 2.59 um | 2.16 um | as 1.3 |
-| Static IR drop | 0.75% slice, 2.25% top, 3% in all | 0.52%, 1.28% (VDD), 1.80% in all | 0.63%, 1.18%, 1.80% in all | 0.63%, 1.07%, 1.69% in all |
-| Power on the workload | 1.2: slice 19.3 mW, top 173.6 mW; 1.3: 19.8 and 178 mW | 18.87 mW, 169.96 mW with the slices | 18.47 mW, 167.39 mW with the slices | slice 18.74 mW; top 19.30 mW without the slices, with them not measured (its slice run stood in another folder) |
-| Line and branch coverage | 90% each | top 99.8% and 98.8%, slice 100% and 97.1% | the same | the same |
-| Mutants caught | 85% of all, 70% of control | top 28 of 30 and 17 of 20, slice 30 of 30 and 18 of 20 | the same | top 28 of 30 and 17 of 20 |
-| ECO slice, setup / hold | no negative slack | +47.2 / +12.8 ps, drop 0.52%, 19.43 mW | +44.3 / +12.7 ps, drop 0.63%, 19.01 mW | +36.6 / +13.2 ps, drop 0.63%, 19.28 mW |
-| ECO top, setup / hold | no negative slack | +53.7 / +9.2 ps, drop 1.28% (VDD), 174.40 mW | +82.6 / +9.2 ps, drop 1.18%, 171.71 mW | equals the base top (`eco-top-unchanged`) |
-| ECO flat timing, drop sum, scan flush | as for the frozen levels | +37.4 / +4.2 ps, 1.804%, every chain | +31.3 / +6.8 ps, 1.808%, every chain (1,074 and 9,638 flip-flops at most) | not run |
-| Spare groups | about 26 in the slice and 22 in the spine, every cell within 30 and 40 um | none | none | 25 and 26, farthest cells 17.7 and 34.9 um |
-| Revision B, setup / hold | no negative slack, metal and vias only | none | none | slice -729 ps setup at the final stage, not signed off; top not routed |
+| Target | Specification | Released design (1.2) | Derivative (1.3) | Base with spares (1.4) | Element-gain ECO on the base (1.4) | Revision B, metal only (1.4) |
+| --- | --- | --- | --- | --- | --- | --- |
+| Memories | one 256x128 history memory a slice, 18 in all | 18 | 26: two 256x64 halves a slice (a departure, for the strip's outline) | 26 | 26 | 26 |
+| Core clock, all modes and corners, extracted | no negative slack; 1.4: slice +35.7, top +45.7 ps or more | slice +72.4 / +8.7 ps, top +53.7 / +9.2 ps (setup / hold) | slice +56.9 / +4.0 ps, top +82.6 / +9.2 ps | slice +61.7 / +12.6 ps, top +94.7 / +8.2 ps | slice +36.6 / +13.2 ps, top +88.1 / +8.2 ps (the base top's layout, `eco-top-unchanged`) | slice +35.9 / +13.2 ps, top +85.7 / +8.2 ps |
+| Flat timing across both levels | no negative slack; 1.4: +28.6 ps setup or more | +60.0 ps setup (slow corner), +2.2 ps hold (fast corner) | +50.4 ps setup, +3.5 ps hold | +54.6 ps setup, +5.4 ps hold | +23.5 ps setup, +5.9 ps hold (under 1.3's +28.6: listed miss) | +22.8 ps setup, +6.0 ps hold (listed miss, as the ECO) |
+| Throughput | at most 128.2 cycles a vector | 128.00 | 128.00 | 128.00 | 128.00 | 128.00 |
+| Slice cells | about 26,000 | 16,531 synthesized, 18,528 placed | 16,606 synthesized, 18,341 placed | 25 spare groups (375 cells) added | the ECO's 2,593 cells added | no cell added: 11 spares connected |
+| Spine cells | about 14,000 | 10,038 synthesized, 14,456 placed | 10,038 synthesized, 15,408 placed | 29 spare groups (435 cells) added | as the base | no cell added: 29 spares connected, 4 of them buffers for hold |
+| Slice utilization | 52% | 52.12% placed | 52.20% placed | 52.66% placed | as the base | as the base |
+| SLVT share | at most 35% | slice 0.6%, spine 1.1% | slice 0.6%, spine 3.3% (final DEFs) | not measured | not measured | not measured (no cell changed from the ECO) |
+| Spine hold buffers | at most 1,600 | 1,527 | 1,452 (`make cell-classes`, working build) | 1,862 (listed miss) | as the base | as the base |
+| Broadcast depth | at most 6 cycles, equal | 3 cycles to all eight slices | 3 cycles to all eight slices | not measured (the RTL of 1.3) | not measured | not measured |
+| Transfer skew, clk to axi_aclk | within 30 ps | 23.7 ps slow, 10.7 ps fast | 5.0 ps slow, 14.8 ps fast | 12.4 ps slow, 14.7 ps fast | as the base (the same top) | 12.3 ps slow, 14.6 ps fast (CAPS_LATE's flip-flop among them) |
+| Port skew | within 50 ps of the mean | 10.9 ps | 9.9 ps | slice 9.7 ps, top 14.8 ps | slice 24.3 ps | slice 24.7 ps, top 14.8 ps |
+| Outline | about 4.5:1 | 483.840 x 201.420 um, 2.402:1 (listed miss) | 662.256 x 152.820 um, 4.334:1 (bound 4.3 to 4.7) | as 1.3 | as 1.3 | as 1.3 (frozen) |
+| Die area | 1.2: at most 9,180 and 97,500 um2; 1.3: 9,180 and 103,000 um2 | 9,153 and 97,455 um2 | 9,162 and 101,206 um2 | as 1.3 | as 1.3 | as 1.3 |
+| Channels between slices | at most 10 um | 2.59 um | 2.16 um | as 1.3 | as 1.3 | as 1.3 |
+| Static IR drop | 0.75% slice, 2.25% top, 3% in all | 0.52%, 1.28% (VDD), 1.80% in all | 0.63%, 1.18%, 1.80% in all | 0.63%, 1.18%, 1.81% in all | 0.63%, 1.18%, 1.81% in all | 0.63%, 1.18%, 1.81% in all |
+| Power on the workload | 1.2: slice 19.3 mW, top 173.6 mW; 1.3 and 1.4: 19.8 and 178 mW | 18.87 mW, 169.96 mW with the slices | 18.47 mW, 167.39 mW with the slices | 18.74 mW, 169.48 mW with the slices | 19.28 mW, 173.80 mW with the slices | 19.28 mW, 173.81 mW with the slices |
+| Line and branch coverage | 90% each | top 99.8% and 98.8%, slice 100% and 97.1% | the same | the same | the same | the same |
+| Mutants caught | 85% of all, 70% of control | top 28 of 30 and 17 of 20, slice 30 of 30 and 18 of 20 | the same | the same | slice 30 of 30 and 18 of 20 (survivor 92 listed) | the same as the ECO |
+| Scan flush | every chain | every chain | every chain | every chain, four-state passed | every chain | every chain at its new length |
+| Spare groups | about 26 in the slice and 22 in the spine, every cell within 30 and 40 um | none | none | 25 and 29, farthest cells 17.7 and 35.1 um | none moved or removed | 11 and 29 taken, 339 and 377 left (`revb/*_spares.txt`) |
+| Metal-only change | no cell added, removed, moved or resized; untouched wiring kept | none | none | none | none | frozen check: 0 cells changed, 26 and 50 nets rerouted; wiring comparison PASS at both levels |
 
 ## Status
+
+Release 1.4 (commit 6c554ba) gives the derivative a base with spare cells, lays the element-gain ECO on it again,
+and adds revision B in the metal and via masks alone (record 20). Its release run, from an empty build folder in
+a fresh clone, signed off the derivative's six levels: `exc_slice_strip`, `exc_top_strip`, `exc_slice_strip_eco`, `exc_slice_strip_meco` and `exc_top_strip_meco` read SIGNOFF PASS, and `exc_top_strip_eco` reads SIGNOFF OPEN with frozen open on its 'tool:' row alone, where `make VARIANT=strip eco-top-unchanged` stands in and passed, as at 1.3. Revision B's layouts change no cell:
+the sign-off's frozen check reads 0 cells added, removed, resized or moved and 26 and 50 nets rerouted, with
+ports, pins, pin order, outline and base layers unchanged, and the wiring comparison finds every other net, the
+clock nets among them, equal to the ECO's. Revision B's change takes 11 spares in the slice and 29 in the spine,
+4 of them spare buffers for hold; 339 and 377 stay free. Every own check of the three databases passed in the same run (four-state on the base, placed checks, flat timing in both modes at both corners, the clock report with the transfer bound, the scan flush of every chain and the drop sum), and `make handoff` wrote all six levels; two bounds that the own checks report are missed and listed below: the spine's hold buffers and the ECO's and revision B's flat setup. The same run rebuilt the released design's four
+databases, and their DEF and GDS equal release 1.2's sums. `runs/release-1.4.sha256` holds the sums of the
+derivative's six final DEFs and GDS.
 
 Release 1.3 (commit a0dbb62) adds the derivative for the 4.5:1 strip. Its release run, from an empty build folder,
 signed off three of its four levels: `exc_slice_strip`, `exc_top_strip` and `exc_slice_strip_eco` read SIGNOFF
@@ -101,19 +110,6 @@ that covers it; the high one changed the function, so that a saturated slot ener
 gain but 0 (record 13). The derivative's RTL change is a patch on the same frozen RTL (`strip/history.patch`),
 and its ECO design applies both patches.
 
-Work toward release 1.4 (record 20, working build of the commits after 76e5d0b): the derivative's base has 25
-spare groups in the slice and 26 in the spine, each cell within 17.7 and 34.9 um of a whole group (bounds 30 and
-40 um). Run level by level on the working build, the sign-off passed every check of the base slice, the ECO slice
-and the base top but record, which a working build fails, and at the top levels, which finds the slice's run in
-another folder (slice +61.7 / +12.6 ps, ECO slice +36.6 / +13.2 ps, top +72.1 / +8.9 ps). The base top took
-three fixes: slew repaired to 300 ps in its layout stages, the spare flip-flops hung on leaves after its tree,
-and 10 ps of extra hold margin on its west inputs. Flat timing, the clock report, the scan flush and the drop sum of
-the base passed. Revision B's RTL (`revb/revision_b.patch`) passed its own and every inherited case in both simulators
-(`make bench-revb`), and its metal-only stage connects spares, routes only the changed nets and keeps every other
-wire (the wiring comparison passed on the slice), but the revision B slice misses setup by 729 ps and its
-abstract does not read back, so neither revision B level was signed off. No release run was made; release 1.3
-stands and rebuilds from a0dbb62 to `runs/release-1.3.sha256`.
-
 Open, in `signoff/pending`:
 
 - `exc_top_eco:frozen:run` and `exc_top_strip_eco:frozen:run`, 'tool:' rows. The command refuses a `[frozen]`
@@ -129,11 +125,12 @@ Open, in `signoff/pending`:
   sign-off's extraction reads the `clk` trunk later than the flow's, so the flow keeps a margin derived from the
   measured gap (record 17).
 
-Also open for release 1.4: revision B's timing (the change rebuilds the read multiplexer of `BIN[8]` in seven
-spare gates rather than adding FULL to it), its abstract, its top, its sign-off and own checks; the spine's hold
-buffers on the base, 1,778 against at most 1,600 (`make cell-classes`, 199 more from `clk` to `clk` than 1.3, not
-traced); a surviving mutant of the ECO slice (the close's read step stuck at 1 where it loads `slot_lane`) without
-a better test yet; the hand-off of the new base; and the top's setup swing of record 19, not traced.
+Also open at 1.4: the spine's hold buffers on the base, 1,862 against at most 1,600 (`make cell-classes`,
+more from `clk` to `clk` than 1.3, not traced); flat timing of revision B and of the ECO on the new base, +22.8 ps
+setup against the +28.6 ps that 1.3 held, on the ECO slice's own `window_lane` path, which the flow's timer reads
+13 ps short of the sign-off's; a surviving mutant of the ECO slice (the close's read step stuck at 1 where it loads
+`slot_lane`) without a better test yet; four-state simulation of revision B, not run; the spares' own share of
+power, not separated; and the top's setup swing of record 19, not traced.
 
 Also open: the derivative's slice holds by +4.0 ps at sign-off and +3.5 ps in flat timing, less than 1.2's +8.7,
 and its top's setup swung by 57 ps between two layouts that differ only in the slice's views (record 19); the
@@ -157,9 +154,9 @@ make eco-slice eco-top   # the element-pattern gain ECO on the routed frozen lev
 make -j 2 signoff   # every level of both databases from scratch, the sign-off command at each, the own checks and the hand-off
 make handoff     # GDS, LEF, Liberty, netlist, SPEF and SDC of the frozen and the ECO databases, with hashes
 make VARIANT=strip bench layout signoff ...   # the same targets for the derivative for the 4.5:1 strip, in build/strip
-make -j 2 release-strip released-layouts   # the derivative signed off, and the released design rebuilt against 1.2's sums
+make -j 3 release-strip released-layouts SIGNOFF_CORES=5   # the derivative's six levels signed off with their own checks, and the released design rebuilt against 1.2's sums
 make bench-revb  # revision B's bench: its own cases and the ECO design's
-make VARIANT=strip revb-diff revb-slice revb-top   # revision B: netlist change, spare mapping and metal-only layout
+make VARIANT=strip revb-diff revb-slice revb-top   # revision B: netlist change, start timing, spare mapping and metal-only layout
 ```
 
 The derivative builds from the same files: `strip/history.patch` on a copy of `rtl/`, the settings in
@@ -169,9 +166,9 @@ unchanged, from a tree of its own in `build/strip/bench`.
 
 `build/` holds every result and is never committed. Make it a link to a folder outside the checkout if you like.
 
-The release run of 1.3 is `make -j 2 release-strip released-layouts SIGNOFF_RECORD=--record` from an empty
-`build/`, which took 5,513 s (92 minutes) on 15 cores in the release run of 1.3 and writes each derivative level's main figures into
-`runs/signoff.csv`; that of 1.2 was `make -j 2 signoff SIGNOFF_RECORD=--record` (about 74 minutes). Without
+The release run of 1.4 is `make -j 3 release-strip released-layouts SIGNOFF_RECORD=--record SIGNOFF_CORES=5`
+from an empty `build/`, which took 6,079 s (101 minutes) on 15 cores and writes each derivative level's main figures into
+`runs/signoff.csv`; that of 1.3 was the same with `-j 2` and 7 cores a run (92 minutes), that of 1.2 was `make -j 2 signoff SIGNOFF_RECORD=--record` (about 74 minutes). Without
 `SIGNOFF_RECORD` each level's record check compares the run with that file instead. The
 layout runs at 7 threads, fixed in `flow/flow.mk`, because the placer's and router's results depend on the thread
 count. A setting on the command line can't change it. Synthesis gives the same netlist at any thread count, and
@@ -188,6 +185,7 @@ from an empty `build/`, and its record in `runs/` gives the figures.
 | 1.1, first run (not released) | fec8992 | power recovery: clock gates of synthesis on shared enables, scan chains ordered by clock leaf, late input registers clocked nearer the root, hold repaired on extracted wires | `exc_slice` PASS, `exc_slice_eco` PASS, `exc_top` FAIL (clocks, drc), `exc_top_eco` FAIL (clocks, drc; frozen open); own checks stopped at check-placed (record 16) |
 | 1.1 | d66e0aa | as above, with input registers moved only within 35 ps of the mean, the slice abstract's straps at their real width, clock inverters kept out of the repairs, SLVT kept out of placement, and the transfer's hold timed with the extraction gap | `exc_slice` PASS, `exc_top` PASS, `exc_slice_eco` PASS, `exc_top_eco` OPEN (tool row); every own check passed (record 17) |
 | 1.2 | 8e0435d | the slice at 319 rows by 106.272 um (52.12% placed) and the top at 483.840 x 201.420 um, the top's signal wire model from its long nets, setup repaired to 60 ps after the top's tree | `exc_slice` PASS, `exc_top` PASS, `exc_slice_eco` PASS, `exc_top_eco` OPEN (tool row); every own check passed (record 18) |
+| 1.4 | 6c554ba | the derivative's base with spare cells (25 groups in the slice, 29 in the spine), the element-gain ECO laid on it again, and revision B (`ID` 0x45584302, CAPS_LATE, FULL) in the metal and via masks alone on spares; the released design unchanged (DEF and GDS equal 1.2's) | `exc_slice_strip` PASS, `exc_top_strip` PASS, `exc_slice_strip_eco` PASS, `exc_top_strip_eco` OPEN (tool row), `exc_slice_strip_meco` PASS, `exc_top_strip_meco` PASS; every own check passed, with the spine's hold buffers (1,862) and the ECO's and revision B's flat setup (+23.5 and +22.8 ps against 1.3's +28.6) listed as misses (record 20) |
 | 1.3 | a0dbb62 | the derivative for the 4.5:1 strip: the history memory as two 256x64 halves behind their own clock gate, a slice of 229 rows by 148.176 um and a top of 662.256 x 152.820 um (4.334:1), 26 memories; the released design unchanged (DEF and GDS equal 1.2's) | `exc_slice_strip` PASS, `exc_top_strip` PASS, `exc_slice_strip_eco` PASS, `exc_top_strip_eco` OPEN (tool row); every own check passed (record 19) |
 
 Release 1.1 has the function, outlines, pins, pin order and memories of release 1.0, and the same testbench and
@@ -202,8 +200,11 @@ git clone <this repository> exc-1.0 && cd exc-1.0 && git checkout 072a7f8
 make -j 2 signoff SIGNOFF_CORES=7 THREADS=7
 ```
 
-Releases 1.1 and 1.2 rebuild with the release command in a clone of their commits, d66e0aa and 8e0435d, and
-release 1.3 with its own in a clone of a0dbb62 (`make -j 2 release-strip released-layouts SIGNOFF_RECORD=--record`).
+Release 1.4 rebuilds with the release command above in a clone of 6c554ba, and its result compares with
+`sha256sum -c runs/release-1.4.sha256` (the derivative's six final DEFs and GDS of record 20's release run; copy
+the file into the clone). Releases 1.1 and 1.2 rebuild with the release command in a clone of their commits,
+d66e0aa and 8e0435d, and release 1.3 with its own in a clone of a0dbb62 (`make -j 2 release-strip
+released-layouts SIGNOFF_RECORD=--record`).
 Compare 1.3's result with its sums, `sha256sum -c runs/release-1.3.sha256` (committed later than 1.3, so copy it
 into the clone), which hold the derivative's four final DEFs and GDS of record 19's release run:
 
