@@ -75,7 +75,8 @@ ports, pins, pin order, outline and base layers unchanged, and the wiring compar
 clock nets among them, equal to the ECO's. Revision B's change takes 11 spares in the slice and 29 in the spine,
 4 of them spare buffers for hold; 339 and 377 stay free. Every own check of the three databases passed in the same run (four-state on the base, placed checks, flat timing in both modes at both corners, the clock report with the transfer bound, the scan flush of every chain and the drop sum), and `make handoff` wrote all six levels; two bounds that the own checks report are missed and listed below: the spine's hold buffers and the ECO's and revision B's flat setup. The same run rebuilt the released design's four
 databases, and their DEF and GDS equal release 1.2's sums. `runs/release-1.4.sha256` holds the sums of the
-derivative's six final DEFs and GDS.
+derivative's six final DEFs and GDS. CI (`.ci/run`, with revision B's bench) passed in 473 s on c054efb, which
+adds only documents, the run figures and the sums to 6c554ba.
 
 Release 1.3 (commit a0dbb62) adds the derivative for the 4.5:1 strip. Its release run, from an empty build folder,
 signed off three of its four levels: `exc_slice_strip`, `exc_top_strip` and `exc_slice_strip_eco` read SIGNOFF
