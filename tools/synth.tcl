@@ -1,7 +1,7 @@
 # Block synthesis
 
 set opt [dict merge {lists {} files {} blackbox {} resets {} dont_use {} threads 4 slvt_price 0.5 slvt_max 35 planned 0
-    period {} gate_cell {} gate_min_bits 8 gate_max_bits 32 gate_except {}} $argv]
+    period {} gate_cell {} gate_min_bits 8 gate_max_bits 32 gate_except {} setup_margin {}} $argv]
 foreach key {top sdc out libs macros} {
     if {![dict exists $opt $key]} { error "synth.tcl: no $key given" }
 }
@@ -60,6 +60,9 @@ set_design_rules -same_polarity
 # SLVT cells count as larger by the given share, so they go only where a path needs them.
 set_layout_estimate -figures [list derate 0.05 leak_price [dict get $opt slvt_price]]
 
+# A constraints file may time setup with more uncertainty here than in the layout, for the wires and the
+# clock trees' variation that the estimate doesn't see
+if {[dict get $opt setup_margin] ne ""} { set ::synth_setup_margin [dict get $opt setup_margin] }
 read_sdc -read_dir /opt/signoff [dict get $opt sdc]
 
 # Hold the clock gates of the RTL, an always-enabled one too

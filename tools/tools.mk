@@ -67,6 +67,8 @@ file_list = $(shell sed -e 's@//.*@@' -e 's@\#.*@@' -e '/^[[:space:]]*$$/d' -e '
 
 # A period here replaces the SDC's clocks and port delays, to find the paths that can't be made shorter.
 SYNTH_PERIOD ?=
+# More setup uncertainty for the top's synthesis, in ps, where its constraints take it
+SYNTH_TOP_SETUP_MARGIN ?=
 
 SYNTH_SETTINGS = $(shell $(GATESYN) --version) | $(SYNTH_VT) | $(SYNTH_SLVT_PRICE) $(SYNTH_SLVT_MAX) | $(SYNTH_DONT_USE) | $(SYNTH_PERIOD) | $(SYNTH_GATES)
 EQUIV_SETTINGS = $(shell $(EQCHECK) --version) | $(EQUIV_WALL)
@@ -156,16 +158,16 @@ $(SLICE_STUB): $(SLICE_STUB).sha256
 	@python3 tools/slice_stub.py $(@D)/exc_slice.json exc_slice > $@.part && mv $@.part $@
 
 $(TOP_SYNTH)/inputs.sha256: $(SLICE_STUB) FORCE
-	$(call content_stamp,tools/synth.tcl /opt/signoff/sdc.tcl constraints/exc_top.func.sdc $(TOP_SOURCES) $(SLICE_STUB),$(SYNTH_SETTINGS))
+	$(call content_stamp,tools/synth.tcl /opt/signoff/sdc.tcl $(TOP_CONSTRAINTS).func.sdc $(TOP_SOURCES) $(SLICE_STUB),$(SYNTH_SETTINGS)$(if $(SYNTH_TOP_SETUP_MARGIN), | $(SYNTH_TOP_SETUP_MARGIN)))
 
 $(TOP_SYNTH)/synth.v: $(TOP_SYNTH)/inputs.sha256 | $(CELL_LIBS) $(TOP_MACRO_LIBS)
 	@echo "synth: exc_top, log in $(TOP_SYNTH)/synth.log"
 	@rm -f $@
 	@$(GATESYN) tools/synth.tcl top exc_top lists "$(TOP_LISTS)" files $(SLICE_STUB) blackbox exc_slice \
-	    sdc constraints/exc_top.func.sdc out $(TOP_SYNTH) resets "rst_n axi_aresetn" \
+	    sdc $(TOP_CONSTRAINTS).func.sdc out $(TOP_SYNTH) resets "rst_n axi_aresetn" \
 	    libs "$(CELL_LIBS)" macros "$(TOP_MACRO_LIBS)" dont_use "$(SYNTH_DONT_USE)" \
 	    slvt_price $(SYNTH_SLVT_PRICE) slvt_max $(SYNTH_SLVT_MAX) planned 14000 period "$(SYNTH_PERIOD)" $(SYNTH_GATES) threads $(THREADS) \
-	    > $(TOP_SYNTH)/synth.log 2>&1 || { tail -20 $(TOP_SYNTH)/synth.log; exit 1; }
+	    $(if $(SYNTH_TOP_SETUP_MARGIN),setup_margin $(SYNTH_TOP_SETUP_MARGIN)) > $(TOP_SYNTH)/synth.log 2>&1 || { tail -20 $(TOP_SYNTH)/synth.log; exit 1; }
 	@cat $(TOP_SYNTH)/summary.txt
 
 synth: synth-slice synth-top
@@ -229,13 +231,13 @@ $(REVB_SLICE)/synth/synth.v: $(REVB_SLICE)/synth/inputs.sha256 | $(CELL_LIBS) $(
 	@cat $(@D)/summary.txt
 
 $(REVB_TOP)/synth/inputs.sha256: $(REVB_SLICE_LIST) $(SLICE_STUB) FORCE
-	$(call content_stamp,tools/synth.tcl /opt/signoff/sdc.tcl constraints/exc_top.func.sdc $(REVB_OUT)/rtl.sha256 $(SLICE_STUB),$(SYNTH_SETTINGS) | $(REVB_TOP_GATE_EXCEPT))
+	$(call content_stamp,tools/synth.tcl /opt/signoff/sdc.tcl $(TOP_CONSTRAINTS).func.sdc $(REVB_OUT)/rtl.sha256 $(SLICE_STUB),$(SYNTH_SETTINGS) | $(REVB_TOP_GATE_EXCEPT))
 
 $(REVB_TOP)/synth/synth.v: $(REVB_TOP)/synth/inputs.sha256 | $(CELL_LIBS) $(TOP_MACRO_LIBS)
 	@echo "synth: exc_top of revision B, log in $(@D)/synth.log"
 	@rm -f $@
 	@$(GATESYN) tools/synth.tcl top exc_top lists "$(REVB_TOP_LISTS)" files $(SLICE_STUB) blackbox exc_slice \
-	    sdc constraints/exc_top.func.sdc out $(@D) resets "rst_n axi_aresetn" \
+	    sdc $(TOP_CONSTRAINTS).func.sdc out $(@D) resets "rst_n axi_aresetn" \
 	    libs "$(CELL_LIBS)" macros "$(TOP_MACRO_LIBS)" dont_use "$(SYNTH_DONT_USE)" \
 	    slvt_price $(SYNTH_SLVT_PRICE) slvt_max $(SYNTH_SLVT_MAX) planned 14000 period "$(SYNTH_PERIOD)" $(SYNTH_GATES) gate_except "$(REVB_TOP_GATE_EXCEPT)" threads $(THREADS) \
 	    > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
@@ -249,7 +251,7 @@ $(REVB_SLICE)/spare_synth/inputs.sha256: $(REVB_SLICE_LIST) FORCE
 	$(call content_stamp,tools/synth.tcl /opt/signoff/sdc.tcl $(SLICE_CONSTRAINTS).func.sdc $(REVB_OUT)/rtl.sha256,$(SYNTH_SETTINGS) | $(REVB_SLICE_GATE_EXCEPT) | $(REVB_SPARE_CELLS))
 
 $(REVB_TOP)/spare_synth/inputs.sha256: $(REVB_SLICE_LIST) $(SLICE_STUB) FORCE
-	$(call content_stamp,tools/synth.tcl /opt/signoff/sdc.tcl constraints/exc_top.func.sdc $(REVB_OUT)/rtl.sha256 $(SLICE_STUB),$(SYNTH_SETTINGS) | $(REVB_TOP_GATE_EXCEPT) | $(REVB_SPARE_CELLS))
+	$(call content_stamp,tools/synth.tcl /opt/signoff/sdc.tcl $(TOP_CONSTRAINTS).func.sdc $(REVB_OUT)/rtl.sha256 $(SLICE_STUB),$(SYNTH_SETTINGS) | $(REVB_TOP_GATE_EXCEPT) | $(REVB_SPARE_CELLS))
 
 # The cells of the libraries less the spares' masters
 revb_spare_dont_use = $$(sed -n 's/^ *cell *( *\([A-Za-z0-9_]*\) *).*/\1/p' $(REVB_SPARE_LIBS) \
@@ -269,7 +271,7 @@ $(REVB_TOP)/spare_synth/synth.v: $(REVB_TOP)/spare_synth/inputs.sha256 | $(CELL_
 	@echo "synth: exc_top of revision B on the spares' masters, log in $(@D)/synth.log"
 	@rm -f $@
 	@$(GATESYN) tools/synth.tcl top exc_top lists "$(REVB_TOP_LISTS)" files $(SLICE_STUB) blackbox exc_slice \
-	    sdc constraints/exc_top.func.sdc out $(@D) resets "rst_n axi_aresetn" \
+	    sdc $(TOP_CONSTRAINTS).func.sdc out $(@D) resets "rst_n axi_aresetn" \
 	    libs "$(REVB_SPARE_LIBS)" macros "$(TOP_MACRO_LIBS)" dont_use "$(revb_spare_dont_use)" \
 	    slvt_price $(SYNTH_SLVT_PRICE) slvt_max $(SYNTH_SLVT_MAX) planned 14000 period "$(SYNTH_PERIOD)" $(SYNTH_GATES) gate_except "$(REVB_TOP_GATE_EXCEPT)" threads $(THREADS) \
 	    > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
