@@ -14,6 +14,9 @@ include scripts/checks.mk
 include eco/eco.mk
 include strip/strip.mk
 include revb/revb.mk
+include grade/grade.mk
+include scripts/period_timing.mk
+include scripts/sim/fourstate_revb.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 7
@@ -232,7 +235,7 @@ endef
 .PHONY: handoff
 handoff: slice-gds slice-views top-gds eco-slice eco-top $(if $(VARIANT),revb)
 	$(call handoff_views,exc_slice$(SUFFIX),$(SLICE_FINAL),exc_slice,$(SLICE_VIEWS),$(SLICE_CONSTRAINTS))
-	$(call handoff_views,exc_top$(SUFFIX),$(TOP_FINAL),exc_top,,constraints/exc_top)
+	$(call handoff_views,exc_top$(SUFFIX),$(TOP_FINAL),exc_top,,$(TOP_CONSTRAINTS))
 	$(call handoff_views,exc_slice$(SUFFIX)_eco,$(ECO_SLICE_FINAL),exc_slice,$(ECO_SLICE_VIEWS),$(SLICE_CONSTRAINTS))
 	$(call handoff_views,exc_top$(SUFFIX)_eco,$(ECO_TOP_FINAL),exc_top,,constraints/exc_top)
 	$(if $(VARIANT),$(call handoff_views,exc_slice$(SUFFIX)_meco,$(REVB_SLICE_FINAL),exc_slice,$(REVB_SLICE_VIEWS),$(SLICE_CONSTRAINTS)))

@@ -9,7 +9,10 @@ override LAYOUT_THREADS := 7
 SLICE_NETLIST ?= $(B)/exc_slice/synth/synth.v
 TOP_NETLIST ?= $(B)/exc_top/synth/synth.v
 SLICE_SDC ?= $(SLICE_CONSTRAINTS).func.sdc
-TOP_SDC ?= constraints/exc_top.func.sdc
+TOP_SDC ?= $(TOP_CONSTRAINTS).func.sdc
+
+# A variant's settings may read another's first, and its stages are redone when either changes
+SLICE_SETUP_FILES ?= $(SLICE_SETUP)
 
 SLICE_PLACE := $(B)/exc_slice/place
 SLICE_CTS := $(B)/exc_slice/cts
@@ -69,14 +72,14 @@ endef
 
 # Slice stages
 
-$(SLICE_PLACE)/floorplan.sha256: $(SLICE_NETLIST) $(SLICE_SDC) flow/exc_slice/setup.tcl $(SLICE_SETUP) \
+$(SLICE_PLACE)/floorplan.sha256: $(SLICE_NETLIST) $(SLICE_SDC) flow/exc_slice/setup.tcl $(SLICE_SETUP_FILES) \
     flow/exc_slice/floorplan.tcl $(FLOW_LIB) FORCE
 	$(layout_stamp)
 
 $(SLICE_PLACE)/2_floorplan.odb: $(SLICE_PLACE)/floorplan.sha256
 	$(call run_layout,exc_slice,flow/exc_slice/floorplan.tcl,$(SLICE_PLACE),floorplan,$(SLICE_ENV))
 
-$(SLICE_PLACE)/place.sha256: $(SLICE_PLACE)/2_floorplan.odb $(SLICE_SDC) flow/exc_slice/setup.tcl $(SLICE_SETUP) \
+$(SLICE_PLACE)/place.sha256: $(SLICE_PLACE)/2_floorplan.odb $(SLICE_SDC) flow/exc_slice/setup.tcl $(SLICE_SETUP_FILES) \
     flow/exc_slice/place.tcl $(FLOW_LIB) FORCE
 	$(layout_stamp)
 
@@ -84,21 +87,21 @@ $(SLICE_PLACE)/3_place.odb: $(SLICE_PLACE)/place.sha256
 	$(call run_layout,exc_slice,flow/exc_slice/place.tcl,$(SLICE_PLACE),place,$(SLICE_ENV))
 
 # Clock tree, routing with fill, and the final database, netlist and parasitics
-$(SLICE_CTS)/clock.sha256: $(SLICE_PLACE)/3_place.odb $(SLICE_SDC) flow/exc_slice/setup.tcl $(SLICE_SETUP) \
+$(SLICE_CTS)/clock.sha256: $(SLICE_PLACE)/3_place.odb $(SLICE_SDC) flow/exc_slice/setup.tcl $(SLICE_SETUP_FILES) \
     flow/exc_slice/clock.tcl $(FLOW_LIB) FORCE
 	$(layout_stamp)
 
 $(SLICE_CTS)/4_cts.odb: $(SLICE_CTS)/clock.sha256
 	$(call run_layout,exc_slice,flow/exc_slice/clock.tcl,$(SLICE_CTS),clock,$(SLICE_ENV) PLACED_DB=$(SLICE_PLACE)/3_place.odb)
 
-$(SLICE_ROUTE)/route.sha256: $(SLICE_CTS)/4_cts.odb flow/exc_slice/setup.tcl $(SLICE_SETUP) flow/exc_slice/route.tcl $(FLOW_LIB) FORCE
+$(SLICE_ROUTE)/route.sha256: $(SLICE_CTS)/4_cts.odb flow/exc_slice/setup.tcl $(SLICE_SETUP_FILES) flow/exc_slice/route.tcl $(FLOW_LIB) FORCE
 	$(layout_stamp)
 
 $(SLICE_ROUTE)/6_final.odb: $(SLICE_ROUTE)/route.sha256
 	$(call run_layout,exc_slice,flow/exc_slice/route.tcl,$(SLICE_ROUTE),route,$(SLICE_ENV) \
 	    CLOCK_DB=$(SLICE_CTS)/4_cts.odb LAYOUT_SDC=$(SLICE_CTS)/exc_slice.layout.sdc)
 
-$(SLICE_FINAL)/final.sha256: $(SLICE_ROUTE)/6_final.odb flow/exc_slice/setup.tcl $(SLICE_SETUP) flow/exc_slice/final.tcl $(FLOW_LIB) FORCE
+$(SLICE_FINAL)/final.sha256: $(SLICE_ROUTE)/6_final.odb flow/exc_slice/setup.tcl $(SLICE_SETUP_FILES) flow/exc_slice/final.tcl $(FLOW_LIB) FORCE
 	$(layout_stamp)
 
 $(SLICE_FINAL)/exc_slice.def: $(SLICE_FINAL)/final.sha256
@@ -128,7 +131,7 @@ $(SLICE_FINAL)/exc_slice.gds: $(SLICE_FINAL)/exc_slice.def flow/lib/stream_gds.p
 	$(call stream_gds,exc_slice,$(SLICE_FINAL)/exc_slice.def,$@,$(SLICE_MACRO_LEFS),)
 
 # Views of the routed slice, each corner in a session of its own
-$(SLICE_VIEWS)/views.sha256: $(SLICE_FINAL)/exc_slice.def $(SLICE_SDC) flow/exc_slice/setup.tcl $(SLICE_SETUP) \
+$(SLICE_VIEWS)/views.sha256: $(SLICE_FINAL)/exc_slice.def $(SLICE_SDC) flow/exc_slice/setup.tcl $(SLICE_SETUP_FILES) \
     flow/exc_slice/views.tcl $(FLOW_LIB) FORCE
 	$(layout_stamp)
 

@@ -189,7 +189,11 @@ if {$level eq "exc_slice"} {
       lappend strips [list $strip [$blockage getMaxDensity]]
     }
   }
-  if {[llength $strips] != 1} {
+  if {[info exists eco_area] && $eco_area == 0} {
+    # The gain logic is in the speed grade's RTL, so no strip is kept for the ECO
+    report_check eco_region [expr {[llength $strips] == 0 && [llength [$block getBlockages]] == 0}] \
+      "[llength $strips] low-density strips beside the history memory and [llength [$block getBlockages]] blockages, expected none"
+  } elseif {[llength $strips] != 1} {
     report_check eco_region 0 "[llength $strips] low-density strips beside the history memory, expected 1"
   } else {
     lassign [lindex $strips 0] strip limit

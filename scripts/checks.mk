@@ -41,7 +41,7 @@ flat-timing:
 	    PLATFORM_DIR=$(CHECK_PLATFORM) DESIGN=exc_top MODE=$$mode CORNER=$$corner REPORTS=$$out SLICE_COUNT=8 \
 	      TOP_NETLIST=$(CHECK_TOP_FINAL)/exc_top.v TOP_SPEF=$(CHECK_TOP_FINAL)/exc_top_$$corner.spef \
 	      SLICE_NETLIST=$(CHECK_SLICE_FINAL)/exc_slice.v SLICE_SPEF=$(CHECK_SLICE_FINAL)/exc_slice_$$corner.spef \
-	      SDC=constraints/exc_top.$$mode.sdc SLICE_SDC=$(SLICE_CONSTRAINTS).$$mode.sdc SLICE_ALONE=$$alone/summary.txt \
+	      SDC=$(TOP_CONSTRAINTS).$$mode.sdc SLICE_SDC=$(SLICE_CONSTRAINTS).$$mode.sdc SLICE_ALONE=$$alone/summary.txt \
 	      $(PNR) -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl > $$out/run.log 2>&1 || failed=1; \
 	    grep -E '$(FLAT_FIGURES)' $$out/run.log || { echo "FAIL flat timing $$mode $$corner: no verdict"; failed=1; }; \
 	  done; \
@@ -66,7 +66,7 @@ clock-report:
 	  echo "checks: clock trees of exc_top at the $$corner corner, log in $$out/run.log"; \
 	  PLATFORM_DIR=$(CHECK_PLATFORM) LEVEL=exc_top CORNER=$$corner REPORTS=$$out CLOCKS="clk axi_aclk" \
 	    DB=$(CHECK_TOP_FINAL)/exc_top.odb SPEF=$(CHECK_TOP_FINAL)/exc_top_$$corner.spef \
-	    SDC=constraints/exc_top.func.sdc SLICE_VIEWS=$(CHECK_SLICE_VIEWS) TRANSFER_LIMIT=$(TRANSFER_SKEW_PS) \
+	    SDC=$(TOP_CONSTRAINTS).func.sdc SLICE_VIEWS=$(CHECK_SLICE_VIEWS) TRANSFER_LIMIT=$(TRANSFER_SKEW_PS) \
 	    $(PNR) -threads $(CHECK_THREADS) -exit scripts/clock_report.tcl > $$out/run.log 2>&1 || failed=1; \
 	  grep -E '^(clock: |PASS|FAIL)' $$out/run.log || { echo "FAIL clock report exc_top $$corner: no verdict"; failed=1; }; \
 	done; \
@@ -87,7 +87,7 @@ cell-classes:
 	@mkdir -p $(CHECKS)/cell_classes
 	@echo "checks: cells of exc_top by class, log in $(CHECKS)/cell_classes/run.log"
 	@PLATFORM_DIR=$(CHECK_PLATFORM) CORNER=fast DB=$(CHECK_TOP_FINAL)/exc_top.odb \
-	  SPEF=$(CHECK_TOP_FINAL)/exc_top_fast.spef SDC=constraints/exc_top.func.sdc SLICE_VIEWS=$(CHECK_SLICE_VIEWS) \
+	  SPEF=$(CHECK_TOP_FINAL)/exc_top_fast.spef SDC=$(TOP_CONSTRAINTS).func.sdc SLICE_VIEWS=$(CHECK_SLICE_VIEWS) \
 	  $(PNR) -threads $(CHECK_THREADS) -exit scripts/cell_classes.tcl > $(CHECKS)/cell_classes/run.log 2>&1 \
 	  || { tail -5 $(CHECKS)/cell_classes/run.log; exit 1; }
 	@grep '^cells: ' $(CHECKS)/cell_classes/run.log
@@ -100,7 +100,7 @@ clock-spread:
 	  echo "checks: clock arrivals of exc_top by region at the $$corner corner, log in $$out/run.log"; \
 	  PLATFORM_DIR=$(CHECK_PLATFORM) CORNER=$$corner REPORTS=$$out CLOCKS="clk axi_aclk" \
 	    DB=$(CHECK_TOP_FINAL)/exc_top.odb SPEF=$(CHECK_TOP_FINAL)/exc_top_$$corner.spef \
-	    SDC=constraints/exc_top.func.sdc SLICE_VIEWS=$(CHECK_SLICE_VIEWS) \
+	    SDC=$(TOP_CONSTRAINTS).func.sdc SLICE_VIEWS=$(CHECK_SLICE_VIEWS) \
 	    $(PNR) -threads $(CHECK_THREADS) -exit scripts/clock_spread.tcl > $$out/run.log 2>&1 || failed=1; \
 	  grep -E '^spread: ' $$out/run.log || { echo "clock spread $$corner: no figures"; failed=1; }; \
 	done; \

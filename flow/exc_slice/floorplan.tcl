@@ -92,10 +92,13 @@ tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
 # partial blockage fails the placement check.
 set row_start [expr {ceil(($history_right + $pin_channel) / 0.054 - 1e-9) * 0.054}]
 set eco_left [expr {$row_start + [microns [[$db findMaster $tap_master] getWidth]]}]
-set eco_width [expr {round(907.2 / $history_height / 0.054) * 0.054}]
+set eco_area [expr {[info exists eco_area] ? $eco_area : 907.2}]
+set eco_width [expr {round($eco_area / $history_height / 0.054) * 0.054}]
 set eco_density 35
-create_blockage -region [list $eco_left $history_margin [expr {$eco_left + $eco_width}] \
-  [expr {$history_margin + $history_height}]] -max_density $eco_density
+if {$eco_width > 0} {
+  create_blockage -region [list $eco_left $history_margin [expr {$eco_left + $eco_width}] \
+    [expr {$history_margin + $history_height}]] -max_density $eco_density
+}
 
 # Connect supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

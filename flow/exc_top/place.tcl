@@ -135,6 +135,13 @@ repair_design
 join_fences
 detailed_placement
 improve_placement
+if {[info exists placed_setup_margin]} {
+  # Repair setup on the placement's wires as well, SLVT barred, where the settings ask for it. Its
+  # buffers join no fence, since those on the long wires belong to neither end.
+  estimate_parasitics -placement
+  without_slvt repair_timing -setup -setup_margin $placed_setup_margin
+  detailed_placement
+}
 check_placement
 if {[info exists spare_regions]} { fix_spares }
 global_connect
