@@ -104,3 +104,37 @@ slice   26: ``update_dir[3]`` stuck at 1 in the tie rule of     This needs two l
                                                                 refuses such ties, so it is left for a case that
                                                                 builds one on purpose.
 ======  ======================================================  =================================================
+
+Survivor 92 in the ECO slice
+----------------------------
+
+The sign-off of the derivative's ECO slice at release 1.4 also left slice mutant 92 alive. With the load
+condition of ``slot_lane`` stuck at 1, the lanes load the quad's slot energies at every enabled edge of the
+history clock, so step 2 adds the values loaded at step 1 rather than those loaded at step 0. The reason given
+above does not hold here as it stands, because the gain pass still writes quad 3 back during steps 0 to 3 of
+quad 0. The pass writes quad q back by cycle 4q + 7 after ``close_q`` and the history update loads it at cycle
+16 + 8q, so every quad is final at least 9 cycles before its step 0. Vectors that arrive in a close wait for the
+swap, so no MAC update reaches the slot energies in a close either. Both loads of a quad give the same lanes,
+and no port can show the mutant.
+
+This was checked in Verilator on the 22 cases of the ECO design, on the ECO RTL and on a copy with the mutant
+applied by hand (the ``slot_lane`` load made unconditional, the ``window_lane`` load left as it was). A probe
+bound into the bench logged the lanes at step 2 of every quad, compared the slot energies with the lanes at
+step 1, and counted the slot energy writes in the history update. The probe is ``scripts/sim/probe_slot_lanes.sv``,
+run by ``scripts/sim/probe_slot_lanes.sh`` on a bench tree of the derivative (``make VARIANT=strip bench-tree``)
+and on a copy of it with the mutant; the run folders were scratch folders of the working build and are not kept.
+
+================================================  ================  ================
+Result over the 22 cases                          ECO RTL           Mutant 92
+================================================  ================  ================
+Cases that pass                                   22                22
+Quads logged at step 2                            9768              9768
+Quads whose lanes differ from the ECO RTL         none              0
+Slot energies changed across the step 0 edge      0                 0
+MAC writes in a history update                    0                 0
+Pass writes in a history update                   9904              9904
+Fewest cycles from a quad's last write to step 0  9                 9
+================================================  ================  ================
+
+Revision B changes neither the gain pass nor the close sequence, so the same holds there. It was not simulated
+with the mutant.

@@ -1,9 +1,11 @@
 #!/bin/bash
 # Four-state check of the control outputs after reset
 #
-# Usage: scripts/sim/fourstate.sh [rtl] [synth] [place]
-# Without levels all three run. synth and place take the netlists of both levels from build/, or BUILD_ROOT,
-# and rtl the files of design.json, or DESIGN_JSON.
+# Usage: scripts/sim/fourstate.sh [rtl] [synth] [place] [final]
+# Without levels rtl, synth and place run. synth, place and final take the netlists of both levels from build/,
+# or BUILD_ROOT, and rtl the files of design.json, or DESIGN_JSON. RTL_DIR takes the files named there from
+# another folder, and FOURSTATE_TOP_<LEVEL> and FOURSTATE_SLICE_<LEVEL> (e.g. FOURSTATE_SLICE_FINAL) name the
+# netlists of a level in other folders.
 
 set -u
 cd "$(dirname "$0")/../.."
@@ -28,9 +30,14 @@ for level in $levels; do
   # Collect the design at this level; a missing netlist fails the level
   case $level in
     rtl)
-      python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design_json" >> "$list"
+      if [ -n "${RTL_DIR:-}" ]; then
+        python3 -c 'import json, os, sys; print("\n".join(os.path.join(sys.argv[2], os.path.basename(name))
+            for name in json.load(open(sys.argv[1]))["files"]))' "$design_json" "$RTL_DIR" >> "$list"
+      else
+        python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design_json" >> "$list"
+      fi
       ;;
-    synth|place)
+    synth|place|final)
       if [ "$level" = synth ]; then
         top_netlist=$build_root/exc_top/synth/synth.v
         slice_netlist=$build_root/exc_slice/synth/synth.v
@@ -38,6 +45,16 @@ for level in $levels; do
         top_netlist=$build_root/exc_top/place/3_place.v
         slice_netlist=$build_root/exc_slice/place/3_place.v
       fi
+      if [ "$level" = final ]; then
+        top_netlist=$build_root/exc_top/final/exc_top.v
+        slice_netlist=$build_root/exc_slice/final/exc_slice.v
+      fi
+
+      # Take the netlists named for this level
+      top_variable=FOURSTATE_TOP_${level^^}
+      slice_variable=FOURSTATE_SLICE_${level^^}
+      top_netlist=${!top_variable:-$top_netlist}
+      slice_netlist=${!slice_variable:-$slice_netlist}
       missing=0
       for netlist in "$top_netlist" "$slice_netlist"; do
         if [ ! -s "$netlist" ]; then

@@ -186,8 +186,8 @@ from an empty `build/`, and its record in `runs/` gives the figures.
 | 1.1, first run (not released) | fec8992 | power recovery: clock gates of synthesis on shared enables, scan chains ordered by clock leaf, late input registers clocked nearer the root, hold repaired on extracted wires | `exc_slice` PASS, `exc_slice_eco` PASS, `exc_top` FAIL (clocks, drc), `exc_top_eco` FAIL (clocks, drc; frozen open); own checks stopped at check-placed (record 16) |
 | 1.1 | d66e0aa | as above, with input registers moved only within 35 ps of the mean, the slice abstract's straps at their real width, clock inverters kept out of the repairs, SLVT kept out of placement, and the transfer's hold timed with the extraction gap | `exc_slice` PASS, `exc_top` PASS, `exc_slice_eco` PASS, `exc_top_eco` OPEN (tool row); every own check passed (record 17) |
 | 1.2 | 8e0435d | the slice at 319 rows by 106.272 um (52.12% placed) and the top at 483.840 x 201.420 um, the top's signal wire model from its long nets, setup repaired to 60 ps after the top's tree | `exc_slice` PASS, `exc_top` PASS, `exc_slice_eco` PASS, `exc_top_eco` OPEN (tool row); every own check passed (record 18) |
-| 1.4 | 6c554ba | the derivative's base with spare cells (25 groups in the slice, 29 in the spine), the element-gain ECO laid on it again, and revision B (`ID` 0x45584302, CAPS_LATE, FULL) in the metal and via masks alone on spares; the released design unchanged (DEF and GDS equal 1.2's) | `exc_slice_strip` PASS, `exc_top_strip` PASS, `exc_slice_strip_eco` PASS, `exc_top_strip_eco` OPEN (tool row), `exc_slice_strip_meco` PASS, `exc_top_strip_meco` PASS; every own check passed, with the spine's hold buffers (1,862) and the ECO's and revision B's flat setup (+23.5 and +22.8 ps against 1.3's +28.6) listed as misses (record 20) |
 | 1.3 | a0dbb62 | the derivative for the 4.5:1 strip: the history memory as two 256x64 halves behind their own clock gate, a slice of 229 rows by 148.176 um and a top of 662.256 x 152.820 um (4.334:1), 26 memories; the released design unchanged (DEF and GDS equal 1.2's) | `exc_slice_strip` PASS, `exc_top_strip` PASS, `exc_slice_strip_eco` PASS, `exc_top_strip_eco` OPEN (tool row); every own check passed (record 19) |
+| 1.4 | 6c554ba | the derivative's base with spare cells (25 groups in the slice, 29 in the spine), the element-gain ECO laid on it again, and revision B (`ID` 0x45584302, CAPS_LATE, FULL) in the metal and via masks alone on spares; the released design unchanged (DEF and GDS equal 1.2's) | `exc_slice_strip` PASS, `exc_top_strip` PASS, `exc_slice_strip_eco` PASS, `exc_top_strip_eco` OPEN (tool row), `exc_slice_strip_meco` PASS, `exc_top_strip_meco` PASS; every own check passed, with the spine's hold buffers (1,862) and the ECO's and revision B's flat setup (+23.5 and +22.8 ps against 1.3's +28.6) listed as misses (record 20) |
 
 Release 1.1 has the function, outlines, pins, pin order and memories of release 1.0, and the same testbench and
 workload, so both measure power alike. It differs in synthesis (clock gating), in the clock and scan stages of
