@@ -98,7 +98,7 @@ ci-equiv: equiv-slice-placed
 # CI calls this with make -j 3, so the two function checks and the flow run side by side.
 
 test: model-test cases-check function-top function-slice function-eco ci-slice-flow ci-placed-check ci-equiv early-slice \
-    early-top test-strip bench-revb
+    early-top test-strip bench-revb test-grade
 	@echo "make test: every step passed"
 
 # The derivative for the 4.5:1 strip: its constraints against their generator, the locked bench on its RTL and its
@@ -109,6 +109,16 @@ ifeq ($(VARIANT),)
 	$(MAKE) --no-print-directory VARIANT=strip strip-constraints-check bench bench-eco ci-slice-flow ci-placed-check ci-equiv
 else
 	@echo "make test-strip runs from the released design's make, without VARIANT"; exit 1
+endif
+
+# The speed grade at 1.25 GHz: the locked bench at 800 ps on its RTL, and its slice through global placement with
+# the placed checks and its proof
+.PHONY: test-grade
+test-grade:
+ifeq ($(VARIANT),)
+	$(MAKE) --no-print-directory VARIANT=1g25 function-bench ci-slice-flow ci-placed-check ci-equiv
+else
+	@echo "make test-grade runs from the released design's make, without VARIANT"; exit 1
 endif
 
 # Full sign-off
@@ -163,6 +173,26 @@ else
 	@echo "make release-strip runs from the released design's make, without VARIANT"; exit 1
 endif
 
+# The release of the speed grade: its two levels signed off, with their own checks and hand-off, and the
+# released design's and the derivative's six databases rebuilt beside them and compared with their sums
+.PHONY: release-grade derivative-layouts
+release-grade:
+ifeq ($(VARIANT),)
+	$(MAKE) --no-print-directory VARIANT=1g25 signoff
+else
+	@echo "make release-grade runs from the released design's make, without VARIANT"; exit 1
+endif
+
+derivative-layouts:
+ifeq ($(VARIANT),)
+	$(MAKE) --no-print-directory VARIANT=strip layout eco-slice eco-top revb
+	@mkdir -p build/checks; set -o pipefail; sha256sum -c runs/release-1.4.sha256 | tee build/checks/release-1.4.sha256.log \
+	    || { echo "FAIL the derivative's databases differ from release 1.4's"; exit 1; }
+	@echo "PASS the derivative's six databases equal release 1.4's DEF and GDS"
+else
+	@echo "make derivative-layouts runs from the released design's make, without VARIANT"; exit 1
+endif
+
 released-layouts: layout eco-slice eco-top
 	@mkdir -p build/checks; set -o pipefail; sha256sum -c runs/release-1.2.sha256 | tee build/checks/release-1.2.sha256.log \
 	    || { echo "FAIL the released design's databases differ from release 1.2's"; exit 1; }
@@ -174,7 +204,7 @@ fourstate:
 scan-shift: $(SLICE_FINAL)/exc_slice.def $(TOP_FINAL)/exc_top.def
 	SIM_OUT=$(B)/sim SCAN_SLICE_NETLIST=$(SLICE_FINAL)/exc_slice.v SCAN_TOP_NETLIST=$(TOP_FINAL)/exc_top.v scripts/sim/scan_shift.sh slice top
 
-own-checks: layout fourstate scan-shift check-placed measure flat-timing clock-report cell-classes clock-spread
+own-checks: layout fourstate scan-shift check-placed measure flat-timing clock-report cell-classes clock-spread vt-share
 	$(MAKE) drop-sum
 
 # The same checks on the ECO databases, with the ECO slice in all eight positions of the top
@@ -204,6 +234,22 @@ own-checks-meco: revb
 
 # Every sign-off run ends with its verdict; the own checks and the hand-off follow whatever it was, and each
 # miss is listed in signoff/pending. Revision B belongs to the derivative alone.
+define signoff_verdicts
+	@for level in $(SIGNOFF_LEVELS); do \
+	  python3 -c 'import json, sys; print(sys.argv[2] + ": " + json.load(open(sys.argv[1]))["verdict"])' \
+	    build/signoff/$$level/report.json $$level || exit 1; \
+	done
+endef
+
+# The speed grade has no ECO levels: the gain and revision B are in its RTL.
+ifeq ($(VARIANT),1g25)
+SIGNOFF_LEVELS := exc_slice$(SUFFIX) exc_top$(SUFFIX)
+
+signoff: signoff-top
+	$(MAKE) own-checks
+	$(MAKE) handoff
+	$(signoff_verdicts)
+else
 SIGNOFF_LEVELS := exc_slice$(SUFFIX) exc_top$(SUFFIX) exc_slice$(SUFFIX)_eco exc_top$(SUFFIX)_eco \
     $(if $(VARIANT),exc_slice$(SUFFIX)_meco exc_top$(SUFFIX)_meco)
 
@@ -212,10 +258,8 @@ signoff: signoff-top signoff-top-eco $(if $(VARIANT),signoff-top-meco)
 	$(MAKE) own-checks-eco
 	$(if $(VARIANT),$(MAKE) own-checks-meco)
 	$(MAKE) handoff
-	@for level in $(SIGNOFF_LEVELS); do \
-	  python3 -c 'import json, sys; print(sys.argv[2] + ": " + json.load(open(sys.argv[1]))["verdict"])' \
-	    build/signoff/$$level/report.json $$level || exit 1; \
-	done
+	$(signoff_verdicts)
+endif
 
 # Hand-off views of the frozen and the ECO database of both levels, one folder each with a manifest of hashes
 HANDOFF ?= build/handoff
@@ -232,7 +276,13 @@ define handoff_views
 	    $(if $(4),lef=$(4)/$(3).lef $(foreach corner,slow typ fast,liberty=$(4)/$(3)_$(corner).lib))
 endef
 
+# The speed grade hands off its two levels
 .PHONY: handoff
+ifeq ($(VARIANT),1g25)
+handoff: slice-gds slice-views top-gds
+	$(call handoff_views,exc_slice$(SUFFIX),$(SLICE_FINAL),exc_slice,$(SLICE_VIEWS),$(SLICE_CONSTRAINTS))
+	$(call handoff_views,exc_top$(SUFFIX),$(TOP_FINAL),exc_top,,$(TOP_CONSTRAINTS))
+else
 handoff: slice-gds slice-views top-gds eco-slice eco-top $(if $(VARIANT),revb)
 	$(call handoff_views,exc_slice$(SUFFIX),$(SLICE_FINAL),exc_slice,$(SLICE_VIEWS),$(SLICE_CONSTRAINTS))
 	$(call handoff_views,exc_top$(SUFFIX),$(TOP_FINAL),exc_top,,$(TOP_CONSTRAINTS))
@@ -240,6 +290,7 @@ handoff: slice-gds slice-views top-gds eco-slice eco-top $(if $(VARIANT),revb)
 	$(call handoff_views,exc_top$(SUFFIX)_eco,$(ECO_TOP_FINAL),exc_top,,constraints/exc_top)
 	$(if $(VARIANT),$(call handoff_views,exc_slice$(SUFFIX)_meco,$(REVB_SLICE_FINAL),exc_slice,$(REVB_SLICE_VIEWS),$(SLICE_CONSTRAINTS)))
 	$(if $(VARIANT),$(call handoff_views,exc_top$(SUFFIX)_meco,$(REVB_TOP_FINAL),exc_top,,constraints/exc_top))
+endif
 
 # Picture of the routed ECO slice with the ECO's own cells marked: the new logic, clock buffers and ties, the gain
 # pass and the gain table

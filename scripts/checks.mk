@@ -81,7 +81,15 @@ drop-sum:
 	@python3 scripts/drop_sum.py --total $(DROP_TOTAL_PCT) $(DROP_ARGS) 2>&1 | tee $(CHECKS)/drop_sum.log; exit $${PIPESTATUS[0]}
 
 # Reports of the final top: its spine's cells by class, and the clock arrivals by region
-.PHONY: cell-classes clock-spread
+.PHONY: cell-classes clock-spread vt-share
+
+# SLVT share of each level's final cells, at most the plan's 35%
+VT_SHARE_MAX ?= 35
+
+vt-share:
+	@mkdir -p $(CHECKS)
+	@python3 scripts/vt_share.py --max $(VT_SHARE_MAX) $(CHECK_SLICE_FINAL)/exc_slice.def $(CHECK_TOP_FINAL)/exc_top.def \
+	    2>&1 | tee $(CHECKS)/vt_share.log; exit $${PIPESTATUS[0]}
 
 cell-classes:
 	@mkdir -p $(CHECKS)/cell_classes

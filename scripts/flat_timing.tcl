@@ -216,6 +216,7 @@ set status [catch {
     set worst($unit,min) inf
   }
   set stopped {}
+  set setup_excepted {}
   set loose {}
   set dangling {}
   foreach {source pins} [list check $checks end [sta::endpoints]] {
@@ -242,6 +243,18 @@ set status [catch {
         continue
       }
 
+      # The constraints may time a scan port's setup in shift alone: such an endpoint keeps its hold
+      # check, and its hold path must start at a scan input or end at a scan output
+      if {![finite $setup] && [finite $hold]} {
+        set path [lindex [find_timing_paths -to $pin -path_delay min] 0]
+        set start [expr {$path eq "" ? "" : [get_full_name [get_property $path startpoint]]}]
+        if {[string match scan_in* $start] || [string match scan_out* $name]} {
+          lappend setup_excepted $name
+          set worst($unit,min) [expr {min($worst($unit,min), $hold)}]
+          continue
+        }
+      }
+
       # A cell output that drives nothing ends a path but carries no check
       if {$source eq "end" && ![get_property $pin is_port] && [get_property $pin direction] eq "output"
           && ![drives_anything $pin]} {
@@ -261,6 +274,9 @@ set status [catch {
     }
   }
   if {[llength $loose]} { miss "[llength $loose] endpoints are unconstrained, such as [lrange $loose 0 4]" }
+  if {[llength $setup_excepted]} {
+    figure "setup in shift alone: [llength $setup_excepted] endpoints of the scan ports, such as [lrange $setup_excepted 0 4]"
+  }
   figure "untimed: [llength $dangling] cell outputs drive nothing[expr {[llength $dangling] ? [format {, such as %s} [lrange $dangling 0 4]] : {}}]"
 
   # Cross-check with the timer's own search for unclocked registers and unconstrained endpoints

@@ -56,12 +56,20 @@ set block [ord::get_db_block]
 # Take the extraction or the placement estimate
 if {$spef ne ""} {
   read_spef [must_read $spef]
-  tee -variable annotation -quiet report_parasitic_annotation
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  tee -variable annotation -quiet {report_parasitic_annotation -report_unannotated}
+  if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
     error "long paths: no count of unannotated drivers after read_spef"
   }
-  # Tie cells leave a few outputs without wires
-  if {$unannotated > 20} { error "long paths: $unannotated drivers lack parasitics, so $spef is not of $db" }
+  # Spare cells' outputs load nothing and have no wires, and tie cells leave a few loads without them
+  set unannotated 0
+  foreach line [split $annotation \n] {
+    set pin [get_pins -quiet [lindex $line 0]]
+    if {![llength $pin]} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net in {"" NULL}} continue
+    if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} { incr unannotated }
+  }
+  if {$unannotated > 20} { error "long paths: $unannotated loaded drivers lack parasitics, so $spef is not of $db" }
   puts "long paths: $db with $spef, $unannotated drivers unannotated"
 } else {
   set_wire_rc -signal {*}$signal_wire_rc

@@ -30,8 +30,10 @@ def count(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("defs", nargs="+")
+    parser.add_argument("--max", type=float, help="fail above this SLVT share, in percent of the logic cells")
+    args = parser.parse_args()
     failed = False
-    for path in parser.parse_args().defs:
+    for path in args.defs:
         counts = count(path)
         total = sum(counts.values())
         if total == 0:
@@ -41,6 +43,9 @@ def main():
         shares = ", ".join(f"{name}VT {100 * value / total:.1f}%" for name, value in
                            (("R", counts["R"]), ("L", counts["L"]), ("SL", counts["SL"])))
         print(f"vt: {path}: {total} logic cells, {shares} ({counts['SL']} SLVT)")
+        if args.max is not None and 100 * counts["SL"] / total > args.max:
+            print(f"FAIL vt: {path}: SLVT above {args.max:g}% of the logic cells")
+            failed = True
     sys.exit(1 if failed else 0)
 
 

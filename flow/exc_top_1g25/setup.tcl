@@ -18,3 +18,16 @@ set pin_table [file join [file dirname [info script]] pins.tcl]
 # At 800 ps the long paths from the columns to the argmax trees and from the head to the tail
 # miss by up to 200 ps on the placed wires before any repair, so placement repairs setup too
 set placed_setup_margin 0
+
+# Three rows of each rail's bumps, 14 a row over the longer top
+set bump_counts {VSS 42 VDD 42}
+
+# Hold margins. The clock stage repairs on placement estimates, and every class of path gained
+# slack from it to the end (1.4's ports 24.7 to 34.3 ps at the median), so it only mends misses
+# beyond 10 ps and leaves the margin to the routed repair on extracted wires: 5 ps there, as in
+# the last repair and the slice, and 20 ps on the west inputs, which flat timing reads about
+# 5 ps short of the top alone. On the first grade top this cut the hold buffers from 2,052 to
+# 1,573 with hold met (record 21).
+set hold_margin -10
+set routed_hold_margin 5
+set port_hold_extra 15
