@@ -613,3 +613,65 @@ the changed nets are routed while every other net is held as special wiring (des
 added, removed, moved or resized, so the ECO's cells that the change leaves unloaded stay in place. The levels
 are ``exc_slice_strip_meco`` and ``exc_top_strip_meco``, whose frozen start is the ECO's final layout of the same
 level, and the budgets are the derivative's.
+
+Speed grade at 1.25 GHz (release 1.5)
+-------------------------------------
+
+The next radio platform runs the core clock at 1.25 GHz and the AXI fabric at half of that. The speed grade is
+the derivative for the strip with revision B's function, closed at 800 ps at the slow corner as a new mask set.
+Its RTL is ``rtl/`` with the history, gain and revision B patches, synthesized whole, so it has no ECO levels;
+a timing patch (``grade/timing.patch``) would follow them where a report called for one, and none did (record
+21). Memories, pins by name and order, the slice's 229 rows, the spare groups and their rules, clocks, modes,
+ports and the testbench are the derivative's. ``make VARIANT=1g25`` builds it into ``build/1g25`` from
+``flow/exc_slice_1g25`` and ``flow/exc_top_1g25``, which read the derivative's settings first. Its levels are
+``exc_slice_1g25`` and ``exc_top_1g25``. The released design and the derivative's six levels of 1.4 keep their
+files and rebuild to their recorded sums.
+
+Budgets. The neighbours run on the same clock and are graded with the block, so every port budget keeps its
+share of the period. The clock generator's jitter doesn't scale, so the uncertainty stays 30 ps for setup and
+8 ps for hold, and OCV stays 5%.
+
+==============================  ===========================  ===========================  ==========================
+Figure                          Derivative (1.4)             Speed grade                  Derivation
+==============================  ===========================  ===========================  ==========================
+``clk``, ``axi_aclk``           1.000, 2.000 ns              0.800, 1.600 ns              the platform's clocks
+Inputs, outputs                 450, 500 ps                  360, 400 ps                  45% and 50% of ``clk``
+AXI4-Lite, both ways            800 ps                       640 ps                       40% of ``axi_aclk``
+Slice ports, both ways          500 ps                       400 ps                       50% of ``clk``
+Port-register spread            50 ps                        40 ps                        5% of ``clk``
+Memory power in the drop        3 and 4 mW                   3.75 and 5.0 mW              access rate times 1.25
+Drop, slice and top             0.75% and 2.25%              1.0% and 2.0%                0.63% and 1.18% times 1.25
+Power on the workload           19.28 and 173.81 mW          at most 25.3 and 228 mW      revision B x 1.25 x 1.05
+Die areas                       9,180 and 103,000 um2        10,100 and 111,000 um2       outline below
+==============================  ===========================  ===========================  ==========================
+
+The drop grows with the current: the slice's 0.63% of 1.4 becomes about 0.8% and the top's 1.18% about 1.5%,
+so the 3% splits as 1.0% and 2.0%. The 5% on the power bounds pays for the sizing, repeaters and SLVT that
+800 ps needs. SLVT stays at most 35% of each level's cells (``make vt-share``), placement still bars it, and
+the spine keeps at most 1,600 hold buffers. The port-register rules of the top's flow come down with the spread:
+an input register moves nearer the root only within 25 ps of the mean, and the routed spread is marked beyond
+30 ps.
+
+Outline (design review G1). The gain logic is in the slice's first synthesis, which at 800 ps gives 4,690 um2
+with the memories (1.4's revision B: 4,539 um2 at 1.0 ns). Scan, taps and 26 spare groups bring the placed
+slice to 5,185 um2 of cells, taps and memories, which needs 157.2 um at 52%; the slice keeps 229 rows and takes
+159.84 um on the 0.432 um step, 9,883 um2, 52.46% placed. Its 226 pins keep their order, spread over the longer
+edge, and the history halves and the steering memory keep their corners. No strip is kept at low density for an
+ECO, since the gain is in the RTL and later fixes take the spare groups. The top keeps four columns on a
+162.432 um pitch (2.592 um channels), the head's 50.112 um and a tail of 10.8 um beside the last slice: 710.208
+x 152.82 um, 108,534 um2 and 4.647:1. Three rows of 14 bumps a rail fit it. A 239-row slice was not needed.
+
+Paths at 800 ps. The top's synthesis times setup with 50 ps more uncertainty than its layout, for the band's
+wires and the variation on the trees' 500 ps of insertion delay, which its estimate doesn't see; its placement
+repairs setup on the placed wires, SLVT barred, after legalization, so that the repair's buffers join no fence.
+The groups that keep their cycle (section Derivative for the 4.5:1 strip; design review G2 to G4) take no stage:
+placement and repair keep their ends beside their registers and buffer the wires between. The broadcast stays at
+3 cycles, the argmax returns and the register bus keep their latency, and no register moved toward the trunk. In
+``func`` the scan ports' setup is timed in shift alone (design review G5): ``scan_en`` is held at 0 there, so no
+flip-flop selects a scan input, the sign-off's equivalence holds with ``scan_en`` at 0 against an RTL that reads
+no scan input and ties every scan output low, and a scan output feeds the next block's scan input, which that
+block's own ``scan_en`` deselects alike. Their hold checks stay.
+
+Hold margins. The clock stage repairs hold on placement estimates and mends only misses beyond 10 ps; the routed
+repair keeps 5 ps, and 20 ps on the west inputs, whose port delays flat timing counts from the mean of all
+registers. These follow from the trace of release 1.4's hold buffers (record 21).

@@ -39,6 +39,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are swapped in and stitched after the floorplan"
 
+# The constraints time the scan inputs' setup in shift alone, since scan_en holds every flip-flop on its
+# functional input in func; the sign-off's equivalence holds with scan_en at 0
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "in func scan_en is held at 0, so no flip-flop selects the scan input that these ports feed; they shift only in shift, where the SDC times them against the clock"
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
