@@ -57,11 +57,19 @@ Run   Commit       Stage reached    Level       WNS (ps)  TNS (ps)  Hold      Ov
 20    1c432c1      sign-off (9)     ECO slice   +36.6     0         +13.2     0         0      3,489
 20    5269339      sign-off (12)    top         +83.9     0         +0.8      0         0      2,736
 20    7b80339      sign-off (9)     top         +72.1     0         +8.9      0         0      2,759
-20    fc5975c      routing (13)     rev B slice -729      -828      +13.3     0         \-     \-
-20    8b83dc2      sign-off (9)     rev B slice +35.9     0         +13.2     0         0      3,489
+20    fc5975c      routing (13)     revB slice  -729      -828      +13.3     0         \-     \-
+20    8b83dc2      sign-off (9)     revB slice  +35.9     0         +13.2     0         0      3,489
 20    8b83dc2      sign-off (9)     top         +94.7     0         +8.2      0         0      2,781
-20    8b83dc2      sign-off (14)    rev B top   +85.7     0         -5.7      0         \-     2,781
-20    8b83dc2      sign-off (15)    rev B top   +85.7     0         +8.2      0         0      2,781
+20    8b83dc2      sign-off (14)    revB top    +85.7     0         -5.7      0         \-     2,781
+20    8b83dc2      sign-off (15)    revB top    +85.7     0         +8.2      0         0      2,781
+21    50e7e7a      synthesis        1g25 slice  +1.2 (1)  \-        \-        \-        \-     4,690
+21    50e7e7a      synthesis        1g25 top    -26 (1)   \-        \-        \-        \-     3,180
+21    (16)         GDS              1g25 top    -72.7     -97       +8.5      0         0      \-
+21    (16)         GDS              1g25 top    +17.8     0         +5.4      0         0      \-
+21    50e7e7a      GDS              1g25 slice  +51.2     0         +6.0      0         0      \-
+21    50e7e7a      GDS              1g25 top    +26.8     0         +5.3      0         0      \-
+21    23eac0f      sign-off (9)     1g25 slice  +56.3     0         +6.9      0         0      3,570
+21    6634934      sign-off (9)     1g25 top    +26.6     0         +4.1      0         0      2,802
 ====  ===========  ===============  ==========  ========  ========  ========  ========  =====  ===========
 
 (1) with ideal clocks and fan-out wires only; synthesis's own layout estimate met the period at both levels.
@@ -87,6 +95,10 @@ Run   Commit       Stage reached    Level       WNS (ps)  TNS (ps)  Hold      Ov
      corner (record 20).
 (15) as (9), and power and ir, which read the revision B slice's report from ``build/signoff``, where no run of the
      working build stood.
+(16) the speed grade's first two tops, on the working tree before 50e7e7a: T1 with the first constraints, T2 with
+     the scan outputs timed in shift and the top's synthesis at 50 ps more setup (record 21). The grade's GDS rows
+     give the flow's own final reports; its synthesis rows the layout estimate, which at the top counts the cap
+     outputs against a clock that has no tree yet.
 
 Records
 -------
@@ -117,3 +129,6 @@ Records
 * 20-spares-and-revision-b.rst: spare groups in the derivative's base, its top's hold and slew fixes, revision
   B's bench, its netlist change at the register, its spare mapping against the start layout's timing, the tail's
   six groups, both revision B levels, and the release run of 1.4
+* 21-speed-grade.rst: release 1.4's open items, its layouts timed at 800 ps, the speed grade at 1.25 GHz (first
+  synthesis by unit, its slice and four tops, the groups that keep their cycle), the traces of the spine's hold
+  buffers and of the flow's timer against the sign-off, and both levels' sign-off

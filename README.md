@@ -21,6 +21,12 @@ Release 1.4 gives the derivative three databases: a base with spare cells at bot
 by connecting spares on the ECO's routed layout (plan, section Spare cells and the metal-only revision B;
 record 20). The released design (1.2) keeps its files and has no spares.
 
+Release 1.5 adds the speed grade at 1.25 GHz (`make VARIANT=1g25`, built into `build/1g25`): the derivative with
+revision B's function, closed at 800 ps at the slow corner as a new mask set, with `axi_aclk` at 1.6 ns (plan,
+section Speed grade at 1.25 GHz; record 21). Its RTL is the frozen RTL with the history, gain and revision B
+patches, synthesized whole, so it has two levels, `exc_slice_1g25` and `exc_top_1g25`: a slice of 229 rows by
+159.84 um and a top of 710.208 x 152.820 um (4.647:1). No report called for a timing patch.
+
 ![exc_top after routing](runs/pictures/exc_top_routed.png)
 
 The picture shows the routed top: slices 0, 2, 4, 6 to the north in R0 and 1, 3, 5, 7 to the south in MX, the
@@ -49,7 +55,7 @@ typical-only views, so slack and drop are estimates.
 | Slice cells | about 26,000 | 16,531 synthesized, 18,528 placed | 16,606 synthesized, 18,341 placed | 25 spare groups (375 cells) added | the ECO's 2,593 cells added | no cell added: 11 spares connected |
 | Spine cells | about 14,000 | 10,038 synthesized, 14,456 placed | 10,038 synthesized, 15,408 placed | 29 spare groups (435 cells) added | as the base | no cell added: 29 spares connected, 4 of them buffers for hold |
 | Slice utilization | 52% | 52.12% placed | 52.20% placed | 52.66% placed | as the base | as the base |
-| SLVT share | at most 35% | slice 0.6%, spine 1.1% | slice 0.6%, spine 3.3% (final DEFs) | not measured | not measured | not measured (no cell changed from the ECO) |
+| SLVT share | at most 35% | slice 0.6%, spine 1.1% | slice 0.6%, spine 3.3% (final DEFs) | slice 0.5%, spine 3.9% (final DEFs, record 21) | slice 1.0%, spine 3.9% | slice 1.0%, spine 3.9% |
 | Spine hold buffers | at most 1,600 | 1,527 | 1,452 (`make cell-classes`, working build) | 1,862 (listed miss) | as the base | as the base |
 | Broadcast depth | at most 6 cycles, equal | 3 cycles to all eight slices | 3 cycles to all eight slices | not measured (the RTL of 1.3) | not measured | not measured |
 | Transfer skew, clk to axi_aclk | within 30 ps | 23.7 ps slow, 10.7 ps fast | 5.0 ps slow, 14.8 ps fast | 12.4 ps slow, 14.7 ps fast | as the base (the same top) | 12.3 ps slow, 14.6 ps fast (CAPS_LATE's flip-flop among them) |
@@ -126,12 +132,15 @@ Open, in `signoff/pending`:
   sign-off's extraction reads the `clk` trunk later than the flow's, so the flow keeps a margin derived from the
   measured gap (record 17).
 
-Also open at 1.4: the spine's hold buffers on the base, 1,862 against at most 1,600 (`make cell-classes`,
-more from `clk` to `clk` than 1.3, not traced); flat timing of revision B and of the ECO on the new base, +22.8 ps
-setup against the +28.6 ps that 1.3 held, on the ECO slice's own `window_lane` path, which the flow's timer reads
-13 ps short of the sign-off's; a surviving mutant of the ECO slice (the close's read step stuck at 1 where it loads
-`slot_lane`) without a better test yet; four-state simulation of revision B, not run; the spares' own share of
-power, not separated; and the top's setup swing of record 19, not traced.
+Also open at 1.4, now in `signoff/pending` with their traced reasons (record 21): the spine's hold buffers on the
+base, 1,862 against at most 1,600 (port paths rose most, behind input registers clocked after the tree's mean;
+the margins that fixed the grade were not run on the 1.4 base), and flat timing of revision B and of the ECO on
+the new base, +22.8 and +23.5 ps against the +28.6 ps that 1.3 held, on the ECO slice's own `window_lane` path,
+which the flow's extraction reads 12.6 ps short of the sign-off's. Settled at 1.5: the ECO slice's surviving
+mutant 92 shows at no port (mutants record, with the probe that showed it); four-state simulation of revision B
+passed on its RTL and both levels' synthesized and final netlists; the SLVT share of the six 1.4 levels is 0.5%
+to 1.0% in the slice and 3.9% in the spine. Still open: the spares' own share of power, not separated, and the
+top's setup swing of record 19, not traced.
 
 Also open: the derivative's slice holds by +4.0 ps at sign-off and +3.5 ps in flat timing, less than 1.2's +8.7,
 and its top's setup swung by 57 ps between two layouts that differ only in the slice's views (record 19); the
@@ -148,7 +157,7 @@ with their versions and steps, OpenROAD and KLayout, the ASAP7 platform in `$FLO
 the ECO design's copy of the RTL, and the SMT solver `z3` for the ECO's netlist change.
 
 ```
-make test        # what CI runs: model, bench, coverage and mutants, the ECO design's bench, slice flow through placement, equivalence, early sign-off, and the derivative's bench and slice flow
+make test        # what CI runs: model, bench, coverage and mutants, the ECO design's bench, slice flow through placement, equivalence, early sign-off, the derivative's bench and slice flow, and the grade's bench at 800 ps and slice flow
 make bench       # the testbench in both simulators (make bench-eco for the ECO design)
 make layout      # both levels to GDS and the slice's views
 make eco-slice eco-top   # the element-pattern gain ECO on the routed frozen levels
@@ -158,6 +167,10 @@ make VARIANT=strip bench layout signoff ...   # the same targets for the derivat
 make -j 3 release-strip released-layouts SIGNOFF_CORES=5   # the derivative's six levels signed off with their own checks, and the released design rebuilt against 1.2's sums
 make bench-revb  # revision B's bench: its own cases and the ECO design's
 make VARIANT=strip revb-diff revb-slice revb-top   # revision B: netlist change, start timing, spare mapping and metal-only layout
+make VARIANT=1g25 layout signoff   # the speed grade at 1.25 GHz: both levels to GDS, signed off, own checks and hand-off
+make VARIANT=1g25 function-bench   # the locked bench at 800 ps on the grade's RTL, in the sign-off command's bench
+make VARIANT=strip period-timing PERIOD_SLICE_SDC=constraints/exc_slice_1g25.func.sdc PERIOD_TOP_SDC=constraints/exc_top_1g25.func.sdc ...   # final layouts timed by register group at other periods
+make -j 3 release-grade released-layouts derivative-layouts SIGNOFF_CORES=5   # the grade signed off, the released design and the derivative's six 1.4 levels rebuilt against their sums
 ```
 
 The derivative builds from the same files: `strip/history.patch` on a copy of `rtl/`, the settings in
