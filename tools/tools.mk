@@ -33,14 +33,15 @@ CELL_LIBS := $(foreach vt,$(SYNTH_VT), \
 SLICE_MACRO_LIBS := $(LIB_DIR)/fakeram7_128x64.lib $(LIB_DIR)/$(HISTORY_MACRO).lib
 TOP_MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib
 
-# Unpack the kit's Liberty at run time
+# Unpack the kit's Liberty at run time. Makes of several variants may unpack the same file at once, so each
+# writes its own part and moves it into place whole.
 $(LIB_DIR)/%.lib: $(ASAP7_LIB_DIR)/%.lib.gz
 	@mkdir -p $(@D)
-	zcat $< > $@.part && mv $@.part $@
+	zcat $< > $@.$$$$.part && mv $@.$$$$.part $@
 
 $(LIB_DIR)/%.lib: $(ASAP7_LIB_DIR)/%.lib
 	@mkdir -p $(@D)
-	cp $< $@
+	cp $< $@.$$$$.part && mv $@.$$$$.part $@
 
 # Cells left out
 # Flip-flops are held to DFFHQNx1 to x3, which have a scan twin (SDFHx1 to x4). Scan flip-flops come with the
