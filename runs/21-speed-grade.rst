@@ -147,11 +147,12 @@ fence. T4's margins come from the trace of the hold buffers below.
 The flow's final reports, placed checks and long paths of T4 (working build of 23eac0f):
 
 - Placed checks (``make VARIANT=1g25 check-placed``): all passed; slice utilization 52.46%, 26 whole spare
-  groups, farthest cell 18.5 um from one (bound 30); top 4.647:1, widest channel 2.59 um, 31 whole groups,
-  farthest cell 35.3 um (bound 40); scan chains of 1,073 and 1,074 flip-flops in the slice.
+  groups, farthest cell 18.5 um from one (bound 30); top 4.647:1, widest channel 2.59 um, 30 whole groups,
+  farthest cell 34.2 um (bound 40; T1 to T3 placed 31); scan chains of 1,073 and 1,074 flip-flops in the slice.
 - Hold buffers (``make VARIANT=1g25 cell-classes``): 1,573, of which clk to clk 261, clk to axi_aclk 35,
   axi_aclk to clk 391, port paths 881, at most 1,600.
-- SLVT (``make VARIANT=1g25 vt-share``): slice 0.7% of 21,682 logic cells, top 9.0% of 16,995.
+- SLVT (``make VARIANT=1g25 vt-share``): slice 0.7% of 21,682 logic cells, top 7.5% of 16,469 (T3 read 9.0%).
+  Both check-placed and vt-share figures here are those of the release run, whose layouts equal T4's.
 
 Groups that keep their cycle
 ----------------------------
@@ -269,6 +270,31 @@ hold at the fast one. It now accepts an endpoint whose setup the constraints tim
 hold path starts at a scan input or the endpoint is a scan output; it counted the 8 such endpoints, and with a
 planted setup exception on ``u_reg_master.core_ready`` it failed in ``func`` at both corners. The clock report
 passed (transfer 19.1 / 23.3 ps).
+
+Release run
+-----------
+
+``make -j 3 release-grade released-layouts derivative-layouts SIGNOFF_RECORD=--record SIGNOFF_CORES=5`` from an
+empty build folder in a fresh clone of 6634934, started 08:43, grade part 4,586 s. Two of the three makes unpacked
+the same Liberty file into one part file at once; one moved it into place and the other's move failed, which
+stopped the top make's other targets at their start while the grade's own make went on (fixed in fe6d70d: each
+unpack writes a part of its own). The rebuild then ran alone on the same commit, ``make released-layouts`` and
+``make derivative-layouts`` in a second fresh clone (658 s): the released design's four databases equal release
+1.2's sums, and the derivative's six equal release 1.4's.
+
+- ``exc_slice_1g25``: SIGNOFF PASS (28 passed; record written). Figures as on the working build above.
+- ``exc_top_1g25``: SIGNOFF PASS (29 passed, levels among them). Figures as on the working build above.
+- Own checks, all passed: four-state (RTL, synthesis, placement); the placed checks; flat timing in both modes at
+  both corners, +9.5 ps setup (slow) and +3.9 ps hold (fast); the clock report, transfer 19.1 / 23.3 ps; scan
+  flush of every chain at both levels; broadcast 3 cycles to all eight slices; drop sum 0.676% + 1.797% =
+  2.473% of 3%; SLVT 0.7% and 7.5%; hold buffers 1,573. ``make handoff`` wrote both levels.
+- The grade's final DEF and GDS equal those of the working build of 23eac0f byte for byte; their sums are in
+  ``runs/release-1.5.sha256``.
+- Mutants: the slice's survivors are 92 (the mutants record) and 105 (``sum_im`` without ``group_valid``), the
+  top's 15, 18, 101, 103 and 106, the same faults as the released design's listed survivors under other numbers.
+
+CI (``.ci/run`` in a fresh clone of 6634934, with the grade's bench at 800 ps and its slice through placement,
+placed checks and proof) passed in 488 s.
 
 What was not run
 ----------------

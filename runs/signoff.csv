@@ -12,6 +12,19 @@ exc_slice,setup_slack_ns,0.072363
 exc_slice,synth_cells,16531
 exc_slice,timed_endpoints,16844
 exc_slice,wire_length_um,121234
+exc_slice_1g25,bench_vector_cycles,128
+exc_slice_1g25,cell_area_um2,3569.84
+exc_slice_1g25,core_area_um2,9882.91
+exc_slice_1g25,die_area_um2,9882.91
+exc_slice_1g25,excepted_endpoints,0
+exc_slice_1g25,exceptions,2
+exc_slice_1g25,hold_slack_ns,0.006945
+exc_slice_1g25,period_ns,0.8
+exc_slice_1g25,power_mw,23.9912
+exc_slice_1g25,setup_slack_ns,0.056337
+exc_slice_1g25,synth_cells,19477
+exc_slice_1g25,timed_endpoints,17940
+exc_slice_1g25,wire_length_um,137440
 exc_slice_eco,bench_vector_cycles,128
 exc_slice_eco,cell_area_um2,3412.65
 exc_slice_eco,core_area_um2,7525.35
@@ -77,6 +90,19 @@ exc_top,setup_slack_ns,0.053736
 exc_top,synth_cells,10038
 exc_top,timed_endpoints,19586
 exc_top,wire_length_um,382829
+exc_top_1g25,bench_vector_cycles,128
+exc_top_1g25,cell_area_um2,2802.47
+exc_top_1g25,core_area_um2,108534
+exc_top_1g25,die_area_um2,108534
+exc_top_1g25,excepted_endpoints,8
+exc_top_1g25,exceptions,4
+exc_top_1g25,hold_slack_ns,0.004141
+exc_top_1g25,period_ns,0.8
+exc_top_1g25,power_mw,216.443
+exc_top_1g25,setup_slack_ns,0.026591
+exc_top_1g25,synth_cells,10219
+exc_top_1g25,timed_endpoints,19582
+exc_top_1g25,wire_length_um,464387
 exc_top_eco,bench_vector_cycles,128
 exc_top_eco,cell_area_um2,2566.55
 exc_top_eco,core_area_um2,97455.1

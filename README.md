@@ -43,35 +43,51 @@ Figures of the released design come from the release run of 1.2: `make -j 2 sign
 from an empty build folder in a fresh clone of commit 8e0435d (record 18). Figures of the derivative's 1.3 come
 from the release run of 1.3 (commit a0dbb62, record 19), and those of its three 1.4 databases from the release
 run of 1.4: `make -j 3 release-strip released-layouts SIGNOFF_RECORD=--record SIGNOFF_CORES=5` from an empty build
-folder in a fresh clone of commit 6c554ba (record 20), unless the cell says otherwise. Memory timing rests on
-typical-only views, so slack and drop are estimates.
+folder in a fresh clone of commit 6c554ba (record 20), unless the cell says otherwise. Those of the speed grade
+come from the release run of 1.5 (commit 6634934, record 21): `make -j 3 release-grade released-layouts
+derivative-layouts SIGNOFF_RECORD=--record SIGNOFF_CORES=5` from an empty build folder in a fresh clone. Memory
+timing rests on typical-only views, so slack and drop are estimates.
 
-| Target | Specification | Released design (1.2) | Derivative (1.3) | Base with spares (1.4) | Element-gain ECO on the base (1.4) | Revision B, metal only (1.4) |
-| --- | --- | --- | --- | --- | --- | --- |
-| Memories | one 256x128 history memory a slice, 18 in all | 18 | 26: two 256x64 halves a slice (a departure, for the strip's outline) | 26 | 26 | 26 |
-| Core clock, all modes and corners, extracted | no negative slack; 1.4: slice +35.7, top +45.7 ps or more | slice +72.4 / +8.7 ps, top +53.7 / +9.2 ps (setup / hold) | slice +56.9 / +4.0 ps, top +82.6 / +9.2 ps | slice +61.7 / +12.6 ps, top +94.7 / +8.2 ps | slice +36.6 / +13.2 ps, top +88.1 / +8.2 ps (the base top's layout, `eco-top-unchanged`) | slice +35.9 / +13.2 ps, top +85.7 / +8.2 ps |
-| Flat timing across both levels | no negative slack; 1.4: +28.6 ps setup or more | +60.0 ps setup (slow corner), +2.2 ps hold (fast corner) | +50.4 ps setup, +3.5 ps hold | +54.6 ps setup, +5.4 ps hold | +23.5 ps setup, +5.9 ps hold (under 1.3's +28.6: listed miss) | +22.8 ps setup, +6.0 ps hold (listed miss, as the ECO) |
-| Throughput | at most 128.2 cycles a vector | 128.00 | 128.00 | 128.00 | 128.00 | 128.00 |
-| Slice cells | about 26,000 | 16,531 synthesized, 18,528 placed | 16,606 synthesized, 18,341 placed | 25 spare groups (375 cells) added | the ECO's 2,593 cells added | no cell added: 11 spares connected |
-| Spine cells | about 14,000 | 10,038 synthesized, 14,456 placed | 10,038 synthesized, 15,408 placed | 29 spare groups (435 cells) added | as the base | no cell added: 29 spares connected, 4 of them buffers for hold |
-| Slice utilization | 52% | 52.12% placed | 52.20% placed | 52.66% placed | as the base | as the base |
-| SLVT share | at most 35% | slice 0.6%, spine 1.1% | slice 0.6%, spine 3.3% (final DEFs) | slice 0.5%, spine 3.9% (final DEFs, record 21) | slice 1.0%, spine 3.9% | slice 1.0%, spine 3.9% |
-| Spine hold buffers | at most 1,600 | 1,527 | 1,452 (`make cell-classes`, working build) | 1,862 (listed miss) | as the base | as the base |
-| Broadcast depth | at most 6 cycles, equal | 3 cycles to all eight slices | 3 cycles to all eight slices | not measured (the RTL of 1.3) | not measured | not measured |
-| Transfer skew, clk to axi_aclk | within 30 ps | 23.7 ps slow, 10.7 ps fast | 5.0 ps slow, 14.8 ps fast | 12.4 ps slow, 14.7 ps fast | as the base (the same top) | 12.3 ps slow, 14.6 ps fast (CAPS_LATE's flip-flop among them) |
-| Port skew | within 50 ps of the mean | 10.9 ps | 9.9 ps | slice 9.7 ps, top 14.8 ps | slice 24.3 ps | slice 24.7 ps, top 14.8 ps |
-| Outline | about 4.5:1 | 483.840 x 201.420 um, 2.402:1 (listed miss) | 662.256 x 152.820 um, 4.334:1 (bound 4.3 to 4.7) | as 1.3 | as 1.3 | as 1.3 (frozen) |
-| Die area | 1.2: at most 9,180 and 97,500 um2; 1.3: 9,180 and 103,000 um2 | 9,153 and 97,455 um2 | 9,162 and 101,206 um2 | as 1.3 | as 1.3 | as 1.3 |
-| Channels between slices | at most 10 um | 2.59 um | 2.16 um | as 1.3 | as 1.3 | as 1.3 |
-| Static IR drop | 0.75% slice, 2.25% top, 3% in all | 0.52%, 1.28% (VDD), 1.80% in all | 0.63%, 1.18%, 1.80% in all | 0.63%, 1.18%, 1.81% in all | 0.63%, 1.18%, 1.81% in all | 0.63%, 1.18%, 1.81% in all |
-| Power on the workload | 1.2: slice 19.3 mW, top 173.6 mW; 1.3 and 1.4: 19.8 and 178 mW | 18.87 mW, 169.96 mW with the slices | 18.47 mW, 167.39 mW with the slices | 18.74 mW, 169.48 mW with the slices | 19.28 mW, 173.80 mW with the slices | 19.28 mW, 173.81 mW with the slices |
-| Line and branch coverage | 90% each | top 99.8% and 98.8%, slice 100% and 97.1% | the same | the same | the same | the same |
-| Mutants caught | 85% of all, 70% of control | top 28 of 30 and 17 of 20, slice 30 of 30 and 18 of 20 | the same | the same | slice 30 of 30 and 18 of 20 (survivor 92 listed) | the same as the ECO |
-| Scan flush | every chain | every chain | every chain | every chain, four-state passed | every chain | every chain at its new length |
-| Spare groups | about 26 in the slice and 22 in the spine, every cell within 30 and 40 um | none | none | 25 and 29, farthest cells 17.7 and 35.1 um | none moved or removed | 11 and 29 taken, 339 and 377 left (`revb/*_spares.txt`) |
-| Metal-only change | no cell added, removed, moved or resized; untouched wiring kept | none | none | none | none | frozen check: 0 cells changed, 26 and 50 nets rerouted; wiring comparison PASS at both levels |
+| Target | Specification | Released design (1.2) | Derivative (1.3) | Base with spares (1.4) | Element-gain ECO on the base (1.4) | Revision B, metal only (1.4) | Speed grade at 1.25 GHz (1.5) |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| Memories | one 256x128 history memory a slice, 18 in all | 18 | 26: two 256x64 halves a slice (a departure, for the strip's outline) | 26 | 26 | 26 | 26 |
+| Core clock, all modes and corners, extracted | no negative slack; 1.4: slice +35.7, top +45.7 ps or more | slice +72.4 / +8.7 ps, top +53.7 / +9.2 ps (setup / hold) | slice +56.9 / +4.0 ps, top +82.6 / +9.2 ps | slice +61.7 / +12.6 ps, top +94.7 / +8.2 ps | slice +36.6 / +13.2 ps, top +88.1 / +8.2 ps (the base top's layout, `eco-top-unchanged`) | slice +35.9 / +13.2 ps, top +85.7 / +8.2 ps | at 800 ps: slice +56.3 / +6.9 ps, top +26.6 / +4.1 ps (bound: no negative slack) |
+| Flat timing across both levels | no negative slack; 1.4: +28.6 ps setup or more | +60.0 ps setup (slow corner), +2.2 ps hold (fast corner) | +50.4 ps setup, +3.5 ps hold | +54.6 ps setup, +5.4 ps hold | +23.5 ps setup, +5.9 ps hold (under 1.3's +28.6: listed miss) | +22.8 ps setup, +6.0 ps hold (listed miss, as the ECO) | +9.5 ps setup (slow corner), +3.9 ps hold (fast corner), both modes |
+| Throughput | at most 128.2 cycles a vector | 128.00 | 128.00 | 128.00 | 128.00 | 128.00 | 128.00 at `+period_ns=0.8` |
+| Slice cells | about 26,000 | 16,531 synthesized, 18,528 placed | 16,606 synthesized, 18,341 placed | 25 spare groups (375 cells) added | the ECO's 2,593 cells added | no cell added: 11 spares connected | 19,477 synthesized, 21,682 placed and routed |
+| Spine cells | about 14,000 | 10,038 synthesized, 14,456 placed | 10,038 synthesized, 15,408 placed | 29 spare groups (435 cells) added | as the base | no cell added: 29 spares connected, 4 of them buffers for hold | 10,219 synthesized, 16,469 placed and routed |
+| Slice utilization | 52% | 52.12% placed | 52.20% placed | 52.66% placed | as the base | as the base | 52.46% placed (bound 52% to 54%) |
+| SLVT share | at most 35% | slice 0.6%, spine 1.1% | slice 0.6%, spine 3.3% (final DEFs) | slice 0.5%, spine 3.9% (final DEFs, record 21) | slice 1.0%, spine 3.9% | slice 1.0%, spine 3.9% | slice 0.7%, spine 7.5% (final DEFs) |
+| Spine hold buffers | at most 1,600 | 1,527 | 1,452 (`make cell-classes`, working build) | 1,862 (listed miss) | as the base | as the base | 1,573 |
+| Broadcast depth | at most 6 cycles, equal | 3 cycles to all eight slices | 3 cycles to all eight slices | not measured (the RTL of 1.3) | not measured | not measured | 3 cycles to all eight slices |
+| Transfer skew, clk to axi_aclk | within 30 ps | 23.7 ps slow, 10.7 ps fast | 5.0 ps slow, 14.8 ps fast | 12.4 ps slow, 14.7 ps fast | as the base (the same top) | 12.3 ps slow, 14.6 ps fast (CAPS_LATE's flip-flop among them) | 19.1 ps slow, 23.3 ps fast |
+| Port skew | within 50 ps of the mean | 10.9 ps | 9.9 ps | slice 9.7 ps, top 14.8 ps | slice 24.3 ps | slice 24.7 ps, top 14.8 ps | slice 11.0 ps, top 14.6 ps (bound 40 ps) |
+| Outline | about 4.5:1 | 483.840 x 201.420 um, 2.402:1 (listed miss) | 662.256 x 152.820 um, 4.334:1 (bound 4.3 to 4.7) | as 1.3 | as 1.3 | as 1.3 (frozen) | 710.208 x 152.820 um, 4.647:1; slice 159.84 x 61.83 um |
+| Die area | 1.2: at most 9,180 and 97,500 um2; 1.3: 9,180 and 103,000 um2 | 9,153 and 97,455 um2 | 9,162 and 101,206 um2 | as 1.3 | as 1.3 | as 1.3 | 9,883 and 108,534 um2 (bounds 10,100 and 111,000) |
+| Channels between slices | at most 10 um | 2.59 um | 2.16 um | as 1.3 | as 1.3 | as 1.3 | 2.59 um |
+| Static IR drop | 0.75% slice, 2.25% top, 3% in all | 0.52%, 1.28% (VDD), 1.80% in all | 0.63%, 1.18%, 1.80% in all | 0.63%, 1.18%, 1.81% in all | 0.63%, 1.18%, 1.81% in all | 0.63%, 1.18%, 1.81% in all | 0.68%, 1.80%, 2.47% in all (bounds 1.0%, 2.0%, 3%) |
+| Power on the workload | 1.2: slice 19.3 mW, top 173.6 mW; 1.3 and 1.4: 19.8 and 178 mW | 18.87 mW, 169.96 mW with the slices | 18.47 mW, 167.39 mW with the slices | 18.74 mW, 169.48 mW with the slices | 19.28 mW, 173.80 mW with the slices | 19.28 mW, 173.81 mW with the slices | 23.99 mW, 216.44 mW with the slices at 800 ps (bounds 25.3 and 228 mW) |
+| Line and branch coverage | 90% each | top 99.8% and 98.8%, slice 100% and 97.1% | the same | the same | the same | the same | top 99.8% and 99.3%, slice 100% and 98.8% |
+| Mutants caught | 85% of all, 70% of control | top 28 of 30 and 17 of 20, slice 30 of 30 and 18 of 20 | the same | the same | slice 30 of 30 and 18 of 20 (survivor 92 listed) | the same as the ECO | top 28 of 30 and 17 of 20, slice 30 of 30 and 18 of 20 (the survivors of record 07 and 92) |
+| Scan flush | every chain | every chain | every chain | every chain, four-state passed | every chain | every chain at its new length | every chain, four-state passed |
+| Spare groups | about 26 in the slice and 22 in the spine, every cell within 30 and 40 um | none | none | 25 and 29, farthest cells 17.7 and 35.1 um | none moved or removed | 11 and 29 taken, 339 and 377 left (`revb/*_spares.txt`) | 26 and 30, farthest cells 18.5 and 34.2 um |
+| Metal-only change | no cell added, removed, moved or resized; untouched wiring kept | none | none | none | none | frozen check: 0 cells changed, 26 and 50 nets rerouted; wiring comparison PASS at both levels | none (a new mask set) |
 
 ## Status
+
+Release 1.5 (commit 6634934) adds the speed grade at 1.25 GHz (record 21). Its release run, `make -j 3
+release-grade released-layouts derivative-layouts SIGNOFF_RECORD=--record SIGNOFF_CORES=5` from an empty build
+folder in a fresh clone, signed off both levels: `exc_slice_1g25` and `exc_top_1g25` read SIGNOFF PASS, at 800 ps
+with +56.3 / +6.9 ps and +26.6 / +4.1 ps (setup / hold), 23.99 mW and 216.44 mW with the slices, and a drop of
+0.68% and 1.80% (2.47% of 3%). Every own check passed in the same run: four-state (RTL, synthesis, placement),
+the placed checks, flat timing in both modes at both corners (+9.5 ps setup, +3.9 ps hold), the clock report with
+the transfer's 19.1 and 23.3 ps, the scan flush of every chain, the drop sum, the SLVT share (0.7% and 7.5%) and
+1,573 hold buffers in the spine; `make handoff` wrote both levels. In that run two makes unpacked one Liberty file
+at once and the rebuild of the other designs stopped at its start (fixed in fe6d70d); the rebuild then ran alone
+on the same commit (`make released-layouts` and `make derivative-layouts` in a fresh clone, 658 s), and the
+released design's four databases equal release 1.2's sums and the derivative's six release 1.4's.
+`runs/release-1.5.sha256` holds the grade's final DEF and GDS sums. CI (`.ci/run`, now with the grade's bench at
+800 ps and its slice flow through placement) passed in 488 s on 6634934.
 
 Release 1.4 (commit 6c554ba) gives the derivative a base with spare cells, lays the element-gain ECO on it again,
 and adds revision B in the metal and via masks alone (record 20). Its release run, from an empty build folder in
@@ -180,7 +196,9 @@ unchanged, from a tree of its own in `build/strip/bench`.
 
 `build/` holds every result and is never committed. Make it a link to a folder outside the checkout if you like.
 
-The release run of 1.4 is `make -j 3 release-strip released-layouts SIGNOFF_RECORD=--record SIGNOFF_CORES=5`
+The release run of 1.5 is `make -j 3 release-grade released-layouts derivative-layouts SIGNOFF_RECORD=--record
+SIGNOFF_CORES=5` from an empty `build/`; its grade took 4,586 s (76 minutes), and the two rebuilds, run alone on
+the same commit after an unpacking race stopped them, 658 s. The release run of 1.4 is `make -j 3 release-strip released-layouts SIGNOFF_RECORD=--record SIGNOFF_CORES=5`
 from an empty `build/`, which took 6,079 s (101 minutes) on 15 cores and writes each derivative level's main figures into
 `runs/signoff.csv`; that of 1.3 was the same with `-j 2` and 7 cores a run (92 minutes), that of 1.2 was `make -j 2 signoff SIGNOFF_RECORD=--record` (about 74 minutes). Without
 `SIGNOFF_RECORD` each level's record check compares the run with that file instead. The
@@ -201,6 +219,7 @@ from an empty `build/`, and its record in `runs/` gives the figures.
 | 1.2 | 8e0435d | the slice at 319 rows by 106.272 um (52.12% placed) and the top at 483.840 x 201.420 um, the top's signal wire model from its long nets, setup repaired to 60 ps after the top's tree | `exc_slice` PASS, `exc_top` PASS, `exc_slice_eco` PASS, `exc_top_eco` OPEN (tool row); every own check passed (record 18) |
 | 1.3 | a0dbb62 | the derivative for the 4.5:1 strip: the history memory as two 256x64 halves behind their own clock gate, a slice of 229 rows by 148.176 um and a top of 662.256 x 152.820 um (4.334:1), 26 memories; the released design unchanged (DEF and GDS equal 1.2's) | `exc_slice_strip` PASS, `exc_top_strip` PASS, `exc_slice_strip_eco` PASS, `exc_top_strip_eco` OPEN (tool row); every own check passed (record 19) |
 | 1.4 | 6c554ba | the derivative's base with spare cells (25 groups in the slice, 29 in the spine), the element-gain ECO laid on it again, and revision B (`ID` 0x45584302, CAPS_LATE, FULL) in the metal and via masks alone on spares; the released design unchanged (DEF and GDS equal 1.2's) | `exc_slice_strip` PASS, `exc_top_strip` PASS, `exc_slice_strip_eco` PASS, `exc_top_strip_eco` OPEN (tool row), `exc_slice_strip_meco` PASS, `exc_top_strip_meco` PASS; every own check passed, with the spine's hold buffers (1,862) and the ECO's and revision B's flat setup (+23.5 and +22.8 ps against 1.3's +28.6) listed as misses (record 20) |
+| 1.5 | 6634934 | the speed grade at 1.25 GHz: the derivative with revision B's function synthesized whole and closed at 800 ps, a slice of 159.84 x 61.83 um and a top of 710.208 x 152.820 um (4.647:1), the top's synthesis at 50 ps more setup, setup repaired at placement, the scan ports' setup timed in shift, hold margins at the traced cause of 1.4's hold buffers; the released design and the derivative's six levels unchanged (DEF and GDS equal 1.2's and 1.4's) | `exc_slice_1g25` PASS, `exc_top_1g25` PASS; every own check passed (record 21) |
 
 Release 1.1 has the function, outlines, pins, pin order and memories of release 1.0, and the same testbench and
 workload, so both measure power alike. It differs in synthesis (clock gating), in the clock and scan stages of
