@@ -87,7 +87,8 @@ at once and the rebuild of the other designs stopped at its start (fixed in fe6d
 on the same commit (`make released-layouts` and `make derivative-layouts` in a fresh clone, 658 s), and the
 released design's four databases equal release 1.2's sums and the derivative's six release 1.4's.
 `runs/release-1.5.sha256` holds the grade's final DEF and GDS sums. CI (`.ci/run`, now with the grade's bench at
-800 ps and its slice flow through placement) passed in 488 s on 6634934.
+800 ps and its slice flow through placement) passed in 488 s on 6634934, and in 533 s on d090e04, which adds the
+unpacking fix and the release's documents, figures and sums.
 
 Release 1.4 (commit 6c554ba) gives the derivative a base with spare cells, lays the element-gain ECO on it again,
 and adds revision B in the metal and via masks alone (record 20). Its release run, from an empty build folder in
