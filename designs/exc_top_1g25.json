@@ -62,7 +62,7 @@
       "+case=cap_zero,table_access +block_id=45584302 +period_ns=0.8",
       "+case=strobe_split,strobe_lost +block_id=45584302 +period_ns=0.8",
       "+case=cap_backpressure,revb_bin_full +block_id=45584302 +period_ns=0.8",
-      "+case=reset_core,reset_axi,revb_caps_late +block_id=45584302 +period_ns=0.8",
+      "+case=reset_core,reset_strobe,reset_axi,revb_caps_late +block_id=45584302 +period_ns=0.8",
       "+case=revb_reset_xfer +block_id=45584302 +period_ns=0.8",
       "+case=eco_gain_values,eco_gain_saturated +block_id=45584302 +period_ns=0.8",
       "+case=eco_gain_writes,eco_gain_held +block_id=45584302 +period_ns=0.8",

@@ -62,7 +62,7 @@
       "+case=cap_zero,table_access",
       "+case=strobe_split,strobe_lost",
       "+case=cap_backpressure",
-      "+case=reset_core,reset_axi",
+      "+case=reset_core,reset_strobe,reset_axi",
       "+case=reset_xfer",
       "+case=eco_gain_values,eco_gain_saturated",
       "+case=eco_gain_writes,eco_gain_held",

@@ -62,7 +62,7 @@
       "+case=cap_zero,table_access",
       "+case=strobe_split",
       "+case=cap_backpressure",
-      "+case=reset_core",
+      "+case=reset_core,reset_strobe",
       "+case=reset_axi",
       "+case=errors,tie,cap_last_direction",
       "+case=reset_xfer",

@@ -43,6 +43,9 @@ WORD_GAIN = 0x140
 
 BIN_FULL = 1 << 8
 
+# Last edge of the clear after a core reset, counted from the first edge that samples rst_n high as edge 0
+CLEAR_LAST_EDGE = 272
+
 
 class UnknownContent(Exception):
     """A result would depend on a steering entry or holding register that holds no known value."""
@@ -388,6 +391,13 @@ class ExcModel:
         self.dominant = {}
         self.slot_count = (self.slot_count + 1) & MASK32
         return words
+
+    def strobe_after_reset(self, edge, late=False):
+        # A strobe right after reset(), sampled on this edge after the release of rst_n, or with edge None while
+        # rst_n is low. One of the reset or its clear starts no close and returns None.
+        if edge is None or edge <= CLEAR_LAST_EDGE:
+            return None
+        return self.strobe(late)
 
     def lose_strobe(self):
         # A strobe that arrives while another is held starts no close

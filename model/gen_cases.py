@@ -850,6 +850,82 @@ def case_reset_core():
     return prog
 
 
+# Edges that the strobe of each core reset is sampled on, counted from the first edge that samples rst_n high as
+# edge 0. The clear ends with edge 272. Before its repair the RTL hung on a strobe of edges 1 to 172 and ran a close
+# that every slice missed on edges 173 to 272, so both sides of each bound are taken.
+CLEAR_STROBE_EDGES = [0, 1, 2, 100, 172, 173, 200, 272, 273, 274]
+
+# Edges whose reset hands its first access to a read, and the read
+CLEAR_STROBE_FIRST = {2: "SLOT_COUNT", 172: "BIN", 272: "STATUS"}
+
+
+def case_reset_strobe():
+    rng = random.Random(116)
+    prog = p.Program("reset_strobe", "strobes during the clear after a core reset")
+    write_tables(prog)
+
+    def loaded(count=3):
+        return make_slot(rng, user_plan(rng, sorted(rng.sample(range(m.PRBS), count)), [1, 2], HOT))
+
+    def first_read(name):
+        if name == "SLOT_COUNT":
+            prog.read(m.SPINE_SLOT_COUNT)
+        elif name == "BIN":
+            read_bin(prog, m.SLICES - 1)
+        else:
+            read_status(prog)
+
+    def check_close():
+        prog.drain()
+        read_status(prog)
+        prog.read(m.SPINE_SLOT_COUNT)
+        for slice_index in range(m.SLICES):
+            read_bin(prog, slice_index)
+
+    def traffic():
+        slot = loaded(4)
+        target = hottest(prog.model, [slot])
+        budget, trace = budget_for(prog.model, [slot], target, 0, 0x4000)
+        prog.comment("direction %d reaches 0x4000 at the next close (factors %s)" % (target, trace))
+        prog.write_slice(target >> 4, m.WORD_BUDGET, budget)
+        send(prog, slot)
+        spaced_strobe(prog)
+        prog.drain()
+        read_direction(prog, target)
+        read_bin(prog, target >> 4)
+        prog.read(m.SPINE_SLOT_COUNT)
+
+    prog.comment("a slot before the first reset")
+    traffic()
+
+    for number, edge in enumerate(CLEAR_STROBE_EDGES):
+        low = 4 + number % 6
+        closes = edge > m.CLEAR_LAST_EDGE
+        prog.comment("core reset of %d cycles, strobe on edge %d after the release: %s"
+                     % (low, edge, "a close" if closes else "ignored"))
+
+        # Reset with a partial slot in the vector buffers, or during a close with its caps unsent
+        send(prog, loaded())
+        spaced_strobe(prog)
+        if number % 2 == 0:
+            prog.drain()
+            send(prog, loaded(2))
+        else:
+            prog.wait(200)
+
+        first = CLEAR_STROBE_FIRST.get(edge)
+        prog.clear_strobe(edge, low, first_access=first is not None)
+        if first:
+            first_read(first)
+        check_close()
+        traffic()
+
+    prog.drain()
+    read_counters(prog)
+    prog.end()
+    return prog
+
+
 def case_reset_axi():
     rng = random.Random(110)
     prog = p.Program("reset_axi", "AXI resets alone during traffic, then both resets together")
@@ -2358,6 +2434,7 @@ CASES = [
     case_strobe_split,
     case_cap_backpressure,
     case_reset_core,
+    case_reset_strobe,
     case_reset_axi,
     case_errors,
     case_reset_xfer,

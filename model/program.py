@@ -21,13 +21,14 @@ RESET_BOTH = 0x0C
 XFER_RESET = 0x0D
 READ_EITHER = 0x0E
 WRITE_READ = 0x0F
+CLEAR_STROBE = 0x10
 
 OP_NAMES = {
     END: "END", WRITE: "WRITE", READ: "READ", VECTOR: "VECTOR", STROBE: "STROBE",
     DRAIN: "DRAIN", CORE_RESET: "CORE_RESET", AXI_RESET: "AXI_RESET",
     VECTOR_RESET: "VECTOR_RESET", CAP_READY: "CAP_READY", WAIT: "WAIT",
     READY_WAIT: "READY_WAIT", RESET_BOTH: "RESET_BOTH", XFER_RESET: "XFER_RESET",
-    READ_EITHER: "READ_EITHER", WRITE_READ: "WRITE_READ",
+    READ_EITHER: "READ_EITHER", WRITE_READ: "WRITE_READ", CLEAR_STROBE: "CLEAR_STROBE",
 }
 
 # Resets of an XFER_RESET op
@@ -134,6 +135,7 @@ class Program:
         self.early_vectors = 0
         self.last_vector_least = None
         self.strobe_op = None
+        self.reset_strobe_op = None
         self.cap_ready_level = 1
         self.caps_slowdown = 1.0
         self.blocked_closes = 0
@@ -414,6 +416,8 @@ class Program:
         if after_strobe:
             if self.strobe_op != self.op_count or idle or self.vectors_since_strobe:
                 self._fail("vector taken after a strobe that is not the op right after it")
+            if self.reset_strobe_op == self.op_count:
+                self._fail("vector taken after the strobe of a CLEAR_STROBE, which the bench's reads follow")
             if self.last_vector_least is not None \
                     and self.strobes[-1]["least"] - self.last_vector_least < BUFFERS_FREE:
                 self._fail("vector right after a strobe that may find no free buffer")
@@ -454,11 +458,15 @@ class Program:
         late_bits = self._late_bits(late) if self.revb else 0
         self._emit(op_word(STROBE, late_bits | idle))
         self.op_count += 1
-        self.strobe_op = self.op_count
-        self.strobe_count += 1
         if late is True and self.model.caps_late is not True:
             self.late_settle = self.least + CLOSE_CYCLES
         words = self.model.strobe(late)
+        self._start_close(words, quiet, ties)
+        return words
+
+    def _start_close(self, words, quiet, ties=()):
+        self.strobe_op = self.op_count
+        self.strobe_count += 1
         self._check_ties(ties)
         self.caps.extend(words)
         self.closes_since_drain += 1
@@ -472,7 +480,6 @@ class Program:
         else:
             self.unsent += CAPS_CYCLES
             self.blocked_closes += 1
-        return words
 
     def _check_strobe_spacing(self):
         held = False
@@ -617,6 +624,28 @@ class Program:
         self.least += beats
         self._core_reset_timing(low)
         self.first_access = first_access
+
+    def clear_strobe(self, edge, low=8, first_access=False):
+        # A core reset, then a strobe sampled on this edge after the release; one on an edge of the clear is ignored
+        assert low >= 4 and 0 <= edge < 1 << 16
+        self._check_first_access()
+        self._emit(op_word(CLEAR_STROBE, int(first_access) << FIRST_ACCESS_BIT | edge << 16 | low))
+        self.op_count += 1
+        self._core_reset_timing(low)
+
+        # The op ends once its strobe has been sampled
+        self.time += edge + 1
+        self.least += edge + 1
+        quiet = self.cap_ready_level == 1 and self.caps_slowdown == 1.0
+        words = self.model.strobe_after_reset(edge)
+        if words is not None:
+            self._check_settled()
+            self._check_strobe_spacing()
+            self._start_close(words, quiet)
+            self.reset_strobe_op = self.op_count
+            self.clear_pending = False
+        self.first_access = first_access
+        return words
 
     def reset_both(self, core_low=4, axi_low=2, offset=0, first_access=False):
         assert core_low >= 4 and axi_low >= 2
@@ -797,6 +826,12 @@ def replay(prog_path, caps_path, eco=None, observed=None, design=None):
             caps.extend(words_of_close)
         elif opcode in (CORE_RESET, RESET_BOTH):
             model.reset()
+        elif opcode == CLEAR_STROBE:
+            model.reset()
+            words_of_close = model.strobe_after_reset((word >> 16) & 0xFFFF)
+            if words_of_close is not None:
+                observed.append(("STROBE", len(caps) // m.PRBS, tuple(words_of_close)))
+                caps.extend(words_of_close)
         elif opcode == END:
             ended = True
             break

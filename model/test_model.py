@@ -426,6 +426,114 @@ class FirstAccess(unittest.TestCase):
                     step(program)
 
 
+class StrobeDuringClear(unittest.TestCase):
+
+    def loaded_model(self):
+        # A slot with energy in it and one close behind it, so that the reset has something to drop
+        model = m.ExcModel()
+        flat_tables(model, 37)
+        send(model, 7, 1000, (1000, 0))
+        model.strobe()
+        send(model, 9, 1000, (1000, 0))
+        return model
+
+    def bins(self, model):
+        return [model.read(m.slice_address(index, m.WORD_BIN))[0] for index in range(m.SLICES)]
+
+    def test_strobe_of_the_reset_or_the_clear_is_ignored(self):
+        for edge in (None, 0, 1, 2, 100, 172, 173, 200, 272):
+            with self.subTest(edge=edge):
+                model = self.loaded_model()
+                model.reset()
+                self.assertIsNone(model.strobe_after_reset(edge))
+                self.assertEqual(model.read(m.SPINE_STATUS), (1, m.OKAY))
+                self.assertEqual(model.read(m.SPINE_SLOT_COUNT), (0, m.OKAY))
+                self.assertEqual(self.bins(model), [0] * m.SLICES)
+
+    def test_strobe_after_the_clear_closes_an_empty_slot(self):
+        for edge in (273, 274, 1000):
+            with self.subTest(edge=edge):
+                model = self.loaded_model()
+                model.reset()
+                words = model.strobe_after_reset(edge)
+                self.assertEqual(words, [m.cap_word(prb, 0, m.CAP_ONE) for prb in range(m.PRBS)])
+                self.assertEqual(model.read(m.SPINE_SLOT_COUNT), (1, m.OKAY))
+                self.assertEqual(self.bins(model), [1 << 16] * m.SLICES)
+                self.assertEqual(model.window_of(37), 0)
+
+    def test_slot_after_an_ignored_strobe(self):
+        # The next close counts from 0 and takes only the vectors sent after the clear
+        model = self.loaded_model()
+        model.reset()
+        model.strobe_after_reset(200)
+        send(model, 7, 1000, (1000, 0))
+        words = model.strobe()
+        self.assertEqual(words[7], 0x03A58000)
+        self.assertEqual(model.window_of(37), 596000)
+        self.assertEqual(model.read(m.SPINE_SLOT_COUNT), (1, m.OKAY))
+
+    def program(self, edges):
+        program = p.Program("selftest", "strobes during the clear")
+        program.wait(400)
+        program.strobe()
+        for edge in edges:
+            program.clear_strobe(edge, 5)
+            program.drain()
+            program.read(m.SPINE_SLOT_COUNT)
+            program.read(m.SPINE_STATUS)
+        program.end()
+        return program
+
+    def test_op_words_and_replay(self):
+        program = self.program([0, 272, 273])
+        words = [int(line, 16) for line in program.lines if int(line, 16) >> 120 == p.CLEAR_STROBE]
+        self.assertEqual(words, [p.op_word(p.CLEAR_STROBE, edge << 16 | 5) for edge in (0, 272, 273)])
+        self.assertEqual(program.strobe_count, 2)
+        self.assertEqual(len(program.caps), 2 * m.PRBS)
+        slot_counts = [int(line, 16) & m.MASK32 for line in program.lines
+                       if int(line, 16) >> 120 == p.READ and (int(line, 16) >> 32) & 0xFFFF == m.SPINE_SLOT_COUNT]
+        self.assertEqual(slot_counts, [0, 0, 1])
+        with tempfile.TemporaryDirectory() as directory:
+            self.assertEqual(p.replay(*program.save(directory)), [])
+
+    def test_replay_catches_a_close_in_the_clear(self):
+        # Moving the last strobe from edge 273 to edge 272 leaves its caps and its SLOT_COUNT without a close
+        program = self.program([273])
+        with tempfile.TemporaryDirectory() as directory:
+            prog_path, caps_path = program.save(directory)
+            with open(prog_path) as handle:
+                text = handle.read()
+            old = "%032x" % p.op_word(p.CLEAR_STROBE, 273 << 16 | 5)
+            new = "%032x" % p.op_word(p.CLEAR_STROBE, 272 << 16 | 5)
+            with open(prog_path, "w") as handle:
+                handle.write(text.replace(old, new))
+            errors = p.replay(prog_path, caps_path)
+        self.assertEqual(len(errors), 2)
+        self.assertIn("READ 0x0010", errors[0])
+        self.assertIn("cap stream differs", errors[1])
+
+    def test_first_access_and_timing_rules(self):
+        program = p.Program("selftest", "strobes during the clear")
+        program.wait(400)
+        program.clear_strobe(2, first_access=True)
+        with self.assertRaises(p.ProgramError):
+            program.wait(10)
+
+        # A strobe op right after an ignored strobe may still meet the clear
+        program = p.Program("selftest", "strobes during the clear")
+        program.wait(400)
+        program.clear_strobe(272)
+        with self.assertRaises(p.ProgramError):
+            program.strobe()
+
+        # The bench's own reads come between the strobe of the op and the next vector
+        program = p.Program("selftest", "strobes during the clear")
+        program.wait(400)
+        program.clear_strobe(273)
+        with self.assertRaises(p.ProgramError):
+            program.vector(p.Vector(3, 0, 1000, [(0, 0)] * m.PORTS), after_strobe=True)
+
+
 def gain_address(direction):
     return m.slice_address(direction >> 4, m.WORD_GAIN + (direction & 15))
 
@@ -918,7 +1026,7 @@ class CasesOnRevisionB(unittest.TestCase):
         # Revision B gives the ECO design's caps and reads in every case that it runs, and changes those of the cases
         # that it replaces by twins, in ID and BIN.FULL alone
         cases = [case for case in case_files(eco=False) + case_files(eco=True) if case[0] != "errors"]
-        self.assertEqual(len(cases), 22)
+        self.assertEqual(len(cases), 23)
         for name, prog_path, caps_path in cases:
             with self.subTest(case=name):
                 eco, eco_errors = self.observe(prog_path, caps_path, "eco")

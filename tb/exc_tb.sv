@@ -46,8 +46,9 @@ module exc_tb;
   localparam logic [7:0] OP_XFER_RESET = 8'h0D;
   localparam logic [7:0] OP_READ_EITHER = 8'h0E;
   localparam logic [7:0] OP_WRITE_READ = 8'h0F;
+  localparam logic [7:0] OP_CLEAR_STROBE = 8'h10;
 
-  // Set in CORE_RESET, AXI_RESET, VECTOR_RESET or RESET_BOTH, this bit hands the first access after the reset to
+  // Set in CORE_RESET, CLEAR_STROBE, AXI_RESET, VECTOR_RESET or RESET_BOTH, this bit hands the first access after the reset to
   // the program's next op, in place of the bench's own read of ID
   localparam int FIRST_ACCESS_BIT = 104;
 
@@ -725,8 +726,13 @@ module exc_tb;
       else if (cap_valid && $isunknown(cap_data)) report_error("cap_data is unknown while cap_valid is high");
     end
 
-    // Slot strobe
-    if (slot_strobe) begin
+    // Slot strobe. One that is sampled while rst_n is low, or on an edge of the clear, which ends with the
+    // CLEAR_CYCLES-th edge after the first edge that samples rst_n high, is ignored.
+    if (slot_strobe && (!rst_n || core_high_edges <= CLEAR_CYCLES + 1)) begin
+      $display("[%0d] strobe ignored, %0s", edge_now,
+               rst_n ? $sformatf("edge %0d after the release of rst_n", core_high_edges - 1) : "rst_n low");
+    end
+    else if (slot_strobe) begin
       if (strobe_count < MAX_STROBES) strobe_edge[strobe_count] = edge_now;
       strobe_count++;
       headers_since_strobe = 0;
@@ -984,6 +990,23 @@ module exc_tb;
     end
   end
 
+  // The strobe of CLEAR_STROBE, sampled on edge clear_strobe_edge after the release of rst_n (the first edge that
+  // samples rst_n high is edge 0). It has a process of its own for the same reason as the probe vector.
+  int clear_strobe_edge = -1;
+
+  initial begin
+    forever begin
+      @(posedge rst_n);
+      if (clear_strobe_edge >= 0) begin
+        repeat (clear_strobe_edge) next_cycle();
+        slot_strobe = 1'b1;
+        next_cycle();
+        slot_strobe = 1'b0;
+        clear_strobe_edge = -1;
+      end
+    end
+  end
+
   task automatic probe_read();
     axi_read(ADDRESS_ID, OKAY, block_id, 32'hFFFF_FFFF, "probe read of ID after reset");
   endtask
@@ -1127,6 +1150,7 @@ module exc_tb;
       OP_XFER_RESET: return "XFER_RESET";
       OP_READ_EITHER: return "READ_EITHER";
       OP_WRITE_READ: return "WRITE_READ";
+      OP_CLEAR_STROBE: return "CLEAR_STROBE";
       default: return "UNKNOWN";
     endcase
   endfunction
@@ -1289,6 +1313,17 @@ module exc_tb;
           $display("[%0d] core reset for %0d cycles%s", cycle, word[15:0], first_text(word));
           if (!word[FIRST_ACCESS_BIT]) lead_read();
           core_reset_pulse(int'(word[15:0]), first_access_word(word, pc + 1), used);
+          pc += 1 + used;
+        end
+
+        OP_CLEAR_STROBE: begin
+          if (word[15:0] < 16'd4) report_error($sformatf("CLEAR_STROBE of %0d cycles is below the minimum of 4", word[15:0]));
+          $display("[%0d] core reset for %0d cycles, a strobe on edge %0d after its release%s", cycle, word[15:0],
+                   word[31:16], first_text(word));
+          if (!word[FIRST_ACCESS_BIT]) lead_read();
+          clear_strobe_edge = int'(word[31:16]);
+          core_reset_pulse(int'(word[15:0]), first_access_word(word, pc + 1), used);
+          while (clear_strobe_edge >= 0) next_cycle();
           pc += 1 + used;
         end
 

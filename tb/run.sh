@@ -8,7 +8,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-cases_all="workload first_slot partial budget cap_zero table_access strobe_split cap_backpressure reset_core reset_axi errors reset_xfer tie strobe_lost cap_last_direction"
+cases_all="workload first_slot partial budget cap_zero table_access strobe_split cap_backpressure reset_core reset_strobe reset_axi errors reset_xfer tie strobe_lost cap_last_direction"
 run_verilator=1
 run_simulator=1
 eco=0
