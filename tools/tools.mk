@@ -277,3 +277,49 @@ $(REVB_TOP)/spare_synth/synth.v: $(REVB_TOP)/spare_synth/inputs.sha256 | $(CELL_
 	    slvt_price $(SYNTH_SLVT_PRICE) slvt_max $(SYNTH_SLVT_MAX) planned 14000 period "$(SYNTH_PERIOD)" $(SYNTH_GATES) gate_except "$(REVB_TOP_GATE_EXCEPT)" threads $(THREADS) \
 	    > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@cat $(@D)/summary.txt
+
+# Top synthesis of the clear-strobe repair (eco/repair.mk), from the copies that make repair-rtl writes
+# $(1): output folder, $(2): file lists, $(3): libraries, $(4): cells left out, $(5): registers that keep their
+# multiplexers, $(6): more options
+define repair_synth_command
+	@echo "synth: exc_top with the clear-strobe repair, log in $(1)/synth.log"
+	@rm -f $(1)/synth.v
+	@$(GATESYN) tools/synth.tcl top exc_top lists "$(2)" files $(SLICE_STUB) blackbox exc_slice \
+	    sdc $(TOP_CONSTRAINTS).func.sdc out $(1) resets "rst_n axi_aresetn" \
+	    libs "$(3)" macros "$(TOP_MACRO_LIBS)" dont_use "$(4)" \
+	    slvt_price $(SYNTH_SLVT_PRICE) slvt_max $(SYNTH_SLVT_MAX) planned 14000 period "$(SYNTH_PERIOD)" $(SYNTH_GATES) \
+	    $(if $(5),gate_except "$(5)") threads $(THREADS) $(6) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+	@cat $(1)/summary.txt
+endef
+
+REPAIR_SYNTH_MARGIN = $(if $(SYNTH_TOP_SETUP_MARGIN),setup_margin $(SYNTH_TOP_SETUP_MARGIN))
+repair_synth_stamp = $(call content_stamp,tools/synth.tcl /opt/signoff/sdc.tcl $(TOP_CONSTRAINTS).func.sdc $(1) \
+    $(foreach list,$(1),$(call file_list,$(list))) $(SLICE_STUB),$(SYNTH_SETTINGS) | $(2)$(if $(SYNTH_TOP_SETUP_MARGIN), | $(SYNTH_TOP_SETUP_MARGIN)))
+
+.PHONY: repair-synth
+
+# The design's top, on every cell and on the spares' masters
+$(REPAIR_TOP)/synth/inputs.sha256: $(REPAIR_TOP_LISTS) $(SLICE_STUB) FORCE
+	$(call repair_synth_stamp,$(REPAIR_TOP_LISTS),)
+
+$(REPAIR_TOP)/synth/synth.v: $(REPAIR_TOP)/synth/inputs.sha256 | $(CELL_LIBS) $(TOP_MACRO_LIBS)
+	$(call repair_synth_command,$(@D),$(REPAIR_TOP_LISTS),$(CELL_LIBS),$(SYNTH_DONT_USE),,$(REPAIR_SYNTH_MARGIN))
+
+$(REPAIR_TOP)/spare_synth/inputs.sha256: $(REPAIR_TOP_LISTS) $(SLICE_STUB) FORCE
+	$(call repair_synth_stamp,$(REPAIR_TOP_LISTS),$(REVB_SPARE_CELLS))
+
+$(REPAIR_TOP)/spare_synth/synth.v: $(REPAIR_TOP)/spare_synth/inputs.sha256 | $(CELL_LIBS) $(TOP_MACRO_LIBS)
+	$(call repair_synth_command,$(@D),$(REPAIR_TOP_LISTS),$(REVB_SPARE_LIBS),$(revb_spare_dont_use),,$(REPAIR_SYNTH_MARGIN))
+
+# Revision B's top, whose new registers keep their multiplexers as in its own synthesis
+$(REPAIR_MECO_TOP)/synth/inputs.sha256: $(REPAIR_REVB_TOP_LISTS) $(SLICE_STUB) FORCE
+	$(call repair_synth_stamp,$(REPAIR_REVB_TOP_LISTS),$(REVB_TOP_GATE_EXCEPT))
+
+$(REPAIR_MECO_TOP)/synth/synth.v: $(REPAIR_MECO_TOP)/synth/inputs.sha256 | $(CELL_LIBS) $(TOP_MACRO_LIBS)
+	$(call repair_synth_command,$(@D),$(REPAIR_REVB_TOP_LISTS),$(CELL_LIBS),$(SYNTH_DONT_USE),$(REVB_TOP_GATE_EXCEPT),)
+
+$(REPAIR_MECO_TOP)/spare_synth/inputs.sha256: $(REPAIR_REVB_TOP_LISTS) $(SLICE_STUB) FORCE
+	$(call repair_synth_stamp,$(REPAIR_REVB_TOP_LISTS),$(REVB_TOP_GATE_EXCEPT) | $(REVB_SPARE_CELLS))
+
+$(REPAIR_MECO_TOP)/spare_synth/synth.v: $(REPAIR_MECO_TOP)/spare_synth/inputs.sha256 | $(CELL_LIBS) $(TOP_MACRO_LIBS)
+	$(call repair_synth_command,$(@D),$(REPAIR_REVB_TOP_LISTS),$(REVB_SPARE_LIBS),$(revb_spare_dont_use),$(REVB_TOP_GATE_EXCEPT),)
