@@ -7,6 +7,7 @@ SHELL := /bin/bash
 VARIANT ?=
 include strip/variant.mk
 include revb/paths.mk
+include eco/repair_paths.mk
 
 include tools/tools.mk
 include flow/flow.mk
@@ -14,6 +15,7 @@ include scripts/checks.mk
 include eco/eco.mk
 include strip/strip.mk
 include revb/revb.mk
+include eco/repair.mk
 include grade/grade.mk
 include scripts/period_timing.mk
 include scripts/sim/fourstate_revb.mk
@@ -60,20 +62,20 @@ bench-eco: $(BENCH_DEPS)
 
 # Revision B is the derivative's alone, and its copy is built the same way with or without VARIANT
 .PHONY: bench-revb
-bench-revb:
-	tb/run.sh --revb
+bench-revb: bench-tree
+	$(B)/repair/bench/tb/run.sh --revb
 
 # Function checks of the sign-off command: design, bench and mutants
 # Each run gets its own folder, because a run empties the folder that it writes.
 
-function-top:
+function-top: repair-rtl
 	$(SIGNOFF) run signoff/exc_top$(SUFFIX).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/function_top
 
 function-slice:
 	$(SIGNOFF) run signoff/exc_slice$(SUFFIX).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/function_slice
 
 # The ECO design's bench at the top, which runs the ECO slice in all eight positions
-function-eco: eco-rtl
+function-eco: repair-rtl
 	$(SIGNOFF) run signoff/exc_top$(SUFFIX)_eco.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI_OUT)/function_top_eco
 
 # Early sign-off of both levels on their placed DEF
@@ -81,7 +83,7 @@ function-eco: eco-rtl
 early-slice: $(SLICE_PLACE)/3_place.odb
 	$(SIGNOFF) run signoff/exc_slice$(SUFFIX).toml --early $(SLICE_PLACE)/3_place.def -j $(SIGNOFF_CORES) --out $(CI_OUT)/early_slice
 
-early-top: $(TOP_PLACE)/3_place.odb
+early-top: $(TOP_PLACE)/3_place.odb repair-rtl
 	$(SIGNOFF) run signoff/exc_top$(SUFFIX).toml --early $(TOP_PLACE)/3_place.def -j $(SIGNOFF_CORES) --out $(CI_OUT)/early_top
 
 # Flow of the main partition through placement, its checks and its equivalence
@@ -134,9 +136,9 @@ signoff-slice: slice-gds slice-views
 	sha256sum $(SLICE_FINAL)/exc_slice.def > $(B)/checks/exc_slice.def.sha256
 	-$(SIGNOFF) run signoff/exc_slice$(SUFFIX).toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 
-signoff-top: top-gds | signoff-slice
+signoff-top: repair-top | signoff-slice
 	@mkdir -p $(B)/checks
-	sha256sum $(TOP_FINAL)/exc_top.def > $(B)/checks/exc_top.def.sha256
+	sha256sum $(REPAIR_TOP)/final/exc_top.def > $(B)/checks/exc_top.def.sha256
 	-$(SIGNOFF) run signoff/exc_top$(SUFFIX).toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 
 # The ECO databases start from the frozen ones, and the ECO top's check of levels reads the ECO slice's report
@@ -145,9 +147,9 @@ signoff-slice-eco: eco-slice | signoff-slice
 	sha256sum $(ECO_SLICE_FINAL)/exc_slice.def > $(B)/checks/exc_slice_eco.def.sha256
 	-$(SIGNOFF) run signoff/exc_slice$(SUFFIX)_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 
-signoff-top-eco: eco-top | signoff-slice-eco signoff-top
+signoff-top-eco: repair-eco-top | signoff-slice-eco signoff-top
 	@mkdir -p $(B)/checks
-	sha256sum $(ECO_TOP_FINAL)/exc_top.def > $(B)/checks/exc_top_eco.def.sha256
+	sha256sum $(REPAIR_ECO_TOP)/final/exc_top.def > $(B)/checks/exc_top_eco.def.sha256
 	-$(SIGNOFF) run signoff/exc_top$(SUFFIX)_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 
 # Revision B starts from the ECO databases. Its slice's run needs no other run; its top's check of levels reads
@@ -157,9 +159,9 @@ signoff-slice-meco: revb-slice $(REVB_SLICE)/synth/synth.v | signoff-slice
 	sha256sum $(REVB_SLICE_FINAL)/exc_slice.def > $(B)/checks/exc_slice_meco.def.sha256
 	-$(SIGNOFF) run signoff/exc_slice$(SUFFIX)_meco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 
-signoff-top-meco: revb-top $(REVB_TOP)/synth/synth.v | signoff-slice-meco
+signoff-top-meco: repair-meco-top | signoff-slice-meco
 	@mkdir -p $(B)/checks
-	sha256sum $(REVB_TOP_FINAL)/exc_top.def > $(B)/checks/exc_top_meco.def.sha256
+	sha256sum $(REPAIR_MECO_TOP)/final/exc_top.def > $(B)/checks/exc_top_meco.def.sha256
 	-$(SIGNOFF) run signoff/exc_top$(SUFFIX)_meco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 
 # The release of the derivative: its four levels signed off, with their own checks and hand-off, and the released
@@ -198,34 +200,37 @@ released-layouts: layout eco-slice eco-top
 	    || { echo "FAIL the released design's databases differ from release 1.2's"; exit 1; }
 	@echo "PASS the released design's four databases equal release 1.2's DEF and GDS"
 
+# The top's levels are those of the clear-strobe repair: its RTL, its synthesis and its final netlist
 fourstate:
-	BUILD_ROOT=$(B) DESIGN_JSON=$(TOP_DESIGN_JSON) SIM_OUT=$(B)/sim scripts/sim/fourstate.sh rtl synth place
+	BUILD_ROOT=$(B) DESIGN_JSON=$(TOP_DESIGN_JSON) SIM_OUT=$(B)/sim FOURSTATE_TOP_SYNTH=$(REPAIR_TOP)/synth/synth.v \
+	    FOURSTATE_TOP_FINAL=$(REPAIR_TOP)/final/exc_top.v scripts/sim/fourstate.sh rtl synth place final
 
-scan-shift: $(SLICE_FINAL)/exc_slice.def $(TOP_FINAL)/exc_top.def
-	SIM_OUT=$(B)/sim SCAN_SLICE_NETLIST=$(SLICE_FINAL)/exc_slice.v SCAN_TOP_NETLIST=$(TOP_FINAL)/exc_top.v scripts/sim/scan_shift.sh slice top
+scan-shift: $(SLICE_FINAL)/exc_slice.def $(REPAIR_TOP)/final/exc_top.def
+	SIM_OUT=$(B)/sim SCAN_SLICE_NETLIST=$(SLICE_FINAL)/exc_slice.v SCAN_TOP_NETLIST=$(REPAIR_TOP)/final/exc_top.v \
+	    scripts/sim/scan_shift.sh slice top
 
-own-checks: layout fourstate scan-shift check-placed measure flat-timing clock-report cell-classes clock-spread vt-share
+own-checks: layout repair-top fourstate scan-shift check-placed measure flat-timing clock-report cell-classes clock-spread vt-share
 	$(MAKE) drop-sum
 
 # The same checks on the ECO databases, with the ECO slice in all eight positions of the top
-ECO_CHECKS := CHECKS=$(B)/checks_eco CHECK_SLICE_FINAL=$(ECO_SLICE_FINAL) CHECK_TOP_FINAL=$(ECO_TOP_FINAL) \
+ECO_CHECKS := CHECKS=$(B)/checks_eco CHECK_SLICE_FINAL=$(ECO_SLICE_FINAL) CHECK_TOP_FINAL=$(REPAIR_ECO_TOP)/final \
     CHECK_SLICE_VIEWS=$(ECO_SLICE_VIEWS)
 
-own-checks-eco: eco-slice eco-top eco-top-unchanged
+own-checks-eco: eco-slice repair-eco-top
 	$(MAKE) flat-timing clock-report $(ECO_CHECKS)
-	SIM_OUT=$(B)/sim_eco SCAN_SLICE_NETLIST=$(ECO_SLICE_FINAL)/exc_slice.v SCAN_TOP_NETLIST=$(ECO_TOP_FINAL)/exc_top.v \
+	SIM_OUT=$(B)/sim_eco SCAN_SLICE_NETLIST=$(ECO_SLICE_FINAL)/exc_slice.v SCAN_TOP_NETLIST=$(REPAIR_ECO_TOP)/final/exc_top.v \
 	    scripts/sim/scan_shift.sh slice top
 	$(MAKE) drop-sum $(ECO_CHECKS) DROP_ARGS="--slice-report build/signoff/exc_slice$(SUFFIX)_eco/report.json \
 	    --top-report build/signoff/exc_top$(SUFFIX)_eco/report.json --slice-stamp $(B)/checks/exc_slice_eco.def.sha256 \
 	    --top-stamp $(B)/checks/exc_top_eco.def.sha256 $(DROP_LIMITS)"
 
 # The same checks on revision B's databases, with the revision B slice in all eight positions of the top
-MECO_CHECKS := CHECKS=$(B)/checks_meco CHECK_SLICE_FINAL=$(REVB_SLICE_FINAL) CHECK_TOP_FINAL=$(REVB_TOP_FINAL) \
+MECO_CHECKS := CHECKS=$(B)/checks_meco CHECK_SLICE_FINAL=$(REVB_SLICE_FINAL) CHECK_TOP_FINAL=$(REPAIR_MECO_TOP)/final \
     CHECK_SLICE_VIEWS=$(REVB_SLICE_VIEWS)
 
-own-checks-meco: revb
+own-checks-meco: revb repair-meco-top
 	$(MAKE) flat-timing clock-report $(MECO_CHECKS)
-	SIM_OUT=$(B)/sim_meco SCAN_SLICE_NETLIST=$(REVB_SLICE_FINAL)/exc_slice.v SCAN_TOP_NETLIST=$(REVB_TOP_FINAL)/exc_top.v \
+	SIM_OUT=$(B)/sim_meco SCAN_SLICE_NETLIST=$(REVB_SLICE_FINAL)/exc_slice.v SCAN_TOP_NETLIST=$(REPAIR_MECO_TOP)/final/exc_top.v \
 	    scripts/sim/scan_shift.sh slice top
 	$(MAKE) drop-sum $(MECO_CHECKS) DROP_ARGS="--slice-report build/signoff/exc_slice$(SUFFIX)_meco/report.json \
 	    --top-report build/signoff/exc_top$(SUFFIX)_meco/report.json --slice-stamp $(B)/checks/exc_slice_meco.def.sha256 \
@@ -261,7 +266,8 @@ signoff: signoff-top signoff-top-eco $(if $(VARIANT),signoff-top-meco)
 	$(signoff_verdicts)
 endif
 
-# Hand-off views of the frozen and the ECO database of both levels, one folder each with a manifest of hashes
+# Hand-off views of the frozen and the ECO database of both levels, the tops with the clear-strobe repair, one
+# folder each with a manifest of hashes
 HANDOFF ?= build/handoff
 HANDOFF_COMMIT = $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)
 
@@ -279,17 +285,17 @@ endef
 # The speed grade hands off its two levels
 .PHONY: handoff
 ifeq ($(VARIANT),1g25)
-handoff: slice-gds slice-views top-gds
+handoff: slice-gds slice-views repair-top
 	$(call handoff_views,exc_slice$(SUFFIX),$(SLICE_FINAL),exc_slice,$(SLICE_VIEWS),$(SLICE_CONSTRAINTS))
-	$(call handoff_views,exc_top$(SUFFIX),$(TOP_FINAL),exc_top,,$(TOP_CONSTRAINTS))
+	$(call handoff_views,exc_top$(SUFFIX),$(REPAIR_TOP)/final,exc_top,,$(TOP_CONSTRAINTS))
 else
-handoff: slice-gds slice-views top-gds eco-slice eco-top $(if $(VARIANT),revb)
+handoff: slice-gds slice-views eco-slice repair $(if $(VARIANT),revb)
 	$(call handoff_views,exc_slice$(SUFFIX),$(SLICE_FINAL),exc_slice,$(SLICE_VIEWS),$(SLICE_CONSTRAINTS))
-	$(call handoff_views,exc_top$(SUFFIX),$(TOP_FINAL),exc_top,,$(TOP_CONSTRAINTS))
+	$(call handoff_views,exc_top$(SUFFIX),$(REPAIR_TOP)/final,exc_top,,$(TOP_CONSTRAINTS))
 	$(call handoff_views,exc_slice$(SUFFIX)_eco,$(ECO_SLICE_FINAL),exc_slice,$(ECO_SLICE_VIEWS),$(SLICE_CONSTRAINTS))
-	$(call handoff_views,exc_top$(SUFFIX)_eco,$(ECO_TOP_FINAL),exc_top,,constraints/exc_top)
+	$(call handoff_views,exc_top$(SUFFIX)_eco,$(REPAIR_ECO_TOP)/final,exc_top,,constraints/exc_top)
 	$(if $(VARIANT),$(call handoff_views,exc_slice$(SUFFIX)_meco,$(REVB_SLICE_FINAL),exc_slice,$(REVB_SLICE_VIEWS),$(SLICE_CONSTRAINTS)))
-	$(if $(VARIANT),$(call handoff_views,exc_top$(SUFFIX)_meco,$(REVB_TOP_FINAL),exc_top,,constraints/exc_top))
+	$(if $(VARIANT),$(call handoff_views,exc_top$(SUFFIX)_meco,$(REPAIR_MECO_TOP)/final,exc_top,,constraints/exc_top))
 endif
 
 # Picture of the routed ECO slice with the ECO's own cells marked: the new logic, clock buffers and ties, the gain

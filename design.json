@@ -1,23 +1,23 @@
 {
   "top": "exc_top",
   "files": [
-    "rtl/exc_clock_gate.sv",
-    "rtl/exc_steer_ram.sv",
-    "rtl/exc_history_ram.sv",
-    "rtl/exc_mac_lanes.sv",
-    "rtl/exc_energy.sv",
-    "rtl/exc_history.sv",
-    "rtl/exc_slice_regs.sv",
-    "rtl/exc_slice.sv",
-    "rtl/exc_pipe_stage.sv",
-    "rtl/exc_cap_ram.sv",
-    "rtl/exc_argmax_stage.sv",
-    "rtl/exc_ingest.sv",
-    "rtl/exc_sequencer.sv",
-    "rtl/exc_cap_control.sv",
-    "rtl/exc_axi_slave.sv",
-    "rtl/exc_reg_master.sv",
-    "rtl/exc_top.sv"
+    "build/repair/rtl/exc_clock_gate.sv",
+    "build/repair/rtl/exc_steer_ram.sv",
+    "build/repair/rtl/exc_history_ram.sv",
+    "build/repair/rtl/exc_mac_lanes.sv",
+    "build/repair/rtl/exc_energy.sv",
+    "build/repair/rtl/exc_history.sv",
+    "build/repair/rtl/exc_slice_regs.sv",
+    "build/repair/rtl/exc_slice.sv",
+    "build/repair/rtl/exc_pipe_stage.sv",
+    "build/repair/rtl/exc_cap_ram.sv",
+    "build/repair/rtl/exc_argmax_stage.sv",
+    "build/repair/rtl/exc_ingest.sv",
+    "build/repair/rtl/exc_sequencer.sv",
+    "build/repair/rtl/exc_cap_control.sv",
+    "build/repair/rtl/exc_axi_slave.sv",
+    "build/repair/rtl/exc_reg_master.sv",
+    "build/repair/rtl/exc_top.sv"
   ],
   "inc": [],
   "clocks": [

@@ -1,24 +1,24 @@
 {
   "top": "exc_top",
   "files": [
-    "build/1g25/rtl/exc_clock_gate.sv",
-    "build/1g25/rtl/exc_steer_ram.sv",
-    "build/1g25/rtl/exc_history_ram.sv",
-    "build/1g25/rtl/exc_mac_lanes.sv",
-    "build/1g25/rtl/exc_energy.sv",
-    "build/1g25/rtl/exc_gain.sv",
-    "build/1g25/rtl/exc_history.sv",
-    "build/1g25/rtl/exc_slice_regs.sv",
-    "build/1g25/rtl/exc_slice.sv",
-    "build/1g25/rtl/exc_pipe_stage.sv",
-    "build/1g25/rtl/exc_cap_ram.sv",
-    "build/1g25/rtl/exc_argmax_stage.sv",
-    "build/1g25/rtl/exc_ingest.sv",
-    "build/1g25/rtl/exc_sequencer.sv",
-    "build/1g25/rtl/exc_cap_control.sv",
-    "build/1g25/rtl/exc_axi_slave.sv",
-    "build/1g25/rtl/exc_reg_master.sv",
-    "build/1g25/rtl/exc_top.sv"
+    "build/1g25/repair/rtl/exc_clock_gate.sv",
+    "build/1g25/repair/rtl/exc_steer_ram.sv",
+    "build/1g25/repair/rtl/exc_history_ram.sv",
+    "build/1g25/repair/rtl/exc_mac_lanes.sv",
+    "build/1g25/repair/rtl/exc_energy.sv",
+    "build/1g25/repair/rtl/exc_gain.sv",
+    "build/1g25/repair/rtl/exc_history.sv",
+    "build/1g25/repair/rtl/exc_slice_regs.sv",
+    "build/1g25/repair/rtl/exc_slice.sv",
+    "build/1g25/repair/rtl/exc_pipe_stage.sv",
+    "build/1g25/repair/rtl/exc_cap_ram.sv",
+    "build/1g25/repair/rtl/exc_argmax_stage.sv",
+    "build/1g25/repair/rtl/exc_ingest.sv",
+    "build/1g25/repair/rtl/exc_sequencer.sv",
+    "build/1g25/repair/rtl/exc_cap_control.sv",
+    "build/1g25/repair/rtl/exc_axi_slave.sv",
+    "build/1g25/repair/rtl/exc_reg_master.sv",
+    "build/1g25/repair/rtl/exc_top.sv"
   ],
   "inc": [],
   "clocks": [

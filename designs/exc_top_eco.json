@@ -1,24 +1,24 @@
 {
   "top": "exc_top",
   "files": [
-    "build/eco/rtl/exc_clock_gate.sv",
-    "build/eco/rtl/exc_steer_ram.sv",
-    "build/eco/rtl/exc_history_ram.sv",
-    "build/eco/rtl/exc_mac_lanes.sv",
-    "build/eco/rtl/exc_energy.sv",
-    "build/eco/rtl/exc_gain.sv",
-    "build/eco/rtl/exc_history.sv",
-    "build/eco/rtl/exc_slice_regs.sv",
-    "build/eco/rtl/exc_slice.sv",
-    "build/eco/rtl/exc_pipe_stage.sv",
-    "build/eco/rtl/exc_cap_ram.sv",
-    "build/eco/rtl/exc_argmax_stage.sv",
-    "build/eco/rtl/exc_ingest.sv",
-    "build/eco/rtl/exc_sequencer.sv",
-    "build/eco/rtl/exc_cap_control.sv",
-    "build/eco/rtl/exc_axi_slave.sv",
-    "build/eco/rtl/exc_reg_master.sv",
-    "build/eco/rtl/exc_top.sv"
+    "build/repair/eco_rtl/exc_clock_gate.sv",
+    "build/repair/eco_rtl/exc_steer_ram.sv",
+    "build/repair/eco_rtl/exc_history_ram.sv",
+    "build/repair/eco_rtl/exc_mac_lanes.sv",
+    "build/repair/eco_rtl/exc_energy.sv",
+    "build/repair/eco_rtl/exc_gain.sv",
+    "build/repair/eco_rtl/exc_history.sv",
+    "build/repair/eco_rtl/exc_slice_regs.sv",
+    "build/repair/eco_rtl/exc_slice.sv",
+    "build/repair/eco_rtl/exc_pipe_stage.sv",
+    "build/repair/eco_rtl/exc_cap_ram.sv",
+    "build/repair/eco_rtl/exc_argmax_stage.sv",
+    "build/repair/eco_rtl/exc_ingest.sv",
+    "build/repair/eco_rtl/exc_sequencer.sv",
+    "build/repair/eco_rtl/exc_cap_control.sv",
+    "build/repair/eco_rtl/exc_axi_slave.sv",
+    "build/repair/eco_rtl/exc_reg_master.sv",
+    "build/repair/eco_rtl/exc_top.sv"
   ],
   "inc": [],
   "clocks": [

@@ -1,23 +1,23 @@
 {
   "top": "exc_top",
   "files": [
-    "build/strip/rtl/exc_clock_gate.sv",
-    "build/strip/rtl/exc_steer_ram.sv",
-    "build/strip/rtl/exc_history_ram.sv",
-    "build/strip/rtl/exc_mac_lanes.sv",
-    "build/strip/rtl/exc_energy.sv",
-    "build/strip/rtl/exc_history.sv",
-    "build/strip/rtl/exc_slice_regs.sv",
-    "build/strip/rtl/exc_slice.sv",
-    "build/strip/rtl/exc_pipe_stage.sv",
-    "build/strip/rtl/exc_cap_ram.sv",
-    "build/strip/rtl/exc_argmax_stage.sv",
-    "build/strip/rtl/exc_ingest.sv",
-    "build/strip/rtl/exc_sequencer.sv",
-    "build/strip/rtl/exc_cap_control.sv",
-    "build/strip/rtl/exc_axi_slave.sv",
-    "build/strip/rtl/exc_reg_master.sv",
-    "build/strip/rtl/exc_top.sv"
+    "build/strip/repair/rtl/exc_clock_gate.sv",
+    "build/strip/repair/rtl/exc_steer_ram.sv",
+    "build/strip/repair/rtl/exc_history_ram.sv",
+    "build/strip/repair/rtl/exc_mac_lanes.sv",
+    "build/strip/repair/rtl/exc_energy.sv",
+    "build/strip/repair/rtl/exc_history.sv",
+    "build/strip/repair/rtl/exc_slice_regs.sv",
+    "build/strip/repair/rtl/exc_slice.sv",
+    "build/strip/repair/rtl/exc_pipe_stage.sv",
+    "build/strip/repair/rtl/exc_cap_ram.sv",
+    "build/strip/repair/rtl/exc_argmax_stage.sv",
+    "build/strip/repair/rtl/exc_ingest.sv",
+    "build/strip/repair/rtl/exc_sequencer.sv",
+    "build/strip/repair/rtl/exc_cap_control.sv",
+    "build/strip/repair/rtl/exc_axi_slave.sv",
+    "build/strip/repair/rtl/exc_reg_master.sv",
+    "build/strip/repair/rtl/exc_top.sv"
   ],
   "inc": [],
   "clocks": [

@@ -1,24 +1,24 @@
 {
   "top": "exc_top",
   "files": [
-    "build/strip/revb/rtl/exc_clock_gate.sv",
-    "build/strip/revb/rtl/exc_steer_ram.sv",
-    "build/strip/revb/rtl/exc_history_ram.sv",
-    "build/strip/revb/rtl/exc_mac_lanes.sv",
-    "build/strip/revb/rtl/exc_energy.sv",
-    "build/strip/revb/rtl/exc_gain.sv",
-    "build/strip/revb/rtl/exc_history.sv",
-    "build/strip/revb/rtl/exc_slice_regs.sv",
-    "build/strip/revb/rtl/exc_slice.sv",
-    "build/strip/revb/rtl/exc_pipe_stage.sv",
-    "build/strip/revb/rtl/exc_cap_ram.sv",
-    "build/strip/revb/rtl/exc_argmax_stage.sv",
-    "build/strip/revb/rtl/exc_ingest.sv",
-    "build/strip/revb/rtl/exc_sequencer.sv",
-    "build/strip/revb/rtl/exc_cap_control.sv",
-    "build/strip/revb/rtl/exc_axi_slave.sv",
-    "build/strip/revb/rtl/exc_reg_master.sv",
-    "build/strip/revb/rtl/exc_top.sv"
+    "build/strip/repair/revb_rtl/exc_clock_gate.sv",
+    "build/strip/repair/revb_rtl/exc_steer_ram.sv",
+    "build/strip/repair/revb_rtl/exc_history_ram.sv",
+    "build/strip/repair/revb_rtl/exc_mac_lanes.sv",
+    "build/strip/repair/revb_rtl/exc_energy.sv",
+    "build/strip/repair/revb_rtl/exc_gain.sv",
+    "build/strip/repair/revb_rtl/exc_history.sv",
+    "build/strip/repair/revb_rtl/exc_slice_regs.sv",
+    "build/strip/repair/revb_rtl/exc_slice.sv",
+    "build/strip/repair/revb_rtl/exc_pipe_stage.sv",
+    "build/strip/repair/revb_rtl/exc_cap_ram.sv",
+    "build/strip/repair/revb_rtl/exc_argmax_stage.sv",
+    "build/strip/repair/revb_rtl/exc_ingest.sv",
+    "build/strip/repair/revb_rtl/exc_sequencer.sv",
+    "build/strip/repair/revb_rtl/exc_cap_control.sv",
+    "build/strip/repair/revb_rtl/exc_axi_slave.sv",
+    "build/strip/repair/revb_rtl/exc_reg_master.sv",
+    "build/strip/repair/revb_rtl/exc_top.sv"
   ],
   "inc": [],
   "clocks": [

@@ -19,7 +19,7 @@ $(SLICE_SYNTH)/inputs.sha256 $(TOP_SYNTH)/inputs.sha256 $(SLICE_STUB).sha256: $(
 
 # The locked bench at 800 ps: the sign-off command runs it on the grade's RTL with revision B's design option,
 # every case at +period_ns=0.8 (designs/exc_top_1g25.json)
-function-bench: grade-rtl
+function-bench: grade-rtl repair-rtl
 	$(SIGNOFF) run signoff/exc_top$(SUFFIX).toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI_OUT)/bench_top
 
 endif

@@ -589,7 +589,11 @@ def hold_buffers(document, chosen, places, free, timing):
                 raise SystemExit(f"map_spares: no free {HOLD_BUFFER} is left to pad the hold of {change['inst']}")
             here = places[chosen[reader]]
             spare = min(spares, key=lambda name: (distance(places[name], here), name))
-            name = f"hold_buffer_{len(added) + 1}"
+            # A start layout that an earlier change padded holds nets of these names already
+            number = len(added) + 1
+            while f"hold_buffer_{number}_y" in nets_of_document:
+                number += 1
+            name = f"hold_buffer_{number}"
             output = f"{name}_y"
             buffer = {"name": name, "master": HOLD_BUFFER, "pins": {"A": entry, "Y": output}}
             for pin, net in cells[reader]["pins"].items():

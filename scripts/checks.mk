@@ -4,10 +4,10 @@ CHECKS ?= $(B)/checks
 CHECK_THREADS ?= 4
 CHECK_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 
-# Final layouts of both levels. The checks read them as they stand and build none of them, so run the
-# layout targets first.
+# Final layouts of both levels, the top's with the clear-strobe repair. The checks read them as they stand and
+# build none of them, so run the layout targets first.
 CHECK_SLICE_FINAL ?= $(B)/exc_slice/final
-CHECK_TOP_FINAL ?= $(B)/exc_top/final
+CHECK_TOP_FINAL ?= $(REPAIR_TOP)/final
 CHECK_SLICE_VIEWS ?= $(B)/exc_slice/views
 
 # Design review R10 bounds the skew between the registers of the clk and axi_aclk transfer

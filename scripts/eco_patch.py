@@ -1473,9 +1473,37 @@ def load_designs(options):
     frozen_netlist = parse_verilog(options.frozen, masters)
     eco_netlist = parse_verilog(options.eco, masters)
 
+    # A register that an earlier metal-only change put on a spare flip-flop takes its register's name
+    options.aliases = {}
+    for entry in options.alias:
+        frozen_name, _, eco_name = entry.partition("=")
+        if frozen_name not in frozen_netlist.cells or not eco_name or eco_name in frozen_netlist.cells:
+            raise Refused(f"alias {entry} names no frozen cell or an ECO name that the frozen netlist holds")
+        cell = frozen_netlist.cells.pop(frozen_name)
+        cell.name = eco_name
+        frozen_netlist.cells[eco_name] = cell
+        options.aliases[eco_name] = frozen_name
+
     # Leave the kept cells, such as spares, out of the comparison, so that the patch neither uses nor removes them
     # A kept cell that others read, such as a scan lock-up latch, stands in the comparison as a buffer from its D
     kept = [name for name in frozen_netlist.cells if any(fnmatch.fnmatchcase(name, pattern) for pattern in options.keep)]
+
+    # Spares that an earlier change took are logic like any other, so only those that nothing reads are kept
+    # Ties count as idle where only idle spares read them.
+    grown = bool(options.keep_idle)
+    while grown:
+        loads = set(net for net, direction in frozen_netlist.port_bits().items() if direction == "output")
+        for cell in frozen_netlist.cells.values():
+            if cell.name not in kept:
+                loads.update(net for pin, net in cell.pins.items() if masters[cell.master].direction[pin] == "input")
+        grown = False
+        for name, cell in frozen_netlist.cells.items():
+            if name in kept or not any(fnmatch.fnmatchcase(name, pattern) for pattern in options.keep_idle):
+                continue
+            outputs = [net for pin, net in cell.pins.items() if masters[cell.master].direction[pin] == "output"]
+            if not any(net in loads for net in outputs):
+                kept.append(name)
+                grown = True
     read = set()
     for cell in frozen_netlist.cells.values():
         if cell.name not in kept:
@@ -1507,8 +1535,8 @@ def load_designs(options):
                 del frozen_netlist.cells[name]
             dead = len(idle)
             kept += idle
-    if options.keep:
-        say(f"kept out of the comparison: {len(kept)} frozen cells matching {' '.join(options.keep)}")
+    if options.keep or options.keep_idle:
+        say(f"kept out of the comparison: {len(kept)} frozen cells matching {' '.join(options.keep + options.keep_idle)}")
     if frozen_netlist.top != eco_netlist.top:
         raise Refused(f"tops differ: {frozen_netlist.top} and {eco_netlist.top}")
     for name in options.scan_out:
@@ -2464,6 +2492,10 @@ def command_diff(options):
     added = Counter(entry["master"] for entry in document["add"])
     for master, count in added.most_common(12):
         say(f"  {count:5d}  {master}")
+    if options.aliases:
+        document["remove"] = sorted(options.aliases.get(name, name) for name in document["remove"])
+        for entry in document["connect"]:
+            entry["inst"] = options.aliases.get(entry["inst"], entry["inst"])
     if options.names == "odb":
         document = odb_names(document, frozen.netlist)
     with open(options.output, "w") as stream:
@@ -2601,6 +2633,10 @@ def main():
     diff.add_argument("--twin", action="append", help="scan twin of a flop, FLOP=SCANFLOP")
     diff.add_argument("--assume", action="append", default=[], help="input held at a constant in the proofs")
     diff.add_argument("--keep", action="append", default=[], help="frozen cells that the patch leaves alone, a glob")
+    diff.add_argument("--alias", action="append", default=[],
+                      help="frozen cell that stands for an ECO register of another name, FROZEN=ECO")
+    diff.add_argument("--keep-idle", action="append", default=[],
+                      help="frozen cells that the patch leaves alone where nothing reads them, a glob")
     diff.add_argument("--only", action="append", default=[],
                       help="changed sinks to patch, a glob on register, port or INSTANCE/PIN names; new registers always")
     diff.add_argument("--rectify", action="store_true",

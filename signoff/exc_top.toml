@@ -6,9 +6,9 @@ patience = 4
 related_clocks = [["clk", "axi_aclk"]]
 
 [files]
-synth = "build/exc_top/synth/synth.v"
-def = "build/exc_top/final/exc_top.def"
-gds = "build/exc_top/final/exc_top.gds"
+synth = "build/repair_top/synth/synth.v"
+def = "build/repair_top/final/exc_top.def"
+gds = "build/repair_top/final/exc_top.gds"
 
 [[mode]]
 name = "func"
@@ -33,6 +33,11 @@ name = "exc_slice"
 lef = "build/exc_slice/views/exc_slice.lef"
 gds = "build/exc_slice/final/exc_slice.gds"
 lib = { slow = "build/exc_slice/views/exc_slice_slow.lib", typical = "build/exc_slice/views/exc_slice_typ.lib", fast = "build/exc_slice/views/exc_slice_fast.lib" }
+
+# The clear-strobe repair adds its cells to the released top, whose every other cell stays in place
+[frozen]
+start = "build/exc_top/final/exc_top.def"
+keep = ["ports", "clock_tree", "pins", "pin_order", "outline", "placement"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

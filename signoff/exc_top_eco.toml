@@ -6,9 +6,9 @@ patience = 4
 related_clocks = [["clk", "axi_aclk"]]
 
 [files]
-synth = "build/exc_top/synth/synth.v"
-def = "build/eco_top/final/exc_top.def"
-gds = "build/eco_top/final/exc_top.gds"
+synth = "build/repair_top/synth/synth.v"
+def = "build/repair_eco_top/final/exc_top.def"
+gds = "build/repair_eco_top/final/exc_top.gds"
 
 [[mode]]
 name = "func"
@@ -36,10 +36,10 @@ gds = "build/eco_slice/final/exc_slice.gds"
 lib = { slow = "build/eco_slice/views/exc_slice_slow.lib", typical = "build/eco_slice/views/exc_slice_typ.lib", fast = "build/eco_slice/views/exc_slice_fast.lib" }
 report = "build/signoff/exc_slice_eco/report.json"
 
-# The ECO keeps the frozen top's outline and pins
+# The ECO keeps the released top's outline, pins and cells, and takes the clear-strobe repair's cells
 [frozen]
 start = "build/exc_top/final/exc_top.def"
-keep = ["ports", "netlist", "clock_tree", "pins", "pin_order", "outline", "placement"]
+keep = ["ports", "clock_tree", "pins", "pin_order", "outline", "placement"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -6,9 +6,9 @@ patience = 4
 related_clocks = [["clk", "axi_aclk"]]
 
 [files]
-synth = "build/strip/exc_top/synth/synth.v"
-def = "build/strip/exc_top/final/exc_top.def"
-gds = "build/strip/exc_top/final/exc_top.gds"
+synth = "build/strip/repair_top/synth/synth.v"
+def = "build/strip/repair_top/final/exc_top.def"
+gds = "build/strip/repair_top/final/exc_top.gds"
 
 [[mode]]
 name = "func"
@@ -32,6 +32,12 @@ lef = "build/strip/exc_slice/views/exc_slice.lef"
 gds = "build/strip/exc_slice/final/exc_slice.gds"
 lib = { slow = "build/strip/exc_slice/views/exc_slice_slow.lib", typical = "build/strip/exc_slice/views/exc_slice_typ.lib", fast = "build/strip/exc_slice/views/exc_slice_fast.lib" }
 report = "build/signoff/exc_slice_strip/report.json"
+
+# The clear-strobe repair takes spare cells in the metal and via masks of the released base
+[frozen]
+start = "build/strip/exc_top/final/exc_top.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
+reason = "the clear-strobe repair is a metal-only change: spare cells are connected and nets rerouted, and every cell, its place and the fill stay as in the released base"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -6,9 +6,9 @@ patience = 4
 related_clocks = [["clk", "axi_aclk"]]
 
 [files]
-synth = "build/strip/exc_top/synth/synth.v"
-def = "build/strip/eco_top/final/exc_top.def"
-gds = "build/strip/eco_top/final/exc_top.gds"
+synth = "build/strip/repair_top/synth/synth.v"
+def = "build/strip/repair_eco_top/final/exc_top.def"
+gds = "build/strip/repair_eco_top/final/exc_top.gds"
 
 [[mode]]
 name = "func"
@@ -36,7 +36,8 @@ report = "build/signoff/exc_slice_strip_eco/report.json"
 # The ECO keeps the frozen top's outline and pins
 [frozen]
 start = "build/strip/exc_top/final/exc_top.def"
-keep = ["ports", "netlist", "clock_tree", "pins", "pin_order", "outline", "placement"]
+keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
+reason = "the ECO top is the released base with the clear-strobe repair, a metal-only change on spare cells"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -6,9 +6,9 @@ patience = 4
 related_clocks = [["clk", "axi_aclk"]]
 
 [files]
-synth = "build/strip/revb_top/synth/synth.v"
-def = "build/strip/revb_top/final/exc_top.def"
-gds = "build/strip/revb_top/final/exc_top.gds"
+synth = "build/strip/repair_meco_top/synth/synth.v"
+def = "build/strip/repair_meco_top/final/exc_top.def"
+gds = "build/strip/repair_meco_top/final/exc_top.gds"
 
 [[mode]]
 name = "func"
@@ -33,7 +33,7 @@ gds = "build/strip/revb_slice/final/exc_slice.gds"
 lib = { slow = "build/strip/revb_slice/views/exc_slice_slow.lib", typical = "build/strip/revb_slice/views/exc_slice_typ.lib", fast = "build/strip/revb_slice/views/exc_slice_fast.lib" }
 report = "build/signoff/exc_slice_strip_meco/report.json"
 
-# Revision B starts from the element-gain ECO's top
+# Revision B and then the clear-strobe repair start from the element-gain ECO's top
 [frozen]
 start = "build/strip/eco_top/final/exc_top.def"
 

@@ -17,21 +17,6 @@ $(TOP_LISTS) $(SLICE_RTL): $(SLICE_LIST) ;
 # Synthesis reads the copy's file lists when its stamp is taken
 $(SLICE_SYNTH)/inputs.sha256 $(TOP_SYNTH)/inputs.sha256 $(SLICE_STUB).sha256: $(SLICE_LIST)
 
-# The locked bench runs from a tree of its own, whose rtl/ is the derivative's and whose ECO copy is the
-# derivative's ECO design, so that tb/run.sh runs unchanged on both
-.PHONY: bench-tree
-bench-tree: $(SLICE_LIST) $(ECO_SLICE_LIST)
-	@rm -rf $(STRIP_BENCH)/rtl $(STRIP_BENCH)/tb $(STRIP_BENCH)/build/eco
-	@mkdir -p $(STRIP_BENCH)/rtl $(STRIP_BENCH)/build/eco
-	@cp $(STRIP_RTL)/*.sv $(STRIP_BENCH)/rtl/
-	@cp -R tb $(STRIP_BENCH)/tb
-	@cp -R $(ECO_RTL) $(STRIP_BENCH)/build/eco/rtl
-	@for list in $(STRIP_BENCH)/build/eco/rtl/*.f; do sed -i 's@^$(ECO_RTL)/@build/eco/rtl/@' $$list; done
-	@for link in tests model tools scripts; do ln -sfn $(abspath $$link) $(STRIP_BENCH)/$$link; done
-	@printf '%s\n' '# Bench tree of the derivative; its ECO copy is made by the project' '.PHONY: eco-rtl' \
-	    'eco-rtl:' '	@test -f build/eco/rtl/slice_files.f' > $(STRIP_BENCH)/Makefile
-	@echo "bench: tree of the derivative in $(STRIP_BENCH)"
-
 endif
 
 # The derivative's slice constraints are the released ones with the history memory's halves. They are

@@ -11,8 +11,10 @@ SLICE_CONSTRAINTS := constraints/exc_slice
 TOP_CONSTRAINTS := constraints/exc_top
 HISTORY_MACRO := fakeram_256x128
 TOP_DESIGN_JSON := design.json
-BENCH_DEPS :=
-BENCH_RUN := tb/run.sh
+
+# The locked bench runs unchanged from a tree of its own, with the clear-strobe repair (eco/repair.mk)
+BENCH_DEPS := bench-tree
+BENCH_RUN := $(B)/repair/bench/tb/run.sh
 else ifeq ($(VARIANT),strip)
 B := build/strip
 SUFFIX := _strip
@@ -35,10 +37,9 @@ SLICE_SETUP := flow/exc_slice_strip/setup.tcl
 TOP_SETUP := flow/exc_top_strip/setup.tcl
 TOP_SETUP_FILES := $(TOP_SETUP) flow/exc_top_strip/pins.tcl
 
-# The locked bench runs unchanged from a tree of its own (strip/strip.mk)
-STRIP_BENCH := $(B)/bench
+# The locked bench runs unchanged from a tree of its own, with the clear-strobe repair (eco/repair.mk)
 BENCH_DEPS := bench-tree
-BENCH_RUN := $(STRIP_BENCH)/tb/run.sh
+BENCH_RUN := $(B)/repair/bench/tb/run.sh
 else ifeq ($(VARIANT),1g25)
 B := build/1g25
 SUFFIX := _1g25
