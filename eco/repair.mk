@@ -50,6 +50,14 @@ REPAIR_DIFF_ARGS = --rectify --express --clock clk --clock axi_aclk --scan-out s
     --hold test_mode=0 --assume scan_en=0 --keep-idle 'spare_*' --keep 'scan_lockup_*' --scan-enable scan_en \
     --inverter INVxp33_ASAP7_75t_R --buffer BUFx2_ASAP7_75t_R $(REPAIR_ONLY)
 
+# The final stages write the routed netlist and the views' Liberty beside their DEF and LEF
+$(TOP_FINAL)/exc_top.v: $(TOP_FINAL)/exc_top.def ;
+$(SLICE_VIEWS)/exc_slice_slow.lib: $(SLICE_VIEWS)/exc_slice.lef ;
+ifeq ($(VARIANT),strip)
+$(REVB_TOP_FINAL)/exc_top.v: $(REVB_TOP_FINAL)/exc_top.def ;
+$(REVB_SLICE_VIEWS)/exc_slice_slow.lib: $(REVB_SLICE_VIEWS)/exc_slice.lef ;
+endif
+
 define repair_diff
 $(1)/diff/inputs.sha256: scripts/eco_patch.py $(2) $(3) $(4) $(6) FORCE
 	$$(layout_stamp)
