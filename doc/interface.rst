@@ -25,9 +25,11 @@ transfer can still take place on the first edge that samples a reset low. ``wgt_
 low from the next edge, the AXI4-Lite ready signals from the fifth ``clk`` edge of a core reset (the time the
 AXI side needs to see it) and from the second edge of an AXI reset.
 
-After ``rst_n`` rises the core clears both cap banks and every slice's history memory. The clear takes 272
-``clk`` cycles. Until it ends ``wgt_ready`` and ``cap_valid`` stay low, and the AXI4-Lite slave accepts no
-address or write data. ``STATUS.ready`` reads 1 once the clear has ended.
+After ``rst_n`` rises the core clears both cap banks and every slice's history memory. Count the first ``clk``
+edge that samples ``rst_n`` high as edge 0: the clear ends with edge 272. A slot strobe sampled while ``rst_n``
+is low or on edges 0 to 272 is ignored, and one sampled on edge 273 or later starts a close as usual.
+``wgt_ready`` can first be high on edge 274, and the AXI4-Lite slave accepts no address or write data before it.
+``cap_valid`` stays low until the clear has ended, and ``STATUS.ready`` reads 1 once it has.
 
 A core reset alone:
 
@@ -89,8 +91,9 @@ Port               Direction  Description
 ``slot_strobe``    in         High for one ``clk`` cycle at the end of each 0.5 ms slot.
 =================  =========  =====================================================================
 
-The strobe alone sets the slot boundary. A vector whose header beat is accepted before the edge that samples
-the strobe high belongs to the ending slot. A vector whose header is accepted on that edge or later belongs to
+The strobe alone sets the slot boundary. A strobe during a core reset or the clear after it is ignored (see
+Clocks and resets). A vector whose header beat is accepted before the edge that samples the strobe high belongs
+to the ending slot. A vector whose header is accepted on that edge or later belongs to
 the new slot, whatever its PRB, and is scaled by the caps that this strobe's close produces. ``wgt_ready`` falls
 within two cycles of the strobe, so at most two vectors of the new slot are taken before the close ends.
 ``wgt_ready`` rises again when the close has ended.

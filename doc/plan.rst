@@ -265,7 +265,8 @@ paths from the slices up to 50 ps worse than after the tree.
 ``rst_n`` must stay low for 4 ``clk`` cycles, which gives the AXI side two of its edges to see it, and
 ``axi_aresetn`` for 2 ``axi_aclk`` cycles. The slices take ``rst_n`` through the broadcast's three stages. The
 clear after a core reset runs 272 cycles: 256 for the memories, 4 for the reset to leave the slices and 12 to
-spare.
+spare. The slices drop ``bc_close`` and ``bc_query`` while they clear, so the ingest registers the slot strobe only
+once the clear has ended (section Clear-strobe repair).
 
 The modes are ``func`` and ``shift`` (scan shift at 100 MHz on both clocks). In ``shift`` the clock gates are open
 and the memories disabled by ``test_mode``.
@@ -675,3 +676,36 @@ block's own ``scan_en`` deselects alike. Their hold checks stay.
 Hold margins. The clock stage repairs hold on placement estimates and mends only misses beyond 10 ps; the routed
 repair keeps 5 ps, and 20 ps on the west inputs, whose port delays flat timing counts from the mean of all
 registers. These follow from the trace of release 1.4's hold buffers (record 21).
+
+Clear-strobe repair (release 1.6)
+---------------------------------
+
+The slot strobe is a free-running input that the user need not hold back around a core reset. The frozen RTL
+registered it in the ingest whatever the clear was doing, and cap control leaves ``IDLE`` on the registered
+strobe. A strobe in the clear therefore started a close whose ``bc_close`` and queries reached slices that were
+still clearing and dropped them: the walk then waited for answers that never came, or the close ran without the
+slices. The repair registers ``slot_strobe`` AND ``clear_done``, so that a strobe sampled on edges 0 to 272 after
+the release of ``rst_n`` is ignored. Every other path that starts slice work already waits for the clear: the
+weights port through ``wgt_ready``, and register accesses through the master's ``core_ready``. The slices are
+not changed.
+
+The repair is a patch on the frozen RTL (``eco/clear_strobe.patch``), applied last to each design's copy, and
+each released top takes it as an ECO on its routed layout. Synthesis of the repaired RTL is compared with the
+released top's routed netlist, and only ``u_ingest.strobe_q``'s input changes: it becomes its old input AND the
+inverse of an existing net, two cells.
+
+==========================  ============================================================================
+Top                         Change on the released layout
+==========================  ============================================================================
+``exc_top``                 two new cells (INVxp33, AO22x1) legalized beside the register; the ECO top
+                            ``exc_top_eco`` takes the same layout with the ECO slice's views
+``exc_top_strip``           three spares of group 4 (the two cells and a hold buffer), seven nets, metal
+                            and via masks alone; ``exc_top_strip_eco`` takes the same layout
+``exc_top_strip_meco``      the same spares and nets on revision B's layout, metal and via masks alone
+``exc_top_1g25``            three spares of group 4, seven nets, metal and via masks alone
+==========================  ============================================================================
+
+Each level's sign-off configuration names the released layout as its ``[frozen]`` start. The old input's hold
+buffers stay in place without a load, since a metal-only change removes no cell, and a spare buffer pads the
+new path's hold instead.
+
