@@ -37,7 +37,8 @@ A core reset alone:
 * returns ``BUDGET``, ``SLOTS_PER_BIN``, the counters, the bins, window sums and cap factors to their reset values,
   and in the ECO design every ``GAIN`` entry to 0x80,
 * abandons a close in whatever step it is, in the ECO design the gain pass included: no cap of that close is
-  sent, the clear sets every slot energy to 0, and the PRB energies restart with the next vector,
+  sent, the clear sets every slot energy to 0, and the PRB energies restart with the next vector, and drops a
+  strobe held for the next close,
 * keeps the steering tables, which are memories without reset,
 * ends an AXI4-Lite transaction that the core has taken and not answered with ``SLVERR`` (read data 0),
 * keeps an address or write data that the slave has accepted but not yet passed to the core, and serves it after
@@ -96,7 +97,10 @@ Clocks and resets). A vector whose header beat is accepted before the edge that 
 to the ending slot. A vector whose header is accepted on that edge or later belongs to
 the new slot, whatever its PRB, and is scaled by the caps that this strobe's close produces. ``wgt_ready`` falls
 within two cycles of the strobe, so at most two vectors of the new slot are taken before the close ends.
-``wgt_ready`` rises again when the close has ended.
+``wgt_ready`` rises again when the close has ended. Once the caps of the close before have been accepted, a close
+ends with its bank swap within 640 cycles of the edge that samples its strobe, as long as the data beats of each
+vector whose header was taken before the strobe follow without a pause. ``wgt_ready`` is high again from the
+second edge after the swap.
 
 A strobe that arrives during a close is held and starts the next close as soon as the current one ends. That
 slot holds only the vectors taken after the first strobe (at most two, see above). A strobe that arrives while another is already held is lost and counted in
@@ -148,7 +152,9 @@ Ports                                 Direction  Description
 ====================================  =========  ==============================================
 
 Address and write data may arrive in either order or together. When a complete write and a read address are
-both waiting, the write is served first. Address bits [1:0] are ignored. The address map is:
+both waiting, the write is served first. Address bits [1:0] are ignored. A write to a read-only register has no
+effect and is answered ``OKAY`` (revision B's ``STATUS`` aside, see Revision B). Bits outside a register's
+fields read 0 and ignore writes. The address map is:
 
 ===============  ===================================================================================
 Bytes            Target
@@ -168,12 +174,15 @@ Offset   Name              Access  Reset       Description
 0x04     ``STATUS``        RO      0           [0] ready: the clear has ended; [1] a close is in progress;
                                                [2] caps of a close are still unsent; revision B: [3]
                                                CAPS_LATE, cleared by any write (see Revision B)
-0x08     ``HDR_ERRORS``    RW      0           vectors discarded for a PRB above 272, saturating at 0xFFFF;
-                                               any write clears it
+0x08     ``HDR_ERRORS``    RW      0           vectors discarded for a PRB above 272, counted when its header
+                                               is accepted, saturating at 0xFFFF; any write clears it
 0x0C     ``STROBE_LOST``   RW      0           strobes lost while another was held, saturating at 0xFFFF;
                                                any write clears it
-0x10     ``SLOT_COUNT``    RO      0           closes since reset, wrapping at 2^32
+0x10     ``SLOT_COUNT``    RO      0           closes since reset, counted at each close's bank swap,
+                                               wrapping at 2^32
 =======  ================  ======  ==========  ==============================================================
+
+For ``HDR_ERRORS`` and ``STROBE_LOST``, an event in the cycle of a clearing write is counted after the clear.
 
 Slice registers
 ~~~~~~~~~~~~~~~
@@ -250,10 +259,12 @@ Where requests meet
 =============================================  ================================================================
 Case                                           Outcome
 =============================================  ================================================================
-``STEER`` access while vectors run             The access waits for a one-cycle gap that the broadcast leaves at
-                                               the next vector boundary. The vector in flight is unaffected;
-                                               vectors that start after the gap use the new entry. The gap
-                                               delays the next vector by one cycle.
+``STEER`` access while vectors run             A read or a high-half write waits for a one-cycle gap that the
+                                               broadcast leaves at the next vector boundary. The vector in
+                                               flight is unaffected; vectors that start after the gap use the
+                                               new entry. The gap delays the next vector by one cycle. A
+                                               low-half write only loads the holding register and takes no
+                                               gap.
 Slice register access during a close           It waits until the close has ended, so a close sees the
                                                registers as they were at the strobe, and a read never sees a
                                                close half done.
