@@ -164,3 +164,14 @@ repair-meco-top: $(REPAIR_MECO_TOP)/final/exc_top.gds $(REPAIR_MECO_TOP)/metal/c
 endif
 
 repair: repair-top $(if $(filter 1g25,$(VARIANT)),,repair-eco-top) $(if $(filter strip,$(VARIANT)),repair-meco-top)
+
+# Picture of the repair on the speed grade's top: the register, its two new cells and the hold pad on the spares
+# of group 4, with the lower layers that carry most of the rerouted nets
+.PHONY: repair-picture
+repair-picture: $(REPAIR_TOP)/final/exc_top.def
+	PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=640 PICTURE_AREA="22 88 42 102" \
+	    PICTURE_DEF=$(REPAIR_TOP)/final/exc_top.def PICTURE_PNG=$(abspath runs/pictures/exc_top$(SUFFIX)_repair.png) \
+	    PICTURE_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(SLICE_VIEWS)/exc_slice.lef" \
+	    PICTURE_MARK="u_ingest.strobe_q* $(shell awk '/^spare_/ { print $$1 }' eco/exc_top$(SUFFIX)_repair_spares.txt)" \
+	    PICTURE_HIDE="M4 M5 M6 M7 V3 V4 V5 V6" openroad -threads $(LAYOUT_THREADS) -gui -exit scripts/picture.tcl > $(REPAIR_TOP)/picture.log 2>&1
+	@grep '^picture: ' $(REPAIR_TOP)/picture.log

@@ -27,10 +27,12 @@ if {[info exists ::env(PICTURE_MARK)]} {
   }
 }
 
-# Draw the whole die, since the viewer has no window size of its own here
+# Draw the whole die, since the viewer has no window size of its own here, or the box in um that PICTURE_AREA
+# gives
 set die [[ord::get_db_block] getDieArea]
 set scale [[ord::get_db_block] getDbUnitsPerMicron]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $scale} }]
+if {[info exists ::env(PICTURE_AREA)]} { set area $::env(PICTURE_AREA) }
 set png $::env(PICTURE_PNG)
 file delete $png
 save_image -area $area -width $::env(PICTURE_WIDTH) $png
