@@ -16,7 +16,4 @@ OAI22xp33_ASAP7_75t_R    used   0  left   30
 SDFHx1_ASAP7_75t_R       used   0  left   60
 XOR2xp5_ASAP7_75t_R      used   0  left   30
 
-# cells that the change leaves unloaded in place, since none may be removed: 3
-hold7109
-hold7110
-hold7111
+# cells that the change leaves unloaded in place, since none may be removed: 0

@@ -48,7 +48,7 @@ endif
 # Spares that revision B took are its logic, so only the idle ones are kept out.
 REPAIR_DIFF_ARGS = --rectify --express --clock clk --clock axi_aclk --scan-out scan_out --hold scan_en=0 \
     --hold test_mode=0 --assume scan_en=0 --keep-idle 'spare_*' --keep 'scan_lockup_*' --scan-enable scan_en \
-    --inverter INVxp33_ASAP7_75t_R --buffer BUFx2_ASAP7_75t_R $(REPAIR_ONLY)
+    --inverter INVxp33_ASAP7_75t_R --buffer BUFx2_ASAP7_75t_R $(REPAIR_ONLY) $(REPAIR_CHAINS)
 
 # The final stages write the routed netlist and the views' Liberty beside their DEF and LEF
 $(TOP_FINAL)/exc_top.v: $(TOP_FINAL)/exc_top.def ;
@@ -100,7 +100,7 @@ else
 REPAIR_TIMING = --timing $(REPAIR_TOP)/timing/timing.txt
 $(eval $(call repair_diff,$(REPAIR_TOP),$(TOP_FINAL)/exc_top.v,$(REPAIR_TOP)/spare_synth/synth.v,\
     $(SLICE_VIEWS)/exc_slice_slow.lib,$$(REPAIR_TIMING),$(REPAIR_TOP)/timing/timing.txt))
-$(eval $(call revb_metal,exc_top,$(REPAIR_TOP),$(TOP_FINAL),$(TOP_ENV),eco/exc_top$(SUFFIX)_repair_spares.txt,,$(TOP_ENV),\
+$(eval $(call revb_metal,exc_top,$(REPAIR_TOP),$(TOP_FINAL),$(TOP_ENV),eco/exc_top$(SUFFIX)_repair_spares.txt,$(REPAIR_MAP_OPTIONS),$(TOP_ENV),\
     $(TOP_CTS)/exc_top.layout.sdc))
 
 $(REPAIR_TOP)/final/final.sha256: $(REPAIR_TOP)/metal/exc_top.odb flow/exc_top/setup.tcl $(TOP_SETUP_FILES) \

@@ -20,3 +20,10 @@ REPAIR_MECO_TOP := $(B)/repair_meco_top
 
 # Only the register that the repair changes is patched
 REPAIR_ONLY := --only 'u_ingest.strobe_q*'
+
+# The grade's west inputs hold by the buffers that its routed repair put on them, which flat timing counts from the
+# mean of all registers, so its new gate takes the register's old input with those buffers, and the spare mapping
+# keeps that net. Taken ahead of them, slot_strobe reached the register 7.8 ps short of hold at the fast corner in
+# flat timing.
+REPAIR_CHAINS := $(if $(filter 1g25,$(VARIANT)),--keep-chains)
+REPAIR_MAP_OPTIONS := $(if $(filter 1g25,$(VARIANT)),--exact-nets)

@@ -619,6 +619,9 @@ def main():
     parser.add_argument("--report", required=True, help="the mapping as a table, written")
     parser.add_argument("--flop-box", nargs=4, type=float, metavar=("X_MIN", "Y_MIN", "X_MAX", "Y_MAX"),
                         help="box in um that new flip-flops take their spares from")
+    parser.add_argument("--exact-nets", action="store_true",
+                        help="connect each new pin to the frozen net that the change names, not to a nearer net of "
+                             "equal value on its buffer tree")
     parser.add_argument("--timing", required=True,
                         help="arrival and slack of every net of the start layout, from its timing stage")
     parser.add_argument("--cell-box", nargs=4, type=float, metavar=("X_MIN", "Y_MIN", "X_MAX", "Y_MAX"),
@@ -648,7 +651,7 @@ def main():
             if net == "1'b1":
                 raise SystemExit(f"map_spares: {cell['name']}/{pin} wants a constant 1, and the spares tie low only")
     chosen = assign(document, places, free)
-    taps = nearest_taps(document, chosen, places, masters, nets)
+    taps = 0 if options.exact_nets else nearest_taps(document, chosen, places, masters, nets)
     padded = hold_buffers(document, chosen, places, free, timing_of_document)
 
     # Connections: every pin of a new cell but the spare's clock, and the frozen pins that move

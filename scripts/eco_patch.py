@@ -1844,10 +1844,11 @@ class Rectifier:
 
     def ahead_of_buffers(self, net):
         # The net ahead of a chain of buffers that feeds only the sink, such as hold buffers: the new gate adds
-        # the delay that the chain gave, so the chain is left unloaded in place
+        # the delay that the chain gave, so the chain is left unloaded in place. With --keep-chains the chain
+        # stays in the path, for a sink whose hold margin the new gate alone would not give.
         frozen = self.patch.frozen
         skipped = 0
-        while True:
+        while not self.options.keep_chains:
             source = frozen.driver.get(net)
             if source is None or source[0] != "cell" or len(frozen.loads.get(net, [])) != 1:
                 break
@@ -2633,6 +2634,8 @@ def main():
     diff.add_argument("--twin", action="append", help="scan twin of a flop, FLOP=SCANFLOP")
     diff.add_argument("--assume", action="append", default=[], help="input held at a constant in the proofs")
     diff.add_argument("--keep", action="append", default=[], help="frozen cells that the patch leaves alone, a glob")
+    diff.add_argument("--keep-chains", action="store_true",
+                      help="with --rectify, keep a register's buffer chain, such as hold buffers, in its new input")
     diff.add_argument("--alias", action="append", default=[],
                       help="frozen cell that stands for an ECO register of another name, FROZEN=ECO")
     diff.add_argument("--keep-idle", action="append", default=[],
