@@ -138,7 +138,7 @@ $(REPAIR_ECO_FINAL)/exc_top.def: $(REPAIR_ECO_FINAL)/eco.sha256
 	    mv $(REPAIR_ECO_FINAL)/$$file.part $(REPAIR_ECO_FINAL)/$$file || exit 1; done
 
 $(eval $(call repair_gds,$(REPAIR_ECO_FINAL),$(ECO_SLICE_VIEWS),$(ECO_SLICE_FINAL)))
-repair-eco-top: $(REPAIR_ECO_FINAL)/exc_top.gds
+repair-eco-top: $(REPAIR_ECO_FINAL)/exc_top.gds $(REPAIR_ECO_RTL)/spine_files.f $(REPAIR_TOP)/synth/synth.v
 endif
 
 # Revision B's top: a second metal-only change, on revision B's layout
