@@ -70,6 +70,14 @@ Run   Commit       Stage reached    Level       WNS (ps)  TNS (ps)  Hold      Ov
 21    50e7e7a      GDS              1g25 top    +26.8     0         +5.3      0         0      \-
 21    23eac0f      sign-off (9)     1g25 slice  +56.3     0         +6.9      0         0      3,570
 21    6634934      sign-off (9)     1g25 top    +26.6     0         +4.1      0         0      2,802
+22    9f765c3      GDS (17)         revB top    -657.8    -1,293    -49.8     0         \-     \-
+22    d974296      sign-off         top         +53.8     0         +9.2      0         0      2,567
+22    d974296      sign-off         top         +94.7     0         +8.2      0         0      2,781
+22    d974296      sign-off         revB top    +86.8     0         +8.2      0         0      2,781
+22    d974296      sign-off (18)    1g25 top    +26.6     0         +4.1      0         0      2,802
+22    4624730      sign-off         ECO top     +53.8     0         +9.2      0         0      2,567
+22    4624730      sign-off         ECO top     +88.1     0         +8.2      0         0      2,781
+22    4624730      sign-off         1g25 top    +26.6     0         +4.1      0         0      2,802
 ====  ===========  ===============  ==========  ========  ========  ========  ========  =====  ===========
 
 (1) with ideal clocks and fan-out wires only; synthesis's own layout estimate met the period at both levels.
@@ -99,6 +107,11 @@ Run   Commit       Stage reached    Level       WNS (ps)  TNS (ps)  Hold      Ov
      the scan outputs timed in shift and the top's synthesis at 50 ps more setup (record 21). The grade's GDS rows
      give the flow's own final reports; its synthesis rows the layout estimate, which at the top counts the cap
      outputs against a clock that has no tree yet.
+(17) the derivative's revision B top with the clear-strobe repair, whose hold pad merged with revision B's own
+     hold_buffer_1_y net; the flow's final report (record 22).
+(18) the grade's first repaired top, which its own flat timing failed at -7.8 ps of hold (record 22). The rows of
+     record 22 are the repaired tops of the released design (483.840 um wide), the derivative's base, revision B and
+     the grade; those of 4624730 are the second part of the same release run.
 
 Records
 -------
@@ -132,3 +145,6 @@ Records
 * 21-speed-grade.rst: release 1.4's open items, its layouts timed at 800 ps, the speed grade at 1.25 GHz (first
   synthesis by unit, its slice and four tops, the groups that keep their cycle), the traces of the spine's hold
   buffers and of the flow's timer against the sign-off, and both levels' sign-off
+* 22-clear-strobe-repair.rst: the strobe during the clear after a core reset, its RTL change and bench case, the
+  repair of every released top on new cells or spares, the two faults of the ECO scripts and the grade's flat hold,
+  and the release run of 1.6

@@ -78,7 +78,7 @@ exc_slice_strip_meco,synth_cells,17999
 exc_slice_strip_meco,timed_endpoints,17908
 exc_slice_strip_meco,wire_length_um,155323
 exc_top,bench_vector_cycles,128
-exc_top,cell_area_um2,2566.55
+exc_top,cell_area_um2,2566.72
 exc_top,core_area_um2,97455.1
 exc_top,die_area_um2,97455.1
 exc_top,excepted_endpoints,0
@@ -86,10 +86,10 @@ exc_top,exceptions,2
 exc_top,hold_slack_ns,0.009202
 exc_top,period_ns,1
 exc_top,power_mw,169.958
-exc_top,setup_slack_ns,0.053736
-exc_top,synth_cells,10038
+exc_top,setup_slack_ns,0.053757
+exc_top,synth_cells,9969
 exc_top,timed_endpoints,19586
-exc_top,wire_length_um,382829
+exc_top,wire_length_um,382854
 exc_top_1g25,bench_vector_cycles,128
 exc_top_1g25,cell_area_um2,2802.47
 exc_top_1g25,core_area_um2,108534
@@ -100,11 +100,11 @@ exc_top_1g25,hold_slack_ns,0.004141
 exc_top_1g25,period_ns,0.8
 exc_top_1g25,power_mw,216.443
 exc_top_1g25,setup_slack_ns,0.026591
-exc_top_1g25,synth_cells,10219
+exc_top_1g25,synth_cells,10259
 exc_top_1g25,timed_endpoints,19582
-exc_top_1g25,wire_length_um,464387
+exc_top_1g25,wire_length_um,464437
 exc_top_eco,bench_vector_cycles,128
-exc_top_eco,cell_area_um2,2566.55
+exc_top_eco,cell_area_um2,2566.72
 exc_top_eco,core_area_um2,97455.1
 exc_top_eco,die_area_um2,97455.1
 exc_top_eco,excepted_endpoints,0
@@ -112,10 +112,10 @@ exc_top_eco,exceptions,2
 exc_top_eco,hold_slack_ns,0.009202
 exc_top_eco,period_ns,1
 exc_top_eco,power_mw,174.395
-exc_top_eco,setup_slack_ns,0.053736
-exc_top_eco,synth_cells,10038
+exc_top_eco,setup_slack_ns,0.053757
+exc_top_eco,synth_cells,9969
 exc_top_eco,timed_endpoints,19586
-exc_top_eco,wire_length_um,382829
+exc_top_eco,wire_length_um,382854
 exc_top_strip,bench_vector_cycles,128
 exc_top_strip,cell_area_um2,2781.06
 exc_top_strip,core_area_um2,101206
@@ -125,10 +125,10 @@ exc_top_strip,exceptions,2
 exc_top_strip,hold_slack_ns,0.008203
 exc_top_strip,period_ns,1
 exc_top_strip,power_mw,169.482
-exc_top_strip,setup_slack_ns,0.094729
-exc_top_strip,synth_cells,10038
+exc_top_strip,setup_slack_ns,0.094727
+exc_top_strip,synth_cells,9969
 exc_top_strip,timed_endpoints,19586
-exc_top_strip,wire_length_um,449701
+exc_top_strip,wire_length_um,449748
 exc_top_strip_eco,bench_vector_cycles,128
 exc_top_strip_eco,cell_area_um2,2781.06
 exc_top_strip_eco,core_area_um2,101206
@@ -138,10 +138,10 @@ exc_top_strip_eco,exceptions,2
 exc_top_strip_eco,hold_slack_ns,0.008203
 exc_top_strip_eco,period_ns,1
 exc_top_strip_eco,power_mw,173.803
-exc_top_strip_eco,setup_slack_ns,0.088111
-exc_top_strip_eco,synth_cells,10038
+exc_top_strip_eco,setup_slack_ns,0.088115
+exc_top_strip_eco,synth_cells,9969
 exc_top_strip_eco,timed_endpoints,19586
-exc_top_strip_eco,wire_length_um,449701
+exc_top_strip_eco,wire_length_um,449748
 exc_top_strip_meco,bench_vector_cycles,128
 exc_top_strip_meco,cell_area_um2,2781.06
 exc_top_strip_meco,core_area_um2,101206
@@ -151,7 +151,7 @@ exc_top_strip_meco,exceptions,2
 exc_top_strip_meco,hold_slack_ns,0.008203
 exc_top_strip_meco,period_ns,1
 exc_top_strip_meco,power_mw,173.809
-exc_top_strip_meco,setup_slack_ns,0.085676
-exc_top_strip_meco,synth_cells,10051
+exc_top_strip_meco,setup_slack_ns,0.08683
+exc_top_strip_meco,synth_cells,10023
 exc_top_strip_meco,timed_endpoints,19590
-exc_top_strip_meco,wire_length_um,450271
+exc_top_strip_meco,wire_length_um,450317

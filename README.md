@@ -27,6 +27,18 @@ section Speed grade at 1.25 GHz; record 21). Its RTL is the frozen RTL with the 
 patches, synthesized whole, so it has two levels, `exc_slice_1g25` and `exc_top_1g25`: a slice of 229 rows by
 159.84 um and a top of 710.208 x 152.820 um (4.647:1). No report called for a timing patch.
 
+Release 1.6 repairs the spine of every top, so that a slot strobe during the clear after a core reset is ignored
+(plan, section Clear-strobe repair; record 22). The repair is a patch on the frozen RTL
+(`eco/clear_strobe.patch`), applied last to each design's copy, and each released top takes it as an ECO on its
+routed layout: two new cells at the released design's top, and three spares with six or seven rerouted nets, in
+the metal and via masks alone, at the derivative's base and revision B and at the speed grade. The slices are not
+changed. The six top levels keep their names and are signed off on the repaired layouts.
+
+![The clear-strobe repair on the speed grade's top](runs/pictures/exc_top_1g25_repair.png)
+
+The repair on the speed grade's top, 20 x 14 um at the west edge below the cap banks, with the routing above M3
+hidden: `u_ingest.strobe_q` and the three spares of group 4 that the change takes are outlined.
+
 ![exc_top after routing](runs/pictures/exc_top_routed.png)
 
 The picture shows the routed top: slices 0, 2, 4, 6 to the north in R0 and 1, 3, 5, 7 to the south in MX, the
@@ -46,7 +58,9 @@ run of 1.4: `make -j 3 release-strip released-layouts SIGNOFF_RECORD=--record SI
 folder in a fresh clone of commit 6c554ba (record 20), unless the cell says otherwise. Those of the speed grade
 come from the release run of 1.5 (commit 6634934, record 21): `make -j 3 release-grade released-layouts
 derivative-layouts SIGNOFF_RECORD=--record SIGNOFF_CORES=5` from an empty build folder in a fresh clone. Memory
-timing rests on typical-only views, so slack and drop are estimates.
+timing rests on typical-only views, so slack and drop are estimates. The top's figures in this table are those of
+the layouts as released, before the clear-strobe repair; the repaired tops, which are the signed-off tops since
+release 1.6, are in the table after it.
 
 | Target | Specification | Released design (1.2) | Derivative (1.3) | Base with spares (1.4) | Element-gain ECO on the base (1.4) | Revision B, metal only (1.4) | Speed grade at 1.25 GHz (1.5) |
 | --- | --- | --- | --- | --- | --- | --- | --- |
@@ -73,7 +87,40 @@ timing rests on typical-only views, so slack and drop are estimates.
 | Spare groups | about 26 in the slice and 22 in the spine, every cell within 30 and 40 um | none | none | 25 and 29, farthest cells 17.7 and 35.1 um | none moved or removed | 11 and 29 taken, 339 and 377 left (`revb/*_spares.txt`) | 26 and 30, farthest cells 18.5 and 34.2 um |
 | Metal-only change | no cell added, removed, moved or resized; untouched wiring kept | none | none | none | none | frozen check: 0 cells changed, 26 and 50 nets rerouted; wiring comparison PASS at both levels | none (a new mask set) |
 
+The signed-off tops since release 1.6, each its released layout with the clear-strobe repair, from the release run
+of 1.6 (record 22). The slices are those of the table above, unchanged.
+
+| Top level | Change on the released layout | Setup / hold at sign-off | Power with the slices | Static drop | Frozen check against the released top |
+| --- | --- | --- | --- | --- | --- |
+| `exc_top` | 2 cells added beside the register, 4 nets | +53.8 / +9.2 ps | 169.96 mW | 1.28% | 2 added, 0 moved, removed or resized; placement, clock tree, pins kept |
+| `exc_top_eco` | as `exc_top`, with the ECO slice | +53.8 / +9.2 ps | 174.40 mW | 1.28% | as `exc_top` |
+| `exc_top_strip` | 3 spares of group 4, 7 nets, metal and vias only | +94.7 / +8.2 ps | 169.48 mW | 1.18% | no cell changed; base layers, pins kept |
+| `exc_top_strip_eco` | as `exc_top_strip`, with the ECO slice | +88.1 / +8.2 ps | 173.80 mW | 1.18% | as `exc_top_strip` |
+| `exc_top_strip_meco` | 3 spares of group 4 on revision B's layout, 7 nets, metal and vias only | +86.8 / +8.2 ps | 173.81 mW | 1.18% | no cell changed against the element-gain ECO's top |
+| `exc_top_1g25` | 3 spares of group 4, 6 nets, metal and vias only, its input's hold buffers kept | +26.6 / +4.1 ps at 800 ps | 216.44 mW | 1.80% | no cell changed; base layers, pins kept |
+
 ## Status
+
+Release 1.6 (commit 4624730) repairs every top for the slot strobe during the clear after a core reset (record
+22). Its release run, `make -j 3 signoff release-strip release-grade released-layouts SIGNOFF_RECORD=--record
+SIGNOFF_CORES=5` from an empty build folder in a fresh clone of d974296, signed off the six slices, `exc_top`,
+`exc_top_strip` and `exc_top_strip_meco`. It stopped at two faults: the grade's own flat timing read -7.8 ps of
+hold at the fast corner on the repaired strobe path (fixed in daffa39: the grade's repair keeps its input's hold
+buffers), and the ECO tops' design files named an RTL copy that nothing made in an empty folder (fixed in
+4624730). In the same clone at 4624730 the three tops already signed off kept their DEFs byte for byte, the grade's
+top was laid out again, and `exc_top_eco`, `exc_top_strip_eco` and `exc_top_1g25` read SIGNOFF PASS. All six tops
+read SIGNOFF PASS with their figures as released (table above), and the command's frozen check passed at each
+against the released top: the ECO tops' frozen check runs now that their start is not their final layout, so
+their two 'tool:' rows are gone. Every own check passed in the same clone: four-state, the placed checks, flat
+timing in both modes at both corners (hold at the fast corner +2.2 ps released, +4.2 ECO, +1.0, +2.4 and +2.5 ps
+at the derivative's three tops, +3.9 ps at the grade), the clock reports with the transfer within 30 ps, the scan
+flush of every chain, the drop sums (at most 2.47% of 3%) and SLVT; `make handoff` wrote every level. The two
+bounds of 1.4 that the own checks report stay missed and listed: the derivative's spine holds 1,862 hold buffers,
+and its ECO's and revision B's flat setup is +23.5 and +22.8 ps. `runs/release-1.6.sha256` holds the repaired tops' DEF and GDS sums, and the unrepaired databases equal the sums of releases 1.2, 1.4 and 1.5. The lock check is not applicable in
+a clone outside the project's folder; `signoff lock` passed in the working tree. CI passed in 907 s on 16a3f6c.
+
+`make eco-top-unchanged`, the stand-in for the ECO tops' frozen rows from release 1.0 to 1.5, is no longer part
+of the own checks; it last stood in in release 1.5's run (commit 6634934) and still runs on this checkout.
 
 Release 1.5 (commit 6634934) adds the speed grade at 1.25 GHz (record 21). Its release run, `make -j 3
 release-grade released-layouts derivative-layouts SIGNOFF_RECORD=--record SIGNOFF_CORES=5` from an empty build
@@ -132,15 +179,11 @@ make applies to a copy, so the frozen and the ECO design build from one checkout
 after it was built (design review, rows E1 to E10), and every finding is settled in the specification with a case
 that covers it; the high one changed the function, so that a saturated slot energy stays saturated under every
 gain but 0 (record 13). The derivative's RTL change is a patch on the same frozen RTL (`strip/history.patch`),
-and its ECO design applies both patches.
+and its ECO design applies both patches. The clear-strobe repair (`eco/clear_strobe.patch`) goes last on every
+design's copy.
 
 Open, in `signoff/pending`:
 
-- `exc_top_eco:frozen:run` and `exc_top_strip_eco:frozen:run`, 'tool:' rows. The command refuses a `[frozen]`
-  start that equals the final layout ("frozen.start is the final layout itself", with signoff 1.6d), and each ECO
-  top keeps its frozen top's layout byte for byte because its timing held on the ECO slice's views. `make
-  eco-top-unchanged` (with `VARIANT=strip` for the derivative) stands in; the derivative's passed in the release
-  run of 1.3, the released design's in that of 1.2.
 - The released design's outline ratio, 2.402:1 against about 4.5:1 (design review R9), set by the upright 84 um
   history memory. The derivative meets it at 4.334:1.
 - Hold buffers on the released slice's scan inputs: 23 against at most 5 (6 at 1.1), on chain hops between
@@ -159,6 +202,13 @@ passed on its RTL and both levels' synthesized and final netlists; the SLVT shar
 to 1.0% in the slice and 3.9% in the spine. Still open: the spares' own share of power, not separated, and the
 top's setup swing of record 19, not traced.
 
+Open at 1.6 (record 22): the derivative's repaired tops hold by +1.0 ps (base) and +2.5 ps (revision B) in flat
+timing at the fast corner, on the repaired strobe path, against +5.4 and +6.0 ps before the repair; they keep the
+repair's first form, which takes the new gate's input ahead of the register's hold buffers, and three hold
+buffers stay in place without a load at each. The locked bench samples no strobe while `rst_n` is low, which the
+model's unit tests alone cover. The interface's bound of 640 cycles on a close was derived from the RTL and
+simulated on the frozen and the ECO design alone.
+
 Also open: the derivative's slice holds by +4.0 ps at sign-off and +3.5 ps in flat timing, less than 1.2's +8.7,
 and its top's setup swung by 57 ps between two layouts that differ only in the slice's views (record 19); the
 placement estimate misses the extracted slack by more than 25 ps on 20 of the 200 worst endpoints of 1.2's top
@@ -175,9 +225,10 @@ the ECO design's copy of the RTL, and the SMT solver `z3` for the ECO's netlist 
 
 ```
 make test        # what CI runs: model, bench, coverage and mutants, the ECO design's bench, slice flow through placement, equivalence, early sign-off, the derivative's bench and slice flow, and the grade's bench at 800 ps and slice flow
-make bench       # the testbench in both simulators (make bench-eco for the ECO design)
+make bench       # the testbench in both simulators, on the repaired design (make bench-eco for the ECO design)
 make layout      # both levels to GDS and the slice's views
 make eco-slice eco-top   # the element-pattern gain ECO on the routed frozen levels
+make repair      # the clear-strobe repair on the released top and its ECO top (VARIANT=strip: base, ECO and revision B tops; VARIANT=1g25: the grade's top)
 make -j 2 signoff   # every level of both databases from scratch, the sign-off command at each, the own checks and the hand-off
 make handoff     # GDS, LEF, Liberty, netlist, SPEF and SDC of the frozen and the ECO databases, with hashes
 make VARIANT=strip bench layout signoff ...   # the same targets for the derivative for the 4.5:1 strip, in build/strip
@@ -193,7 +244,8 @@ make -j 3 release-grade released-layouts derivative-layouts SIGNOFF_CORES=5   # 
 The derivative builds from the same files: `strip/history.patch` on a copy of `rtl/`, the settings in
 `flow/exc_slice_strip` and `flow/exc_top_strip`, which read the released ones first, constraints generated from the
 released ones (`make strip-constraints`), and its own `signoff/*_strip*.toml`. The locked bench runs on it
-unchanged, from a tree of its own in `build/strip/bench`.
+unchanged, from a tree of its own in `build/strip/repair/bench` (the released design's in `build/repair/bench`),
+whose RTL carries the clear-strobe repair.
 
 `build/` holds every result and is never committed. Make it a link to a folder outside the checkout if you like.
 
@@ -221,6 +273,7 @@ from an empty `build/`, and its record in `runs/` gives the figures.
 | 1.3 | a0dbb62 | the derivative for the 4.5:1 strip: the history memory as two 256x64 halves behind their own clock gate, a slice of 229 rows by 148.176 um and a top of 662.256 x 152.820 um (4.334:1), 26 memories; the released design unchanged (DEF and GDS equal 1.2's) | `exc_slice_strip` PASS, `exc_top_strip` PASS, `exc_slice_strip_eco` PASS, `exc_top_strip_eco` OPEN (tool row); every own check passed (record 19) |
 | 1.4 | 6c554ba | the derivative's base with spare cells (25 groups in the slice, 29 in the spine), the element-gain ECO laid on it again, and revision B (`ID` 0x45584302, CAPS_LATE, FULL) in the metal and via masks alone on spares; the released design unchanged (DEF and GDS equal 1.2's) | `exc_slice_strip` PASS, `exc_top_strip` PASS, `exc_slice_strip_eco` PASS, `exc_top_strip_eco` OPEN (tool row), `exc_slice_strip_meco` PASS, `exc_top_strip_meco` PASS; every own check passed, with the spine's hold buffers (1,862) and the ECO's and revision B's flat setup (+23.5 and +22.8 ps against 1.3's +28.6) listed as misses (record 20) |
 | 1.5 | 6634934 | the speed grade at 1.25 GHz: the derivative with revision B's function synthesized whole and closed at 800 ps, a slice of 159.84 x 61.83 um and a top of 710.208 x 152.820 um (4.647:1), the top's synthesis at 50 ps more setup, setup repaired at placement, the scan ports' setup timed in shift, hold margins at the traced cause of 1.4's hold buffers; the released design and the derivative's six levels unchanged (DEF and GDS equal 1.2's and 1.4's) | `exc_slice_1g25` PASS, `exc_top_1g25` PASS; every own check passed (record 21) |
+| 1.6 | 4624730 | the clear-strobe repair on every top: a strobe before the clear has ended is ignored; 2 new cells at the released design's top, 3 spares and 6 or 7 nets in the metal and via masks alone at the derivative's base, its revision B and the grade; the slices and the unrepaired databases unchanged (DEF and GDS equal 1.2's, 1.4's and 1.5's) | all six slices PASS; `exc_top`, `exc_top_eco`, `exc_top_strip`, `exc_top_strip_eco`, `exc_top_strip_meco`, `exc_top_1g25` PASS, the last three after two fixes in the same clone; every own check passed (record 22) |
 
 Release 1.1 has the function, outlines, pins, pin order and memories of release 1.0, and the same testbench and
 workload, so both measure power alike. It differs in synthesis (clock gating), in the clock and scan stages of
@@ -259,7 +312,7 @@ the outlines of both levels and in the top's tree stage.
 | `strip/` | the derivative for the 4.5:1 strip: its patch on `rtl/`, its make variables and rules |
 | `revb/` | revision B: its patch after the history and gain patches, the spare mapping and its tables, make rules |
 | `designs/` | design descriptions of the slice, the ECO levels and the derivative's levels |
-| `eco/` | the element-pattern gain ECO as a patch on `rtl/`, and its make rules |
+| `eco/` | the element-pattern gain ECO and the clear-strobe repair as patches on `rtl/`, the repair's spare tables, and their make rules |
 | `tb/` | testbench and the model of the fakeram7_128x64 |
 | `model/` | reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC of each level and mode; the derivative's slice constraints are generated (`make strip-constraints`) |
