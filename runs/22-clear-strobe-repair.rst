@@ -209,7 +209,8 @@ made apart from it, gives the same twelve files at 4624730.
 Mutants at every top: 28 of 30 and 17 of 20 caught, as at the released tops. Which mutants survived was not
 compared with record 07's list.
 
-CI (``.ci/run`` in a fresh clone of 16a3f6c, under the release run's load) passed in 907 s.
+CI (``.ci/run`` in a fresh clone) passed in 597 s on 4624730, and in 907 s on 16a3f6c under the release run's
+load.
 
 What was not run or stays open
 ------------------------------

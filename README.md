@@ -117,7 +117,8 @@ at the derivative's three tops, +3.9 ps at the grade), the clock reports with th
 flush of every chain, the drop sums (at most 2.47% of 3%) and SLVT; `make handoff` wrote every level. The two
 bounds of 1.4 that the own checks report stay missed and listed: the derivative's spine holds 1,862 hold buffers,
 and its ECO's and revision B's flat setup is +23.5 and +22.8 ps. `runs/release-1.6.sha256` holds the repaired tops' DEF and GDS sums, and the unrepaired databases equal the sums of releases 1.2, 1.4 and 1.5. The lock check is not applicable in
-a clone outside the project's folder; `signoff lock` passed in the working tree. CI passed in 907 s on 16a3f6c.
+a clone outside the project's folder; `signoff lock` passed in the working tree. CI passed in 597 s on 4624730 (and in 907 s on 16a3f6c, under the
+release run's load).
 
 `make eco-top-unchanged`, the stand-in for the ECO tops' frozen rows from release 1.0 to 1.5, is no longer part
 of the own checks; it last stood in in release 1.5's run (commit 6634934) and still runs on this checkout.
