@@ -627,6 +627,42 @@ def case_table_access():
     return prog
 
 
+def case_table_gap():
+    rng = random.Random(117)
+    prog = p.Program("table_gap", "steering writes that meet a vector waiting behind the one in flight")
+    write_tables(prog)
+
+    # Entries {direction, group} of even and of odd groups, so that the low half's word has bit 1 clear in some
+    # and set in others, and the high half's likewise. Each entry's direction carries the three vectors around
+    # its write, so the energy of the vector behind the write shows which entry it used.
+    targets = [(21, 6), (84, 7), (118, 0), (37, 3), (66, 4), (100, 1), (7, 2), (127, 5)]
+
+    for number, negate in enumerate((True, False)):
+        prog.comment("slot %d: both halves of entries %s %s, each written behind a waiting vector"
+                     % (number + 1, ", ".join("{%d, %d}" % target for target in targets),
+                        "negated" if negate else "restored"))
+        prbs = sorted(rng.sample(range(m.PRBS), 2 * len(targets)))
+        for index, (direction, group) in enumerate(targets):
+            first, second = prbs[2 * index:2 * index + 2]
+            entry = (direction & 15) << 3 | group
+            low, high = steering_halves(direction, group, negate)
+            prog.comment("entry {%d, %d}: the vector in flight keeps the old entry, the one behind it takes the new"
+                         % (direction, group))
+            prog.vector(layer(rng, first, 0, direction))
+            prog.vector_behind(layer(rng, first, 1, direction), direction >> 4, entry, low, high)
+            prog.read_slice(direction >> 4, 2 * entry)
+            prog.read_slice(direction >> 4, 2 * entry + 1)
+            prog.vector(layer(rng, second, 0, direction))
+        prog.strobe()
+        for direction, _ in targets:
+            read_direction(prog, direction)
+
+    prog.drain()
+    read_counters(prog)
+    prog.end()
+    return prog
+
+
 def case_strobe_split():
     rng = random.Random(107)
     prog = p.Program("strobe_split", "strobes inside a PRB, with no vector in flight, back to back")
@@ -2431,6 +2467,7 @@ CASES = [
     case_budget,
     case_cap_zero,
     case_table_access,
+    case_table_gap,
     case_strobe_split,
     case_cap_backpressure,
     case_reset_core,

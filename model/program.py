@@ -47,6 +47,14 @@ LOST_BIT = 64
 LATE_BIT = 65
 LATE_UNSURE_BIT = 66
 
+# Marks a VECTOR that waits in its buffer while the two ops after it, a low-half and a high-half write of one
+# steering entry, reach the block, so that the model takes the entry before the vector (Program.vector_behind).
+# The bench ignores the bit.
+BEHIND_BIT = 67
+
+# Address bit of a steering word that selects the high half
+STEER_HALF = 0x4
+
 # The bench's marker for a cap word that no run accepts, written for each strobe that starts no close
 MISSING_CAP = 0xFFFFFFFF
 
@@ -134,6 +142,7 @@ class Program:
         self.vectors_since_strobe = 0
         self.early_vectors = 0
         self.last_vector_least = None
+        self.last_vector_op = None
         self.strobe_op = None
         self.reset_strobe_op = None
         self.cap_ready_level = 1
@@ -220,6 +229,7 @@ class Program:
         self.vectors_since_strobe = 0
         self.early_vectors = 0
         self.last_vector_least = None
+        self.last_vector_op = None
         self.blocked_closes = 0
         self.clear_pending = True
         self.closes_since_drain = 0
@@ -437,7 +447,43 @@ class Program:
             self.time = start + VECTOR_CYCLES
         self.least += idle + 7
         self.last_vector_least = self.least
+        self.last_vector_op = None if after_strobe or vector.prb >= m.PRBS else self.op_count
         self.clear_pending = False
+
+    def vector_behind(self, vector, slice_index, entry, low, high):
+        # A vector that the port takes right after another, which is then being broadcast, followed by a write of
+        # the low and then the high half of a steering entry. The vector waits in its buffer. The low half only
+        # loads the holding register, and the high half takes a broadcast gap at the next vector boundary, the end
+        # of the vector in flight, so the waiting vector uses the new entry (interface, Where requests meet). The
+        # model takes the entry before the vector, and the program sends the vector first, marked for replay.
+        # Both writes must reach the block before the vector in flight ends. In the bench's runs of table_gap on
+        # the frozen design, up to 83 idle cycles could stand between the vector and the writes in both simulators,
+        # and from 84 on some entries came too late (record 23).
+        if self.last_vector_op is None or self.last_vector_op != self.op_count:
+            self._fail("a vector behind a steering write that does not follow a broadcast vector at once")
+        if self.strobes and not self.strobes[-1]["ended"]:
+            self._fail("a vector behind a steering write while a close may run")
+        if vector.prb >= m.PRBS:
+            self._fail("a discarded vector behind a steering write, which waits in no buffer")
+        if not 0 <= entry < m.ENTRIES:
+            self._fail("steering entry %d does not exist" % entry)
+
+        # A close right after must tell the two orders apart, in its caps or its windows, or the case could not
+        # show which one the design took
+        before = copy.deepcopy(self.model)
+        mark = len(self.lines)
+        self.write_slice(slice_index, 2 * entry, low)
+        self.write_slice(slice_index, 2 * entry + 1, high)
+        writes = self.lines[mark:]
+        del self.lines[mark:]
+        self.vector(vector)
+        if _close_outcome(self.model) == _close_outcome(before, vector, slice_index, entry, low, high):
+            self._fail("entry %d of slice %d gives the close the same caps and windows whether the vector behind it "
+                       "uses it or not" % (entry, slice_index))
+        vector_word = int(self.lines[mark], 16) | 1 << BEHIND_BIT
+        self.lines[mark] = "%032x" % vector_word
+        self.lines.extend(writes)
+        self.last_vector_op = None
 
     def strobe(self, idle=0, ties=()):
         # ties: PRBs that the case makes tie on purpose; any other tie above energy 0 fails the case
@@ -732,6 +778,22 @@ def late_mark(word):
     return False
 
 
+def _close_outcome(model, vector=None, slice_index=0, entry=0, low=0, high=0):
+    # Caps and windows of a close on a copy of the model, after the vector and then the entry's two halves if given
+    trial = copy.deepcopy(model)
+    if vector is not None:
+        trial.vector(vector.header, vector.beats)
+        trial.write(m.slice_address(slice_index, 2 * entry), low)
+        trial.write(m.slice_address(slice_index, 2 * entry + 1), high)
+    words = trial.strobe()
+    return words, [trial.window_of(direction) for direction in range(m.DIRECTIONS)]
+
+
+def is_steer_address(address):
+    # A word of the STEER block of some slice: words 0x000 to 0x0FF
+    return m.SLICE_BASE <= address < m.NO_TARGET and (address >> 2) & 0x1FF < 0x100
+
+
 def replay(prog_path, caps_path, eco=None, observed=None, design=None):
     # eco None takes the design from the program's header, and design names it outright (frozen, eco or revb);
     # observed collects (op, address, value) of every response that the program checks, for comparing two designs
@@ -810,6 +872,26 @@ def replay(prog_path, caps_path, eco=None, observed=None, design=None):
             elif before != word & m.MASK32 or before != model.read(address)[0] or response != m.OKAY:
                 errors.append("XFER_RESET read 0x%04x: 0x%08x, after the reset 0x%08x, program says 0x%08x"
                               % (address, before, model.read(address)[0], word & m.MASK32))
+        elif opcode == VECTOR and (word >> BEHIND_BIT) & 1:
+            # The steering writes that follow reach the block while the vector waits, so the model takes them first
+            vector = (words[index], words[index + 1:index + 7])
+            index += 7
+            halves = words[index:index + 2]
+            addresses = [(half >> 32) & 0xFFFF for half in halves]
+            if len(halves) != 2 or any(half >> 120 != WRITE for half in halves) \
+                    or any(not is_steer_address(address) for address in addresses) \
+                    or addresses[1] != addresses[0] + STEER_HALF or addresses[0] & STEER_HALF:
+                errors.append("VECTOR marked behind a steering write is not followed by the low and high half of "
+                              "one entry")
+            for half in halves:
+                address = (half >> 32) & 0xFFFF
+                response = model.write(address, half & m.MASK32)
+                observed.append(("WRITE", address, response))
+                if response != (half >> 48) & 3:
+                    errors.append("WRITE 0x%04x: response %d, program says %d"
+                                  % (address, response, (half >> 48) & 3))
+            index += 2
+            model.vector(*vector)
         elif opcode == VECTOR:
             model.vector(words[index], words[index + 1:index + 7])
             index += 7

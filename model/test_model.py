@@ -283,6 +283,135 @@ def shared_tables(model, directions, coefficient=(100, 0)):
             model.write(m.slice_address(slice_index, 2 * entry + 1), half)
 
 
+class VectorBehindWrite(unittest.TestCase):
+    # A vector that waits behind the one in flight uses the steering entry written right after it
+
+    HOT = 5
+    ENTRY = HOT << 3
+
+    def program(self):
+        program = p.Program("selftest", "vector behind a steering write")
+        for slice_index in range(m.SLICES):
+            for entry in range(m.ENTRIES):
+                pair = (100, 0) if (slice_index, entry >> 3) == (0, self.HOT) else (0, 0)
+                program.write_slice(slice_index, 2 * entry, m.encode_half(pair, pair))
+                program.write_slice(slice_index, 2 * entry + 1, m.encode_half(pair, pair))
+        program.wait(400)
+        return program
+
+    def behind(self, program, pair=(40, 0)):
+        weights = [(1000, 0)] * m.PORTS
+        program.vector(p.Vector(3, 0, 1000, weights))
+        half = m.encode_half(pair, pair)
+        program.vector_behind(p.Vector(3, 1, 1000, weights), 0, self.ENTRY, half, half)
+
+    def finish(self, program):
+        program.wait(400)
+        program.strobe()
+        program.drain()
+        program.read_slice(0, m.WORD_WINDOW + self.HOT)
+        program.end()
+
+    def rewrite(self, prog_path, change):
+        with open(prog_path) as handle:
+            lines = handle.read().splitlines()
+        with open(prog_path, "w") as handle:
+            handle.write("\n".join(change(lines)) + "\n")
+
+    def marked(self, lines):
+        # Op words of marked vectors, walking the program op by op
+        found = []
+        index = 0
+        while index < len(lines):
+            if lines[index].startswith("//"):
+                index += 1
+                continue
+            word = int(lines[index], 16)
+            if word >> 120 == p.VECTOR and (word >> p.BEHIND_BIT) & 1:
+                found.append(index)
+            index += {p.VECTOR: 8, p.VECTOR_RESET: 8, p.READ_EITHER: 2}.get(word >> 120, 1)
+        return found
+
+    def test_the_model_takes_the_entry_first_and_replay_follows(self):
+        program = self.program()
+        self.behind(program)
+        self.finish(program)
+
+        # The same ops in program order give another window
+        plain = self.program()
+        weights = [(1000, 0)] * m.PORTS
+        plain.vector(p.Vector(3, 0, 1000, weights))
+        plain.vector(p.Vector(3, 1, 1000, weights))
+        half = m.encode_half((40, 0), (40, 0))
+        plain.write_slice(0, 2 * self.ENTRY, half)
+        plain.write_slice(0, 2 * self.ENTRY + 1, half)
+        self.assertNotEqual(program.model.window_of(self.HOT), plain.model.window_of(self.HOT))
+
+        with tempfile.TemporaryDirectory() as directory:
+            prog_path, caps_path = program.save(directory)
+            self.assertEqual(p.replay(prog_path, caps_path), [])
+            with open(prog_path) as handle:
+                lines = handle.read().splitlines()
+            index = self.marked(lines)
+            self.assertEqual(len(index), 1)
+            # The vector, its six data beats and header, then the low and the high half
+            self.assertEqual(int(lines[index[0] + 8], 16) >> 120, p.WRITE)
+            self.assertEqual(int(lines[index[0] + 9], 16) >> 120, p.WRITE)
+
+    def saved(self, directory):
+        program = self.program()
+        self.behind(program)
+        self.finish(program)
+        return program.save(directory)
+
+    def test_replay_catches_a_lost_mark(self):
+        with tempfile.TemporaryDirectory() as directory:
+            prog_path, caps_path = self.saved(directory)
+
+            def unmark(lines):
+                index = self.marked(lines)[0]
+                lines[index] = "%032x" % (int(lines[index], 16) & ~(1 << p.BEHIND_BIT))
+                return lines
+
+            self.rewrite(prog_path, unmark)
+            self.assertEqual(len(p.replay(prog_path, caps_path)), 1)
+
+    def test_replay_catches_a_mark_without_the_two_halves(self):
+        with tempfile.TemporaryDirectory() as directory:
+            prog_path, caps_path = self.saved(directory)
+
+            def budget_for_high_half(lines):
+                index = self.marked(lines)[0] + 9
+                word = int(lines[index], 16)
+                address = (word >> 32) & 0xFFFF
+                word = word & ~(0xFFFF << 32) | m.slice_address(0, m.WORD_BUDGET) << 32
+                self.assertTrue(p.is_steer_address(address))
+                lines[index] = "%032x" % word
+                return lines
+
+            self.rewrite(prog_path, budget_for_high_half)
+            errors = p.replay(prog_path, caps_path)
+            self.assertTrue(any("low and high half" in error for error in errors), errors)
+
+    def test_program_refuses_what_it_cannot_time(self):
+        # Not right after a vector
+        program = self.program()
+        half = m.encode_half((40, 0), (40, 0))
+        with self.assertRaises(p.ProgramError):
+            program.vector_behind(p.Vector(3, 0, 1000, [(1000, 0)] * m.PORTS), 0, self.ENTRY, half, half)
+
+        # After a discarded vector, which waits in no buffer
+        program = self.program()
+        program.vector(p.Vector(300, 0, 1000, [(1000, 0)] * m.PORTS))
+        with self.assertRaises(p.ProgramError):
+            program.vector_behind(p.Vector(3, 0, 1000, [(1000, 0)] * m.PORTS), 0, self.ENTRY, half, half)
+
+        # An entry that the vector behind it does not see
+        program = self.program()
+        with self.assertRaises(p.ProgramError):
+            self.behind(program, pair=(100, 0))
+
+
 class Ties(unittest.TestCase):
 
     def test_lower_direction_wins_in_one_slice(self):
@@ -1026,7 +1155,7 @@ class CasesOnRevisionB(unittest.TestCase):
         # Revision B gives the ECO design's caps and reads in every case that it runs, and changes those of the cases
         # that it replaces by twins, in ID and BIN.FULL alone
         cases = [case for case in case_files(eco=False) + case_files(eco=True) if case[0] != "errors"]
-        self.assertEqual(len(cases), 23)
+        self.assertEqual(len(cases), 24)
         for name, prog_path, caps_path in cases:
             with self.subTest(case=name):
                 eco, eco_errors = self.observe(prog_path, caps_path, "eco")
