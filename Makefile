@@ -54,16 +54,28 @@ cases:
 cases-check:
 	python3 model/gen_cases.py --out $(B)/model/cases --check tests/cases
 
+# The locked bench's runner has its own list of cases. The cases added after it (table_gap) run next, each design
+# in a folder of its own inside the bench tree. The speed grade's bench runs every case from its design file.
+BENCH_ADDED_CASES := table_gap
+ifeq ($(VARIANT),1g25)
+bench_added =
+else
+bench_added = TB_OUT=build/tb$(1)_added $(B)/repair/bench/tb/run.sh $(2) $(BENCH_ADDED_CASES)
+endif
+
 bench: $(BENCH_DEPS)
 	$(BENCH_RUN)
+	$(call bench_added,,)
 
 bench-eco: $(BENCH_DEPS)
 	$(BENCH_RUN) --eco
+	$(call bench_added,_eco,--eco)
 
 # Revision B is the derivative's alone, and its copy is built the same way with or without VARIANT
 .PHONY: bench-revb
 bench-revb: bench-tree
 	$(B)/repair/bench/tb/run.sh --revb
+	$(call bench_added,_revb,--revb)
 
 # Function checks of the sign-off command: design, bench and mutants
 # Each run gets its own folder, because a run empties the folder that it writes.

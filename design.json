@@ -59,7 +59,7 @@
       "+case=first_slot",
       "+case=partial",
       "+case=budget",
-      "+case=cap_zero,table_access",
+      "+case=cap_zero,table_access,table_gap",
       "+case=strobe_split",
       "+case=cap_backpressure",
       "+case=reset_core,reset_strobe",

@@ -59,7 +59,7 @@
       "+case=workload +block_id=45584302 +period_ns=0.8",
       "+case=first_slot,partial +block_id=45584302 +period_ns=0.8",
       "+case=revb_budget +block_id=45584302 +period_ns=0.8",
-      "+case=cap_zero,table_access +block_id=45584302 +period_ns=0.8",
+      "+case=cap_zero,table_access,table_gap +block_id=45584302 +period_ns=0.8",
       "+case=strobe_split,strobe_lost +block_id=45584302 +period_ns=0.8",
       "+case=cap_backpressure,revb_bin_full +block_id=45584302 +period_ns=0.8",
       "+case=reset_core,reset_strobe,reset_axi,revb_caps_late +block_id=45584302 +period_ns=0.8",

@@ -59,7 +59,7 @@
       "+case=workload",
       "+case=first_slot,partial",
       "+case=budget",
-      "+case=cap_zero,table_access",
+      "+case=cap_zero,table_access,table_gap",
       "+case=strobe_split,strobe_lost",
       "+case=cap_backpressure",
       "+case=reset_core,reset_strobe,reset_axi",
