@@ -148,3 +148,5 @@ Records
 * 22-clear-strobe-repair.rst: the strobe during the clear after a core reset, its RTL change and bench case, the
   repair of every released top on new cells or spares, the two faults of the ECO scripts and the grade's flat hold,
   and the release run of 1.6
+* 23-steering-gap-case.rst: the bench case ``table_gap`` for the steering write's broadcast gap, the decode fault
+  that it shows, its timing margin in the bench, and the function checks of the six tops with it

@@ -101,6 +101,18 @@ of 1.6 (record 22). The slices are those of the table above, unchanged.
 
 ## Status
 
+After 1.6, the bench case `table_gap` (commits c520bc4 and 1743903, record 23) checks that a steering write takes
+its broadcast gap at the end of the vector in flight: a high-half write takes one and a low-half write none, so a
+vector waiting behind the one in flight uses the new entry. It runs in the sign-off bench of all six tops and
+after the bench runner's own list in `make bench`, `bench-eco` and `bench-revb`. The register master's gap decode
+with the entry's low bit in place of the half bit passed the sixteen earlier cases and fails `table_gap` with 26
+errors in both simulators. On the working build of 1743903 the function checks of all six tops passed with it
+(lock, design, bench, coverage; mutants 28 of 30 and 17 of 20, as at 1.6). No RTL, constraint or layout file
+changed, so the layouts and every other figure here are release 1.6's; the tops' layout checks were not run
+again. Open: the one-cycle gap and the write response's timing are not checked cycle by cycle (the locked bench
+measures vector spacing only over bursts of vectors and limits an access to 400 cycles), and the slices'
+sign-off benches do not run `table_gap`. CI (`.ci/run`) passed in 790 s on 1743903 in a fresh clone.
+
 Release 1.6 (commit 4624730) repairs every top for the slot strobe during the clear after a core reset (record
 22). Its release run, `make -j 3 signoff release-strip release-grade released-layouts SIGNOFF_RECORD=--record
 SIGNOFF_CORES=5` from an empty build folder in a fresh clone of d974296, signed off the six slices, `exc_top`,
@@ -226,7 +238,7 @@ the ECO design's copy of the RTL, and the SMT solver `z3` for the ECO's netlist 
 
 ```
 make test        # what CI runs: model, bench, coverage and mutants, the ECO design's bench, slice flow through placement, equivalence, early sign-off, the derivative's bench and slice flow, and the grade's bench at 800 ps and slice flow
-make bench       # the testbench in both simulators, on the repaired design (make bench-eco for the ECO design)
+make bench       # the testbench in both simulators, on the repaired design, then table_gap, which the runner's own list leaves out (make bench-eco for the ECO design)
 make layout      # both levels to GDS and the slice's views
 make eco-slice eco-top   # the element-pattern gain ECO on the routed frozen levels
 make repair      # the clear-strobe repair on the released top and its ECO top (VARIANT=strip: base, ECO and revision B tops; VARIANT=1g25: the grade's top)
